@@ -1,0 +1,206 @@
+# ============================================================================
+# Makefile
+# Sumas-IRC build, simulation and sign-off
+# ============================================================================
+
+BUILD_DIR  := build
+LEVELS     := irc_lane irc_solver sumas_irc
+THREADS    ?= 4
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+bench_files  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+bench_runs   = $(shell python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+
+irc_lane_TOP          := irc_lane
+irc_lane_DESIGN       := designs/irc_lane.json
+irc_lane_FILES        := $(call design_files,$(irc_lane_DESIGN))
+irc_lane_MACROS       := fakeram_256x64
+irc_lane_CLOCKS       := clk
+
+irc_solver_TOP        := irc_solver
+irc_solver_DESIGN     := designs/irc_solver.json
+irc_solver_FILES      := $(call design_files,$(irc_solver_DESIGN))
+irc_solver_MACROS     := fakeram_256x64 fakeram_256x128
+irc_solver_CLOCKS     := clk
+
+# A partition enters the top by its slow timing view where the flow has
+# written one, else as a black box declared by its top module alone.
+PARTITIONS            := irc_lane irc_solver
+partition_view         = $(wildcard $(BUILD_DIR)/$(1)/$(1)_slow.lib)
+
+sumas_irc_TOP         := sumas_irc
+sumas_irc_DESIGN      := design.json
+sumas_irc_FILES       := $(filter rtl/common/% rtl/top/%,$(call design_files,$(sumas_irc_DESIGN))) \
+                         rtl/lane/irc_lane.v rtl/solver/irc_solver.v
+sumas_irc_MACROS      :=
+sumas_irc_BLACKBOXES  := $(foreach block,$(PARTITIONS),$(if $(call partition_view,$(block)),,$(block)))
+sumas_irc_VIEWS       := views/phy/frontend_phy_slow.lib $(foreach block,$(PARTITIONS),$(call partition_view,$(block)))
+sumas_irc_CLOCKS      := clk ring_clk
+
+# ----------------------------------------------------------------------------
+# Includes
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+-include flow/flow.mk
+-include murphi/model.mk
+
+.PHONY: all synth $(addprefix synth-,$(LEVELS)) bench bench-verilator bench-simulator \
+        equivalence-irc_lane early $(addprefix early-,$(LEVELS)) signoff \
+        $(addprefix signoff-,$(LEVELS)) views ci
+
+all: synth
+
+# Prerequisites that name the level's own variables
+.SECONDEXPANSION:
+
+$(BUILD_DIR):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rule,$(level))))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD_DIR)/%/synth.v
+	@true
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+BENCH_TOP        := tb_sumas_irc
+BENCH_FILES      := $(call design_files,$(sumas_irc_DESIGN)) $(call bench_files,$(sumas_irc_DESIGN))
+BENCH_CELLS      := tb/models/ICGx1_ASAP7_75t_R.v
+BENCH_RUNS       := $(call bench_runs,$(sumas_irc_DESIGN))
+BENCH_PERIOD_NS  := 1.0172
+BENCH_DIR        := $(BUILD_DIR)/bench
+
+# A run passes when it exits with 0, prints BENCH PASS and never BENCH FAIL.
+define bench_verdict
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    if [ "$$(cat $(1)/$$run.status)" = 0 ] \
+	        && grep -qx "BENCH PASS" $(1)/$$run.log \
+	        && ! grep -q "BENCH FAIL" $(1)/$$run.log; then \
+	        passed=$$((passed + 1)); echo "$(2) $$run: pass"; \
+	    else \
+	        failed=$$((failed + 1)); echo "$(2) $$run: FAIL ($(1)/$$run.log)"; \
+	    fi; \
+	done; \
+	echo "$(2): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+bench: bench-verilator bench-simulator
+
+BENCH_BINARY     := $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP)
+
+$(BENCH_BINARY): $(BENCH_CELLS) $(BENCH_FILES) | $(BUILD_DIR)
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --top-module $(BENCH_TOP) -Mdir $(@D) \
+	    $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	    || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench-verilator: $(BENCH_BINARY)
+	@for run in $(BENCH_RUNS); do \
+	    $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	        > $(BENCH_DIR)/verilator/$$run.log 2>&1; \
+	    echo $$? > $(BENCH_DIR)/verilator/$$run.status; \
+	done
+	$(call bench_verdict,$(BENCH_DIR)/verilator,verilator)
+
+bench-simulator: | $(BUILD_DIR)
+	@mkdir -p $(BENCH_DIR)/simulator
+	@printf '%s\n' $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/simulator/files.f
+	@for run in $(BENCH_RUNS); do \
+	    $(call simulator_run,$(BENCH_DIR)/simulator/files.f,$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/simulator/$$run.log,$(BENCH_DIR)/simulator/cache); \
+	    echo $$? > $(BENCH_DIR)/simulator/$$run.status; \
+	done
+	$(call bench_verdict,$(BENCH_DIR)/simulator,simulator)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed lane
+# ----------------------------------------------------------------------------
+LANE_PLACED_NETLIST ?= $(BUILD_DIR)/irc_lane/placed.v
+
+equivalence-irc_lane: $(LANE_PLACED_NETLIST)
+	$(call equivalence_run,irc_lane,$(LANE_PLACED_NETLIST),$(BUILD_DIR)/irc_lane/equivalence)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Early runs judge the lane as placed, as continuous integration places it,
+# and the other levels as synthesized.
+EARLY_INPUT_irc_lane   := $(BUILD_DIR)/irc_lane/placed.def
+EARLY_INPUT_irc_solver := $(BUILD_DIR)/irc_solver/synth.v
+EARLY_INPUT_sumas_irc  := $(BUILD_DIR)/sumas_irc/synth.v
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
+	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
+
+# Whole runs, partitions first so that the top finds their reports, then the
+# project's own checks that the flow lists; every one runs, and any failure
+# fails the target at the end.
+SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
+
+signoff: $(SIGNOFF_INPUTS) views
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(THREADS) || failed=$$((failed + 1)); \
+	done; \
+	for check in $(FLOW_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) \
+            ci-place-irc_lane ci-equivalence-irc_lane \
+            $(foreach level,$(LEVELS),ci-early-$(level)) \
+            ci-floorplan-check
+
+ci: | $(BUILD_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+$(addprefix ci-design-,$(LEVELS)): ci-design-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD_DIR)/signoff/$*.design
+
+ci-place-irc_lane: $(LANE_PLACED_NETLIST)
+
+ci-equivalence-irc_lane: equivalence-irc_lane
+
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: early-%
+	@true
+
+ci-floorplan-check: $(FLOORPLAN_CHECK)
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check in the flow"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+views: $(FLOW_VIEWS)
+	@test -n "$(FLOW_VIEWS)" || { echo "the flow defines no views yet"; exit 1; }

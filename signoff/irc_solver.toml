@@ -1,0 +1,74 @@
+# ============================================================================
+# irc_solver.toml
+# Solver partition sign-off configuration
+# ============================================================================
+
+include = "signoff/irc_solver.limits.toml"
+design  = "designs/irc_solver.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/irc_solver/synth.v"
+def   = "build/irc_solver/final.def"
+gds   = "build/irc_solver/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/irc_solver.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irc_solver.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Derived in the constraints' README, Port budgets.
+[[timing.port]]
+name      = ["est_valid", "est_data*", "est_first", "est_last", "set_cutoff", "set_bank", "cfg_*", "scan_en", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.025, 0.407]
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.025, 0.250]
+
+[[timing.port]]
+name      = ["est_ready", "weight_*", "set_done", "status_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5086]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after placement; the RTL ties the scan outputs low"
