@@ -1,0 +1,129 @@
+# ============================================================================
+# flow.mk
+# Floorplan, placement, views and pictures of every level
+# ============================================================================
+
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR       := $(CURDIR)/flow
+FLOW_LEVELS    := irc_lane irc_solver sumas_irc
+FLOW_CORNERS   := slow typical fast
+PICTURE_WIDTH  ?= 3000
+DOC_PICTURE    ?= 600
+
+flow_sdc        = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
+flow_view_sdc   = $(or $(VIEW_SDC_$(1)),$(call flow_sdc,$(1)))
+
+# ----------------------------------------------------------------------------
+# Inputs by level and stage
+# ----------------------------------------------------------------------------
+FLOW_KIT        := flow/common/kit.tcl
+
+PHY_VIEWS       := views/phy/frontend_phy.lef \
+                   $(foreach corner,$(FLOW_CORNERS),views/phy/frontend_phy_$(corner).lib)
+PARTITION_VIEWS := $(foreach block,irc_lane irc_solver,$(BUILD_DIR)/$(block)/$(block).lef \
+                   $(foreach corner,$(FLOW_CORNERS),$(BUILD_DIR)/$(block)/$(block)_$(corner).lib))
+
+MACRO_LEFS_irc_lane   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_LEFS_irc_solver := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LEFS_sumas_irc  := $(CURDIR)/$(BUILD_DIR)/irc_lane/irc_lane.lef $(CURDIR)/$(BUILD_DIR)/irc_solver/irc_solver.lef \
+                         $(CURDIR)/views/phy/frontend_phy.lef
+
+LEVEL_VIEWS_sumas_irc := $(PHY_VIEWS) $(PARTITION_VIEWS)
+
+floorplan_inputs = $(BUILD_DIR)/$(1)/synth.v $(call flow_sdc,$(1)) $(FLOW_KIT) \
+                   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
+                   flow/common/scan_swap.tcl flow/common/run_floorplan.tcl
+place_inputs     = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
+                   flow/common/scan_stitch.tcl flow/common/run_place.tcl
+views_inputs     = $(call flow_view_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/common/run_views.tcl
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp changes only when the content of a stage's inputs changes, so a
+# touched file alone reruns nothing.
+.SECONDEXPANSION:
+.PHONY: flow-always
+.NOTINTERMEDIATE: $(BUILD_DIR)/%/floorplan.inputs $(BUILD_DIR)/%/place.inputs $(BUILD_DIR)/%/views.inputs \
+                  $(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/floorplan.def \
+                  $(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/placed.def $(BUILD_DIR)/%/placed.v \
+                  $(BUILD_DIR)/%/placed.png
+
+$(BUILD_DIR)/%/floorplan.inputs: $$(call floorplan_inputs,$$*) $$(LEVEL_VIEWS_$$*) flow-always
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-always,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD_DIR)/%/place.inputs: $$(call place_inputs,$$*) flow-always
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-always,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD_DIR)/%/views.inputs: $$(call views_inputs,$$*) flow-always
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-always,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+flow_env = LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+           BUILD_ROOT=$(CURDIR)/$(BUILD_DIR) BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/$(1) \
+           NETLIST=$(CURDIR)/$(BUILD_DIR)/$(1)/synth.v SDC=$(abspath $(call flow_sdc,$(1))) \
+           PHY_DIR=$(CURDIR)/views/phy
+
+$(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/floorplan.def &: $(BUILD_DIR)/%/floorplan.inputs
+	env $(call flow_env,$*) $(ROUTER) -exit flow/common/run_floorplan.tcl > $(BUILD_DIR)/$*/floorplan.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/$*/floorplan.log; exit 1)
+
+$(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/placed.def $(BUILD_DIR)/%/placed.v &: \
+        $(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/place.inputs
+	env $(call flow_env,$*) START_DB=$(CURDIR)/$(BUILD_DIR)/$*/floorplan.odb \
+	    $(ROUTER) -exit flow/common/run_place.tcl > $(BUILD_DIR)/$*/place.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/$*/place.log; exit 1)
+
+# Each corner's timing model is written in a session of its own, since a
+# session with several corners gives the fast model slow output delays. The
+# stem is LEVEL/LEVEL, so the files carry the block's name.
+$(BUILD_DIR)/%.lef $(foreach corner,$(FLOW_CORNERS),$(BUILD_DIR)/%_$(corner).lib) &: \
+        $(BUILD_DIR)/$$(dir $$*)placed.odb $(BUILD_DIR)/$$(dir $$*)views.inputs
+	for corner in $(FLOW_CORNERS); do \
+	    env $(call flow_env,$(notdir $*)) SDC=$(abspath $(call flow_view_sdc,$(notdir $*))) \
+	        START_DB=$(CURDIR)/$(BUILD_DIR)/$(dir $*)placed.odb CORNER=$$corner \
+	        $(ROUTER) -exit flow/common/run_views.tcl > $(BUILD_DIR)/$*_$$corner.log 2>&1 \
+	        || (tail -20 $(BUILD_DIR)/$*_$$corner.log; exit 1); \
+	done
+
+# The viewer leaves out cells smaller than a pixel, so the picture is drawn
+# large and the document's copy is scaled down from it.
+$(BUILD_DIR)/%/placed.png: $(BUILD_DIR)/%/placed.def
+	env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_init -exit flow/common/picture.tcl \
+	    > $(BUILD_DIR)/$*/picture.log 2>&1
+
+doc/images/%_placed.png: $(BUILD_DIR)/%/placed.png
+	@mkdir -p $(@D)
+	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
+
+# ----------------------------------------------------------------------------
+# Short names
+# ----------------------------------------------------------------------------
+.PHONY: $(addprefix floorplan-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
+        $(addprefix picture-,$(FLOW_LEVELS)) $(addprefix check-floorplan-,$(FLOW_LEVELS))
+
+$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: $(BUILD_DIR)/%/floorplan.odb
+$(addprefix place-,$(FLOW_LEVELS)): place-%: $(BUILD_DIR)/%/placed.odb
+$(addprefix picture-,$(FLOW_LEVELS)): picture-%: $(BUILD_DIR)/%/placed.png doc/images/%_placed.png
+
+$(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/placed.def
+	env FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	    SYNTH_NETLIST=$(CURDIR)/$(BUILD_DIR)/$*/synth.v \
+	    CHECK_DEF=$(CURDIR)/$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Used by the Makefile
+# ----------------------------------------------------------------------------
+# Continuous integration places the lane alone.
+FLOORPLAN_CHECK := check-floorplan-irc_lane
+FLOW_VIEWS      := $(PARTITION_VIEWS)

@@ -1,0 +1,50 @@
+# ============================================================================
+# setup.tcl
+# Top-level libraries, netlist and constraints
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/kit.tcl
+set_thread_count 4
+
+# Partitions come as placed abstracts, the PHY as its own views.
+set partition_dir $::env(BUILD_ROOT)
+set phy_dir       $::env(PHY_DIR)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+foreach lib $kit_libs {
+    read_liberty $lib
+}
+read_liberty $partition_dir/irc_lane/irc_lane_$kit_corner.lib
+read_liberty $partition_dir/irc_solver/irc_solver_$kit_corner.lib
+read_liberty $phy_dir/frontend_phy_$kit_corner.lib
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {[info exists ::env(START_DB)]} {
+    read_db $::env(START_DB)
+} else {
+    read_lef $kit_tech_lef
+    foreach lef $kit_cell_lefs {
+        read_lef $lef
+    }
+    read_lef $partition_dir/irc_lane/irc_lane.lef
+    read_lef $partition_dir/irc_solver/irc_solver.lef
+    read_lef $phy_dir/frontend_phy.lef
+    read_verilog $::env(NETLIST)
+    link_design sumas_irc
+}
+
+read_sdc $::env(SDC)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree is routed, not at the
+# kit's mean clock resistance.
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use $kit_dont_use
