@@ -453,8 +453,8 @@ def lane_outputs(set_words, sample_words):
 
     real = numpy.clip((real + (1 << 12)) >> 13, -(1 << 15), (1 << 15) - 1) & 0xFFFF
     imag = numpy.clip((imag + (1 << 12)) >> 13, -(1 << 15), (1 << 15) - 1) & 0xFFFF
-    layer_words = (imag << 16) | real
-    beats = (layer_words[:, 1::2] << 32) | layer_words[:, 0::2]
+    layer_words = ((imag << 16) | real).astype(numpy.uint64)
+    beats = (layer_words[:, 1::2] << numpy.uint64(32)) | layer_words[:, 0::2]
     return [int(word) for word in beats.reshape(-1)]
 
 # ============================================================================
