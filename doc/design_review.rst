@@ -1,0 +1,93 @@
+.. ============================================================================
+.. design_review.rst
+.. Plan review findings, fixes and covering tests
+.. ============================================================================
+
+=========================
+Sumas-IRC design review
+=========================
+
+1 Findings
+==========
+
+The plan of the Sumas-IRC specification was reviewed against the
+requirements before any design work. The reviewers had no part in the plan
+and worked concrete cases through it. Every finding below was shown with its
+failing case and fixed in the plan. Findings R1 to R21 come from the first
+review. S1 to S5 come from a second review of the plan after the interface
+was fixed. M1 was found by the pipeline model of the specification, section
+15, in its rules as first written. M2 and M3 are failing cases that the same
+model showed for the obvious alternatives of two of its rules. The table gives each failing case, its severity, the fix and the
+test or run that covers it.
+
+=====  ================================================  ========  ===============================================  ==================================
+ID     Failing case                                      Severity  Fix                                              Covered by
+=====  ================================================  ========  ===============================================  ==================================
+R1     the first subcarrier after a swap used weights    serious   the active bank is a level changed only in the   bench run workload, message model
+       of two sets                                                 gap, and the lane fetches its pending weights
+                                                                   again when it changes
+R2     a serving message split by the cutoff entered     serious   the port closes after the message in progress,   bench run straddle, message
+       the set half new                                            which is applied before the set                  model, pipeline model
+R3     a join offered 40 us before a boundary missed it  serious   the cutoff is 32,768 cycles before the boundary  bench run join_lead
+R4     a fifth join overwrote the next bundle's          serious   a neighbor mask, a join to an active slot        bench run wrong_slot, message
+       inverse, and a leave of an inactive slot trimmed            replaces it, a leave of an inactive slot is      model
+       a serving row                                               ignored, both set a status bit
+R5     the first set read unwritten memory, and a core   serious   a valid flag for each bundle, cleared with the   bench run partial_valid
+       reset left inverses of a cleared mask                       mask, zero weights for an invalid bundle
+R6     a link loss left a collector entry that never     serious   no credit while the link is down, the partial    bench run link_drop
+       drained, and throughput fell                                symbol ends and releases its space, credit
+                                                                   counts restart from zero
+R7     five SRAMs in a row did not fit the solver        serious   four upright columns in mirrored pairs           floorplan check script
+R8     a 51 x 100 um lane was 1.96:1                     serious   lanes of about 60 x 90 um, every outline at      floorplan check script
+                                                                   most 1.5:1
+R9     two 24 x 24 complex MACs could exceed the         serious   multipliers sized to their operands, and the     cell counts of the first synthesis
+       solver's 24,000 cells                                       planned size corrected after first synthesis     in the run records
+R10    the plan's utilization differed from the          serious   standard-cell utilization of the placeable area  floorplan check script
+       sign-off figure                                             at 54%, ``utilisation_pct`` reported beside it
+R11    the latency table left out the repeater stage     minor     13 of 16 cycles with equal depth for every lane  bench run workload
+R12    the ``est_`` pins had no horizontal route to the  minor     an estimate port stage in a west strip           floorplan check script, flat timing
+       solver                                                                                                       script
+R13    SRAM power was put under the PHY rail             minor     SRAMs load the core grid                         IR-drop run at the top, not yet run
+R14    one lane placement could not give both budgets    minor     longest delays from the farthest placement,      flat timing script
+                                                                   shortest from the nearest
+R15    a join's slot write needs a write mask, and the   minor     read, modify and write of 384 cycles a join,     bench run join_lead, bench run
+       kit's SRAM model ORs writes                                 corrected SRAM models for simulation             wrong_slot
+R16    a zero Schur complement has no reciprocal         minor     clamped to ``SCHUR_FLOOR`` and flagged           bench run partial_valid
+R17    a dropped creditless sample shifted every later   minor     accepted, counted and flagged                    bench run link_drop
+       port
+R18    a ring reset inside a frame misaligned the node   minor     idle cycles between frames, crossed writes       bench run ring_reset
+                                                                   applied, handshake ignored until the core side
+                                                                   is idle
+R19    the first strobe after reset had no cutoff        minor     the slot timer is idle until the first strobe,   bench run first_set, message model
+       before it                                                   which activates nothing
+R20    the estimate port accepted beats while the        minor     equal-depth reset branches, readies from         bench run core_reset, four-state
+       solver was in reset                                         registers held by the reset behind them          simulation
+R21    the longest loss-free north stall was not stated  minor     16,384 cycles, from the PHY's buffer             bench run north_stall
+S1     a north stall across ``slot_strobe`` changed the  serious   the flip stays pending until the symbol ends,    bench run north_stall, message
+       weights in mid-symbol                                       and the next symbol's credits return only after  model
+                                                                   the lanes fetch again
+S2     after a core reset in mid-message a data beat     serious   ``est_first``, and beats are discarded until it  bench run core_reset, message model
+       was taken as a header
+S3     the top grid's IR check had no load for the       serious   each partition's measured power, SRAMs           IR-drop run at the top, not yet run
+       partitions                                                  included, is a load at its supply pins
+S4     after a link loss the next symbol started with    serious   ``sample_restart`` to the lanes                  bench run link_drop
+       two wrong weights
+S5     samples after a mid-symbol link return had no     serious   samples discarded until ``rx_first``, with       bench run link_drop
+       position                                                    their credits returned
+M1     a header taken in the first cycle of the cutoff,  serious   the weight engine starts only when the solver's  pipeline model, bench run straddle
+       while the registered ``est_ready`` was still                ``est_ready`` register is low, and such a
+       high, was applied during the set                            header is applied before the set
+M2     a late write of a set abandoned at a strobe       serious   ``set_done`` rises only for the current set      pipeline model, bench run first_set
+       raised ``set_done`` in the next slot, and an                after its last write, and a strobe returns the
+       incomplete set became active                                weight engine to idle
+M3     ``set_done`` raised at the last read let a flip   serious   ``set_done`` rises after the last lane word has  pipeline model, bench run first_set
+       activate a bank whose last word was still to be             been written
+       written
+=====  ================================================  ========  ===============================================  ==================================
+
+2 Open items
+============
+
+The IR-drop run at the top, the flat timing script, the floorplan check
+script and the first synthesis had not run when this table was written. The
+result of every covering run is recorded with the runs.

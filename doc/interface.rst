@@ -1,0 +1,461 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, messages, register ring and registers
+.. ============================================================================
+
+=====================
+Sumas-IRC interface
+=====================
+
+1 Design
+========
+
+Sumas-IRC takes port samples from the front-end PHY at its south edge,
+channel estimates and neighbor-cell joins and leaves at its west edge, and
+slot and symbol strobes and the register ring at its east edge. It sends two
+combined layers a beat to the fronthaul compressor at its north edge. Every
+data port uses a valid and ready handshake, except the PHY's receive port,
+which uses credits. This document states what is seen at the ports and
+registers. The design itself is described in the Sumas-IRC specification.
+
+A transfer takes place in a cycle in which valid and ready are both high.
+A source holds valid and its data until the transfer, and ready may change in
+any cycle. Every ready and every credit is driven from a register. All
+signals are active high except the resets.
+
+2 Top ports
+===========
+
+The ports of ``sumas_irc`` are listed below. The delay budgets are given in
+the Sumas-IRC specification, section 11.
+
+====================  ====  =====  ============  =====  ===========================================================
+Port                  Dir   Width  Clock         Edge   Meaning
+====================  ====  =====  ============  =====  ===========================================================
+``clk``               in    1                    east   core clock, 983.04 MHz
+``rst_n``             in    1                    east   core reset, active low, asynchronous at the pin
+``ring_clk``          in    1                    east   register ring clock, 100 MHz
+``ring_rst_n``        in    1                    east   ring reset, active low, asynchronous at the pin
+``est_valid``         in    1      ``clk``       west   estimate beat valid
+``est_ready``         out   1      ``clk``       west   estimate beat accepted
+``est_data``          in    128    ``clk``       west   estimate beat
+``est_first``         in    1      ``clk``       west   the beat is a message header
+``est_last``          in    1      ``clk``       west   the beat is the last of its message
+``layer_valid``       out   1      ``clk``       north  layer beat valid
+``layer_ready``       in    1      ``clk``       north  the compressor accepts the beat
+``layer_data``        out   64     ``clk``       north  two layers, packed as in section 4
+``layer_first``       out   1      ``clk``       north  beat 0 of subcarrier 0 of a symbol
+``slot_strobe``       in    1      ``clk``       east   one-cycle pulse at a slot boundary, between symbols
+``symbol_strobe``     in    1      ``clk``       east   one-cycle pulse at each symbol start
+``ring_in_valid``     in    1      ``ring_clk``  east   ring word valid
+``ring_in_data``      in    16     ``ring_clk``  east   ring word
+``ring_out_valid``    out   1      ``ring_clk``  east   ring word valid
+``ring_out_data``     out   16     ``ring_clk``  east   ring word
+``scan_en``           in    1                    south  scan shift enable
+``scan_in``           in    24                   south  scan chain inputs
+``scan_out``          out   24                   south  scan chain outputs
+====================  ====  =====  ============  =====  ===========================================================
+
+Scan chain ``4q + c`` is chain c of lane q (chains 0 to 15). Chains 16 to 19
+are the solver's chains 0 to 3, chains 20 to 22 the top's core chains and
+chain 23 the top's ring chain.
+
+A north beat k (k = 0 to 3) of a subcarrier carries lane k's 64-bit result,
+so one subcarrier takes four beats. Beats are sent in order 0 to 3 and
+subcarriers in order 0 to 863.
+
+3 PHY pins
+==========
+
+The PHY ``frontend_phy`` is placed as ``u_phy`` inside the top, so its pins
+are internal. Its pins are listed below, with directions as seen from the
+PHY.
+
+=============  ====  =====  ================================================================
+Pin            Dir   Width  Meaning
+=============  ====  =====  ================================================================
+``clk``        in    1      core clock
+``rst_n``      in    1      reset from the core reset tree, synchronous to ``clk``
+``rx_valid``   out   1      a sample this cycle
+``rx_first``   out   1      the sample is subcarrier 0, port 0 of a symbol
+``rx_data``    out   32     ``{Q[15:0], I[15:0]}`` of one port
+``rx_credit``  in    1      one-cycle pulse, one credit
+``link_up``    out   1      level, the die-to-die link is up
+``VDDPHY``     in           own 0.7 V supply
+``VSS``        in           common ground
+=============  ====  =====  ================================================================
+
+The timing of the pins is referred to the clock at the PHY's ``clk`` pin and
+is given below.
+
+=============================================  ========  ==========
+Pins                                           Arc       Figure
+=============================================  ========  ==========
+``rx_valid``, ``rx_first``, ``rx_data``,       valid     661 ps
+``link_up``                                    hold      30 ps
+``rx_credit``, ``rst_n``                       setup     661 ps
+                                               hold      30 ps
+=============================================  ========  ==========
+
+The PHY receives samples from the die-to-die link at one port a cycle during
+the active part of a symbol and holds them in a receive buffer of 16,384
+samples. It sends a sample only while it holds a credit, and each
+``rx_credit`` pulse adds one credit. No credit counts while ``link_up`` is
+low, and when the link returns both sides restart their credit counts from
+zero. After a return the PHY may resume in mid-symbol. A reset of the PHY
+clears its credits and its buffer.
+
+4 Lane ports
+============
+
+The ports of ``irc_lane`` are listed below. Every port is in the ``clk``
+domain and is registered inside the lane.
+
+===================  ====  =====  ===================================================================
+Port                 Dir   Width  Meaning
+===================  ====  =====  ===================================================================
+``clk``              in    1      core clock
+``rst_n``            in    1      synchronous reset from the top's reset tree, active low
+``scan_en``          in    1      scan shift enable
+``scan_in``          in    4      scan chain inputs
+``scan_out``         out   4      scan chain outputs
+``sample_valid``     in    1      a sample this cycle
+``sample_data``      in    32     ``{Q[15:0], I[15:0]}``
+``sample_first``     in    1      first sample of a symbol
+``sample_port``      in    5      the sample's port
+``sample_bundle``    in    3      the sample's bundle, subcarrier / 144
+``sample_bank``      in    1      active weight bank, changes only between symbols
+``sample_active``    in    1      a weight set is active, the lane outputs zeros while low
+``sample_restart``   in    1      pulse, the expected position returns to bundle 0, port 0
+``weight_write``     in    1      write this lane's shadow bank
+``weight_bank``      in    1      bank written
+``weight_address``   in    8      bundle * 32 + port
+``weight_data``      in    64     weight word, packed as below
+``layer_valid``      out   1      pulse, once a subcarrier after port 31
+``layer_data``       out   64     results, packed as below
+``layer_error``      out   1      pulse, a mispredicted weight or a write into the active bank
+===================  ====  =====  ===================================================================
+
+Lane q carries layers 2q and 2q+1. Its weight and result words are packed as
+given below.
+
+=========  =====================
+Bits       Field
+=========  =====================
+[63:48]    layer 2q+1, Q
+[47:32]    layer 2q+1, I
+[31:16]    layer 2q, Q
+[15:0]     layer 2q, I
+=========  =====================
+
+The lane fetches each weight two samples ahead from its expected position,
+which advances with every sample. A change of ``sample_bank`` or a
+``sample_restart`` makes the lane fetch its pending weights again. The top
+leaves at least 8 cycles without a sample after either. ``layer_error``
+pulses when a sample's port, bundle or bank differs from its fetched
+weight's, and when a write addresses the active bank, which is then dropped.
+
+5 Solver ports
+==============
+
+The ports of ``irc_solver`` are listed below. Every port is in the ``clk``
+domain.
+
+==========================  ====  =====  ====================================================================
+Port                        Dir   Width  Meaning
+==========================  ====  =====  ====================================================================
+``clk``                     in    1      core clock
+``rst_n``                   in    1      synchronous reset from the top's reset tree, active low
+``scan_en``                 in    1      scan shift enable
+``scan_in``                 in    4      scan chain inputs
+``scan_out``                out   4      scan chain outputs
+``est_valid``               in    1      from the top's estimate port stage
+``est_ready``               out   1      from a register
+``est_data``                in    128    estimate beat
+``est_first``               in    1      header
+``est_last``                in    1      last beat
+``weight_write``            out   4      write enable, bit q for lane q
+``weight_bank``             out   1      bank written, equal to ``set_bank`` while writing
+``weight_address``          out   8      bundle * 32 + port
+``weight_data``             out   64     weight word, packed as in section 4
+``set_cutoff``              in    1      level, the cutoff is raised and no flip is pending
+``set_bank``                in    1      the shadow bank, stable while ``set_cutoff`` is high
+``set_done``                out   1      level, a complete set is in the shadow banks
+``cfg_floor``               in    24     Schur complement floor, from ``SCHUR_FLOOR``
+``status_neighbor_mask``    out   4      active neighbor slots
+``status_bundle_valid``     out   6      valid bundles
+``status_event``            out   5      one-cycle pulses, bits [4:0] of ``STATUS``
+``status_busy``             out   1      a message is received or applied, or a set is written
+==========================  ====  =====  ====================================================================
+
+``set_done`` rises after the last lane word of the set has been written and
+falls when ``set_cutoff`` falls. The weight engine starts only when the
+solver's ``est_ready`` register is low and no beat is taken in that cycle.
+
+6 Estimate messages
+===================
+
+6.1 Beats and framing
+---------------------
+
+A message is a header beat with ``est_first`` high followed by its data
+beats, and its last beat has ``est_last`` high. The message types and their
+lengths are listed below.
+
+=====  =========  =====================================  =====================
+Type   Message    Header fields                          Beats with header
+=====  =========  =====================================  =====================
+1      serving    [122:120] bundle, [23:0] noise         65
+                  variance
+2      join       [117:116] slot                         49
+3      leave      [117:116] slot                         1
+=====  =========  =====================================  =====================
+
+The type is in header bits [127:124]. The noise variance is unsigned with an
+LSB of 2^-16. Header bits that no field uses are reserved, must be zero and
+are ignored. A leave carries ``est_last`` on its header.
+
+The data beats are laid out as given below. Every estimate is a 32-bit
+complex value ``{Q[15:0], I[15:0]}`` in Q0.15, and field m (m = 0 to 3)
+occupies bits [32m+31:32m].
+
+=========  ================  ======================================================
+Message    Beat              Field m
+=========  ================  ======================================================
+serving    2p (p = 0..31)    serving layer m of port p
+serving    2p + 1            serving layer 4 + m of port p
+join       t (t = 0..47)     the slot's estimate at address a = 4t + m, that is
+                             bundle a / 32 and port a % 32
+=========  ================  ======================================================
+
+6.2 Acceptance and pacing
+-------------------------
+
+The port takes one message at a time. After a header it accepts that
+message's data beats, serving beats at up to one a cycle and join beats at
+most one every 8 cycles, since each join beat is written by read, modify and
+write. After the last beat the port takes no beat until the message has been
+applied. The port stage at the top holds up to two beats, so ``est_ready`` at
+the pins can stay high for two beats after the solver stops accepting.
+
+6.3 Errors
+----------
+
+The parser counts the beats of each message from its type. The cases that
+break the framing are handled as listed below.
+
+===========================================================  ================================================  ========
+Case                                                          Outcome                                           Status
+===========================================================  ================================================  ========
+type 0 or 4 to 15, or a serving bundle of 6 or 7              the message is discarded up to the next           bit 4,
+                                                              ``est_first``                                     bit 3
+``est_last`` on a beat that is not the last by count          the beat is taken as data, the count decides      bit 4
+``est_first`` on a data beat                                  the beat is taken as data, the count decides      bit 4
+``est_last`` missing on the last beat by count                the message ends by count                         bit 4
+a beat without ``est_first`` where a header is expected       the beat is discarded                             bit 3
+any beat after a core reset, before one with ``est_first``    the beat is discarded                             bit 3
+===========================================================  ================================================  ========
+
+7 Register ring
+===============
+
+7.1 Frames
+----------
+
+The ring carries 16-bit words. A frame is three consecutive words with
+``ring_in_valid`` high, and frames are separated by at least one idle cycle.
+The words of a frame are listed below.
+
+=====  =========  ===============================================================
+Word   Bits       Field
+=====  =========  ===============================================================
+0      [15:14]    operation, 0 read, 1 write, 2 response OK, 3 response error
+0      [13:8]     hop count
+0      [7:0]      register address
+1      [15:0]     data [31:16]
+2      [15:0]     data [15:0]
+=====  =========  ===============================================================
+
+7.2 Node behaviour
+------------------
+
+The node forwards a request whose hop count is not zero with the count less
+one, and forwards a response unchanged. It answers a request whose hop count
+is zero by replacing the frame with a response. The response carries
+operation 2 and the read data, or the written data for a write. It carries
+operation 3 and zero data for an unknown address, for a write to a read-only
+register and while the core domain is in reset. The response frame leaves the
+node at most 8 ``ring_clk`` cycles after the request's last word. Between the
+request and its response the node sends idle cycles. At most one frame is
+outstanding on the ring, so the controller sends a frame only after the
+previous response has returned. The node realigns on every idle cycle, and a
+frame shorter than three words is dropped.
+
+8 Registers
+===========
+
+8.1 Register map
+----------------
+
+The registers are 32 bits wide and lie in the core domain. They are listed
+below.
+
+=======  ================  ======  ===============  ==============================================================
+Address  Name              Access  Reset            Meaning
+=======  ================  ======  ===============  ==============================================================
+0x00     ``ID``            RO      0x5349_5243      identification
+0x01     ``SLOT_PERIOD``   RW      491,520          cycles from one ``slot_strobe`` to the next
+0x02     ``CUTOFF_LEAD``   RW      32,768           the cutoff is raised this many cycles before the next boundary
+0x03     ``SCHUR_FLOOR``   RW      1,024            Schur complement floor, Q7.16 in [23:0], [31:24] read as zero
+0x04     ``STATUS``        W1C     0                sticky status bits, section 8.2
+0x05     ``STATE``         RO      0                current state, section 8.3
+0x06     ``CREDITLESS``    RO      0                samples accepted without a credit, [15:0], saturating
+0x07     ``SYMBOL_COUNT``  RO      0                ``symbol_strobe`` pulses since the last ``slot_strobe``, [7:0],
+                                                    saturating
+=======  ================  ======  ===============  ==============================================================
+
+The slot timer reads ``SLOT_PERIOD`` and ``CUTOFF_LEAD`` at each
+``slot_strobe``, so a write applies from the next slot. The solver reads
+``SCHUR_FLOOR`` at the start of each message's apply. A read returns the
+value in the core cycle in which the request crosses into the core.
+
+8.2 Status bits
+---------------
+
+Each bit of ``STATUS`` is set by its event and cleared by writing a one to it.
+The bits are listed below.
+
+=====  ===========================================================================
+Bit    Event
+=====  ===========================================================================
+0      a join replaced an active slot
+1      a leave of an inactive slot was ignored
+2      a Schur complement was clamped to ``SCHUR_FLOOR``
+3      estimate beats were discarded while the parser sought ``est_first``
+4      an estimate message broke its format
+5      a ``slot_strobe`` found the cutoff raised and no complete set
+6      a sample arrived without a credit
+7      a lane flagged a mispredicted weight or a write into its active bank
+8      a link loss ended a symbol
+=====  ===========================================================================
+
+Bits [31:9] read as zero.
+
+8.3 State bits
+--------------
+
+The fields of ``STATE`` are listed below. Every other bit reads as zero.
+
+========  ============================================
+Bits      Field
+========  ============================================
+[3:0]     neighbor mask
+[9:4]     bundle valid flags
+[12]      active bank
+[13]      a weight set is active
+[14]      ``link_up``
+[15]      the solver is busy
+[16]      a bank flip is pending
+========  ============================================
+
+9 Outcomes where requests meet
+==============================
+
+9.1 Weight banks
+----------------
+
+Each lane reads only its active bank and the solver writes only the shadow
+bank, ``set_bank``, the inverse of the active bank. A set is written only
+while ``set_cutoff`` is high, and ``set_cutoff`` is low while a flip is
+pending, so the bank that is being written is never made active before its
+last word is written. A flip takes place only after ``set_done`` has risen,
+and ``set_done`` rises after the last word is written. A write that
+addresses a lane's active bank is dropped, pulses ``layer_error`` and sets
+``STATUS`` bit 7.
+
+9.2 Messages against the cutoff
+-------------------------------
+
+A header that the solver accepts while ``set_cutoff`` is low is applied
+before the set that the cutoff starts, and so is a header accepted in the
+first cycle of ``set_cutoff``, since the solver's ``est_ready`` is a
+register. The message in progress at the cutoff is completed and applied
+before the set. A header that arrives later waits until the strobe and is in
+the next slot's set. At the pins, a join or leave offered at least 39,321
+cycles before a slot boundary is applied at that boundary, and one offered
+after the cutoff is applied at the next boundary. For a header offered in
+between, the outcome depends on the length of the message in progress.
+
+9.3 Joins and leaves of the wrong slot
+--------------------------------------
+
+A join to an active slot replaces it. Its position is trimmed from every
+valid bundle, the slot moves to the last position of the table, its
+estimates are replaced by the message's and every valid bundle is bordered
+with them. ``STATUS`` bit 0 is set. A leave of an inactive slot changes
+nothing else and sets ``STATUS`` bit 1. Both messages still count in the
+order of messages.
+
+9.4 Register write against a status update
+------------------------------------------
+
+A ``STATUS`` event in the same cycle as a write that clears the same bit
+wins, and the bit stays set. Bits that the write does not clear are not
+changed. A write to ``SLOT_PERIOD`` or ``CUTOFF_LEAD`` in the cycle of a
+``slot_strobe`` is not seen at that strobe and applies from the next one.
+
+9.5 Ring accesses and resets
+----------------------------
+
+A ring access that meets a core reset is answered with operation 3 and has
+no effect, whether it arrives during the reset or waits to cross into the
+core when the reset begins. An access that crosses into the core after the
+reset has ended is served normally, also in the first cycle after it.
+
+A ring reset in mid-frame clears the node and drops the partial frame. A
+write that has already crossed into the core is applied and gets no
+response, and one that has not crossed is dropped. After the reset the node
+ignores the handshake until the core side is idle. The node samples
+``ring_in_valid`` also during reset, so a frame that starts in the first
+cycle after the reset ends is received when the cycle before it was idle.
+The controller detects a lost response by its own timeout and repeats the
+frame.
+
+9.6 Samples, link and north port
+--------------------------------
+
+A sample that arrives without a credit is accepted and combined, counted in
+``CREDITLESS`` and flagged in ``STATUS`` bit 6. Its results are stored if a
+collector entry is free and are otherwise dropped. The collector is never
+full while the PHY keeps to its credits.
+
+A link loss ends the partial subcarrier and symbol. The partial subcarrier
+gives no north beats, the subcarriers already complete are sent, and
+``STATUS`` bit 8 is set. No credit is returned while ``link_up`` is low.
+When the link returns, samples before the next ``rx_first`` are discarded
+and their credits are returned, and the next symbol starts from bundle 0 and
+port 0 with the weights it would have had without the loss.
+
+A north stall that holds a symbol across ``slot_strobe`` makes the flip wait
+until that symbol's last sample has been captured. The next symbol's
+credits are returned only after the flip and 8 further cycles. A stall of up
+to 16,384 cycles loses no sample.
+
+9.7 Strobes
+-----------
+
+A ``slot_strobe`` in a slot whose cutoff was raised, while ``set_done`` is
+low, keeps the old set active, abandons the set in progress and sets
+``STATUS`` bit 5. A ``slot_strobe`` before its slot's cutoff, and the first
+one after a core reset, activate nothing and set no bit. A ``slot_strobe``
+and a ``symbol_strobe`` in the same cycle leave ``SYMBOL_COUNT`` at 1.
+
+9.8 First cycle after a reset
+-----------------------------
+
+In the first cycle after the core reset ends, ``est_ready`` and
+``layer_valid`` are still low, and a beat offered then is held by its source
+and accepted from the second cycle. The first ``rx_credit`` can be returned
+in that first cycle. A ``slot_strobe`` in that cycle is the first boundary
+after the reset. After the ring reset ends, the outcome for a frame in the
+first cycle is given in section 9.5.
