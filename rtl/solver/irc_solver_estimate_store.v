@@ -36,8 +36,8 @@ module irc_solver_estimate_store (
     // ========================================================================
 
     // Each of the beat's four addresses is read, then written one cycle later
-    // with the slot's field replaced; the read data goes straight back to the
-    // write port because no other access comes between.
+    // with the slot's field replaced. The read data goes straight back to the
+    // write port, because no other access comes between.
     reg [2:0] join_step;
     reg       join_active;
 

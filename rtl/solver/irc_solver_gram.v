@@ -40,6 +40,9 @@ module irc_solver_gram (
     // Clock gate
     // ========================================================================
 
+    // The gate stays open during reset, because every register here resets
+    // synchronously.
+
     wire gated_clk;
     wire clock_enable;
 
@@ -91,7 +94,10 @@ module irc_solver_gram (
     end
 
     always @(posedge gated_clk) begin
-        if (state == STATE_IDLE && job_start) begin
+        if (!rst_n) begin
+            bundle <= 3'd0;
+            column <= 4'd0;
+        end else if (state == STATE_IDLE && job_start) begin
             bundle <= job_bundle;
             column <= job_column;
         end

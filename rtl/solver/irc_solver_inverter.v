@@ -73,6 +73,9 @@ module irc_solver_inverter (
     // Clock gate
     // ========================================================================
 
+    // The gate stays open during reset, because every register here resets
+    // synchronously.
+
     reg  [4:0] state;
     wire       pipeline_empty;
     wire       gated_clk;
@@ -202,7 +205,7 @@ module irc_solver_inverter (
     assign bundle_base  = bundle == 3'd1 || bundle == 3'd4 ? 8'd78 : bundle == 3'd2 || bundle == 3'd5 ? 8'd156 : 8'd0;
     assign memory_store = bundle >= 3'd3;
 
-    // Column and three files
+    // Gram column and the two operand files
     reg [47:0] column_file [0:11];
     reg [47:0] left_file   [0:11];
     reg [47:0] right_file  [0:11];
@@ -335,7 +338,9 @@ module irc_solver_inverter (
                 conjugate_a = inner > position;
             end
 
-            // B[a][b] -= w[a] Bf[j][b], moved down past j
+            // B[a][b] -= w[a] Bf[j][b], moved down past j. The update can run
+            // in place, because reads go up in address and each write lands
+            // at or below the address of its own read.
             STATE_T_ISSUE: begin
                 issue_valid  = 1'b1;
                 issue_read   = 1'b1;
@@ -518,7 +523,12 @@ module irc_solver_inverter (
 
     // Step parameters
     always @(posedge gated_clk) begin
-        if (state == STATE_IDLE && column_valid) begin
+        if (!rst_n) begin
+            trimming <= 1'b0;
+            bundle   <= 3'd0;
+            size     <= 4'd0;
+            position <= 4'd0;
+        end else if (state == STATE_IDLE && column_valid) begin
             trimming <= 1'b0;
             bundle   <= column_bundle;
             size     <= column_index;
@@ -532,14 +542,38 @@ module irc_solver_inverter (
     end
 
     // Column copy from the Gram engine
-    integer entry;
+    function [23:0] column_real;
+        input [575:0] entries;
+        input [3:0]   index;
+        begin
+            case (index)
+                4'd0:    column_real = entries[23:0];
+                4'd1:    column_real = entries[71:48];
+                4'd2:    column_real = entries[119:96];
+                4'd3:    column_real = entries[167:144];
+                4'd4:    column_real = entries[215:192];
+                4'd5:    column_real = entries[263:240];
+                4'd6:    column_real = entries[311:288];
+                4'd7:    column_real = entries[359:336];
+                4'd8:    column_real = entries[407:384];
+                4'd9:    column_real = entries[455:432];
+                4'd10:   column_real = entries[503:480];
+                default: column_real = entries[551:528];
+            endcase
+        end
+    endfunction
+
+    integer     entry;
+    wire [23:0] diagonal_real;
+
+    assign diagonal_real = column_real(column_entries, column_index);
 
     always @(posedge gated_clk) begin
         if (column_take) begin
             for (entry = 0; entry < 12; entry = entry + 1) begin
                 column_file[entry] <= column_entries[48*entry +: 48];
             end
-            diagonal <= column_entries[48*column_index +: 24];
+            diagonal <= diagonal_real;
         end
     end
 
@@ -599,15 +633,20 @@ module irc_solver_inverter (
         write_address_1 <= issue_write_address;
     end
 
+    // Positions stop at 11, and the clamps keep the reads inside the files
+    wire [3:0]  file_index_a;
+    wire [3:0]  file_index_b;
     wire [47:0] operand_a;
     reg  [47:0] operand_b;
 
-    assign operand_a = source_a_1 == SOURCE_A_LEFT ? left_file[index_a_1] : memory_read_data;
+    assign file_index_a = index_a_1 > 4'd11 ? 4'd11 : index_a_1;
+    assign file_index_b = index_b_1 > 4'd11 ? 4'd11 : index_b_1;
+    assign operand_a    = source_a_1 == SOURCE_A_LEFT ? left_file[file_index_a] : memory_read_data;
 
     always @(*) begin
         case (source_b_1)
-            SOURCE_B_COLUMN: operand_b = column_file[index_b_1];
-            SOURCE_B_RIGHT:  operand_b = right_file[index_b_1];
+            SOURCE_B_COLUMN: operand_b = column_file[file_index_b];
+            SOURCE_B_RIGHT:  operand_b = right_file[file_index_b];
             default:         operand_b = {24'd0, scale};
         endcase
     end
@@ -768,7 +807,7 @@ module irc_solver_inverter (
         end
     end
 
-    // Left file: row j in a trim, u after its last sum
+    // Left file holds row j in a trim, u after its last sum
     always @(posedge gated_clk) begin
         if (valid_4 && kind_4 == KIND_X) begin
             left_file[destination_4] <= old_4;
@@ -777,10 +816,10 @@ module irc_solver_inverter (
         end
     end
 
-    // Pivot: d at a first step, the Schur complement, or B[j][j] in a trim
+    // Pivot from d at a first step, the Schur complement, or B[j][j] in a trim
     always @(posedge gated_clk) begin
         if (column_take) begin
-            pivot <= column_entries[48*column_index +: 24];
+            pivot <= diagonal_real;
         end else if (valid_4 && kind_4 == KIND_X && destination_4 == position) begin
             pivot <= old_4[23:0];
         end else if (valid_5 && kind_5 == KIND_C && last_5) begin

@@ -55,7 +55,9 @@ module irc_solver_parser (
 
     localparam [7:0] NOISE_ADDRESS = 8'd192;
 
-    // Cycles of est_ready low after a join beat, for its read-modify-write
+    // A join beat is taken at most once in eight cycles, the time of the
+    // read-modify-write of its four words. The count runs out one cycle
+    // before est_ready rises.
     localparam [2:0] JOIN_PACE = 3'd6;
 
     reg [2:0] state;

@@ -83,6 +83,11 @@ module irc_solver_sequencer (
     assign size           = 4'd8 + {1'b0, count};
     assign port_open      = state == STATE_IDLE && !cutoff;
 
+    // Bundle 6 ends a loop over the bundles
+    wire [7:0] bundle_flags;
+
+    assign bundle_flags = {2'b00, bundle_valid};
+
     // Engines free for the next job
     wire gram_ready;
     wire inverter_ready;
@@ -114,9 +119,18 @@ module irc_solver_sequencer (
             table_1         <= 2'd0;
             table_2         <= 2'd0;
             table_3         <= 2'd0;
+            kind            <= 2'd0;
+            target_bundle   <= 3'd0;
+            target_slot     <= 2'd0;
+            bundle          <= 3'd0;
+            column          <= 4'd0;
             message_applied <= 1'b0;
             gram_start      <= 1'b0;
+            gram_bundle     <= 3'd0;
+            gram_column     <= 4'd0;
             trim_start      <= 1'b0;
+            trim_bundle     <= 3'd0;
+            trim_position   <= 4'd0;
             weight_start    <= 1'b0;
             weight_abort    <= 1'b0;
             event_replaced  <= 1'b0;
@@ -171,7 +185,7 @@ module irc_solver_sequencer (
                 STATE_TRIM: begin
                     if (bundle == 3'd6) begin
                         state <= STATE_TRIM_WAIT;
-                    end else if (!bundle_valid[bundle]) begin
+                    end else if (!bundle_flags[bundle]) begin
                         bundle <= bundle + 3'd1;
                     end else if (inverter_ready) begin
                         trim_start    <= 1'b1;
@@ -220,7 +234,7 @@ module irc_solver_sequencer (
                 STATE_BORDER: begin
                     if (bundle == 3'd6) begin
                         state <= STATE_WAIT;
-                    end else if (!bundle_valid[bundle]) begin
+                    end else if (!bundle_flags[bundle]) begin
                         bundle <= bundle + 3'd1;
                     end else if (gram_ready) begin
                         gram_start  <= 1'b1;

@@ -48,6 +48,9 @@ module irc_solver_weight (
     // Clock gate
     // ========================================================================
 
+    // The gate stays open during reset, because every register here resets
+    // synchronously.
+
     reg  [2:0] state;
     reg        loading;
     wire       busy;
@@ -95,6 +98,7 @@ module irc_solver_weight (
     reg [3:0] column;
     reg [4:0] load_count;
 
+    wire [7:0] bundle_flags;
     wire [3:0] size_last;
     wire       port_issue;
     wire       zero_issue;
@@ -102,12 +106,15 @@ module irc_solver_weight (
     wire       bundle_end;
     wire       load_ready;
 
-    assign size_last  = size - 4'd1;
-    assign port_issue = state == STATE_PORTS;
-    assign zero_issue = state == STATE_ZERO;
-    assign ports_end  = port_issue && port == 5'd31 && column == size_last;
-    assign bundle_end = zero_issue && port == 5'd31;
-    assign load_ready = load_count > {1'b0, size};
+    assign bundle_flags = {2'b00, bundle_valid};
+    assign size_last    = size - 4'd1;
+    assign port_issue   = state == STATE_PORTS;
+    assign zero_issue   = state == STATE_ZERO;
+    assign ports_end    = port_issue && port == 5'd31 && column == size_last;
+    assign bundle_end   = zero_issue && port == 5'd31;
+    // The port loop starts once the loads lead it by n + 1, since loads
+    // alternate between the two rows and the loop reads one entry a cycle.
+    assign load_ready   = load_count > {1'b0, size};
 
     always @(posedge gated_clk) begin
         if (!rst_n || abort) begin
@@ -132,7 +139,7 @@ module irc_solver_weight (
                     column <= 4'd0;
                     if (bundle == 3'd6) begin
                         state <= STATE_DRAIN;
-                    end else if (bundle_valid[bundle]) begin
+                    end else if (bundle_flags[bundle]) begin
                         state <= STATE_WAIT;
                     end else begin
                         state <= STATE_ZERO;
@@ -175,13 +182,15 @@ module irc_solver_weight (
     end
 
     always @(posedge gated_clk) begin
-        if (start) begin
+        if (!rst_n) begin
+            weight_bank <= 1'b0;
+        end else if (start) begin
             weight_bank <= set_bank;
         end
     end
 
     // ========================================================================
-    // Row loads: Bf[2q][j] and Bf[2q+1][j] into the row cache
+    // Row loads of Bf[2q][j] and Bf[2q+1][j]
     // ========================================================================
 
     reg       load_row;
@@ -193,7 +202,7 @@ module irc_solver_weight (
     wire [3:0] load_high;
     wire [7:0] bundle_base;
 
-    assign load_start  = state == STATE_NEXT && bundle != 3'd6 && bundle_valid[bundle];
+    assign load_start  = state == STATE_NEXT && bundle_flags[bundle];
     assign load_layer  = {1'b0, lane, load_row};
     assign load_low    = load_layer < load_column ? load_layer : load_column;
     assign load_high   = load_layer < load_column ? load_column : load_layer;
@@ -245,7 +254,9 @@ module irc_solver_weight (
         load_conjugate_1 <= load_layer > load_column;
     end
 
-    // Conjugate flag kept beside each raw inverse word
+    // Each raw inverse word is kept with a conjugate flag, and the multiplier
+    // applies it, because the conjugate of an imaginary part of -2^23 does
+    // not fit 24 bits.
     reg [48:0] row_cache_0 [0:11];
     reg [48:0] row_cache_1 [0:11];
 
@@ -324,6 +335,11 @@ module irc_solver_weight (
         select_1  <= select;
     end
 
+    // Positions stop at 11, and the clamp keeps the read inside the cache
+    wire [3:0] cache_index;
+
+    assign cache_index = column_1 > 4'd11 ? 4'd11 : column_1;
+
     reg [127:0] estimate_word;
     reg [31:0]  estimate;
 
@@ -370,8 +386,8 @@ module irc_solver_weight (
         lane_2           <= lane_1;
         address_2        <= address_1;
         operand_estimate <= estimate;
-        operand_row_0    <= row_cache_0[column_1];
-        operand_row_1    <= row_cache_1[column_1];
+        operand_row_0    <= row_cache_0[cache_index];
+        operand_row_1    <= row_cache_1[cache_index];
     end
 
     // ========================================================================
