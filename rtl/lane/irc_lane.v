@@ -66,6 +66,9 @@ module irc_lane (
 
     wire        read_enable;
     wire [7:0]  read_address;
+    wire        copy_read_enable;
+    wire [7:0]  copy_read_address;
+    wire        shadow_write;
     wire        active_bank;
     wire        head_valid;
     wire [63:0] head_weight;
@@ -74,36 +77,46 @@ module irc_lane (
     wire [63:0] bank_b_data;
 
     irc_lane_fetch u_fetch (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .scan_en        (scan_en),
-        .sample_valid   (sample_valid),
-        .sample_first   (sample_first),
-        .sample_bank    (sample_bank),
-        .sample_restart (sample_restart),
-        .read_data_a    (bank_a_data),
-        .read_data_b    (bank_b_data),
-        .read_enable    (read_enable),
-        .read_address   (read_address),
-        .active_bank    (active_bank),
-        .head_valid     (head_valid),
-        .head_weight    (head_weight),
-        .head_tag       (head_tag)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .sample_valid      (sample_valid),
+        .sample_first      (sample_first),
+        .sample_bank       (sample_bank),
+        .sample_restart    (sample_restart),
+        .shadow_write      (shadow_write),
+        .write_address     (write_address),
+        .read_data_a       (bank_a_data),
+        .read_data_b       (bank_b_data),
+        .read_enable       (read_enable),
+        .read_address      (read_address),
+        .copy_read_enable  (copy_read_enable),
+        .copy_read_address (copy_read_address),
+        .active_bank       (active_bank),
+        .head_valid        (head_valid),
+        .head_weight       (head_weight),
+        .head_tag          (head_tag)
     );
 
     // ------------------------------------------------------------------------
     // Weight banks
     // ------------------------------------------------------------------------
 
-    // Reads go to the active bank and writes only to the other, so a bank
-    // never sees both in one cycle.
-    wire       write_drop    = write_valid & (write_bank == active_bank);
-    wire       bank_a_write  = write_valid & ~write_bank & active_bank;
-    wire       bank_b_write  = write_valid & write_bank & ~active_bank;
-    wire       bank_a_enable = bank_a_write | (read_enable & ~active_bank);
-    wire       bank_b_enable = bank_b_write | (read_enable & active_bank);
-    wire [7:0] bank_a_address = bank_a_write ? write_address : read_address;
-    wire [7:0] bank_b_address = bank_b_write ? write_address : read_address;
+    // Writes go only to the shadow bank. The copies of its words 0 and 1
+    // are read in cycles without a write, so a bank never sees both.
+    wire       write_drop     = write_valid & (write_bank == active_bank);
+    wire       bank_a_write   = write_valid & ~write_bank & active_bank;
+    wire       bank_b_write   = write_valid & write_bank & ~active_bank;
+    wire       bank_a_read    = active_bank ? copy_read_enable : read_enable;
+    wire       bank_b_read    = active_bank ? read_enable : copy_read_enable;
+    wire       bank_a_enable  = bank_a_write | bank_a_read;
+    wire       bank_b_enable  = bank_b_write | bank_b_read;
+
+    assign shadow_write = bank_a_write | bank_b_write;
+
+    wire [7:0] shadow_address = shadow_write ? write_address : copy_read_address;
+    wire [7:0] bank_a_address = active_bank ? shadow_address : read_address;
+    wire [7:0] bank_b_address = active_bank ? read_address : shadow_address;
 
     irc_sram_256x64 u_bank_a (
         .clk        (clk),
