@@ -44,6 +44,8 @@ sumas_irc_CLOCKS      := clk ring_clk
 # Includes
 # ----------------------------------------------------------------------------
 include tools/tools.mk
+include tools/sim_checks.mk
+-include tools/flat_timing.mk
 -include flow/flow.mk
 -include murphi/model.mk
 
@@ -184,7 +186,7 @@ ci: | $(BUILD_DIR)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 
 $(addprefix ci-design-,$(LEVELS)): ci-design-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD_DIR)/signoff/$*.design

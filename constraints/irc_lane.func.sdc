@@ -42,15 +42,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Samples, south edge
-set_input_delay  {*}$outside -max 407.0 [get_ports sample_*]
+set_input_delay  {*}$outside -max 550.0 [get_ports sample_*]
 set_input_delay  {*}$outside -min  25.0 [get_ports sample_*]
 
 # Weight write port, south edge
-set_input_delay  {*}$outside -max 407.0 [get_ports weight_*]
+set_input_delay  {*}$outside -max 550.0 [get_ports weight_*]
 set_input_delay  {*}$outside -min  25.0 [get_ports weight_*]
 
 # Layers, north edge
-set_output_delay {*}$outside -max 508.6 [get_ports layer_*]
+set_output_delay {*}$outside -max 450.0 [get_ports layer_*]
 set_output_delay {*}$outside -min   0.0 [get_ports layer_*]
 
 # Reset tree
@@ -58,7 +58,7 @@ set_input_delay  {*}$outside -max 250.0 [get_ports rst_n]
 set_input_delay  {*}$outside -min  25.0 [get_ports rst_n]
 
 # Scan ports
-set_input_delay  {*}$outside -max 407.0 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -max 450.0 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min  25.0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 508.6 [get_ports scan_out*]
+set_output_delay {*}$outside -max 450.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min   0.0 [get_ports scan_out*]

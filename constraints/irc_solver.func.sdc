@@ -42,25 +42,27 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Estimate port, west edge
-set_input_delay  {*}$outside -max 407.0 [get_ports {est_valid est_data* est_first est_last}]
+set_input_delay  {*}$outside -max 450.0 [get_ports {est_valid est_data* est_first est_last}]
 set_input_delay  {*}$outside -min  25.0 [get_ports {est_valid est_data* est_first est_last}]
-set_output_delay {*}$outside -max 508.6 [get_ports est_ready]
+set_output_delay {*}$outside -max 450.0 [get_ports est_ready]
 set_output_delay {*}$outside -min   0.0 [get_ports est_ready]
 
 # Weight bus to the lane repeaters, north edge
-set_output_delay {*}$outside -max 508.6 [get_ports weight_*]
+set_output_delay {*}$outside -max 450.0 [get_ports weight_*]
 set_output_delay {*}$outside -min   0.0 [get_ports weight_*]
 
 # Weight-set handshake with the slot timer
-set_input_delay  {*}$outside -max 407.0 [get_ports {set_cutoff set_bank}]
+set_input_delay  {*}$outside -max 450.0 [get_ports {set_cutoff set_bank}]
 set_input_delay  {*}$outside -min  25.0 [get_ports {set_cutoff set_bank}]
-set_output_delay {*}$outside -max 508.6 [get_ports set_done]
+set_output_delay {*}$outside -max 450.0 [get_ports set_done]
 set_output_delay {*}$outside -min   0.0 [get_ports set_done]
 
 # Registers
-set_input_delay  {*}$outside -max 407.0 [get_ports cfg_*]
+# The Schur floor enters the divider's clamp without a register, so these
+# inputs leave the partition more of the cycle than the other data inputs.
+set_input_delay  {*}$outside -max 350.0 [get_ports cfg_*]
 set_input_delay  {*}$outside -min  25.0 [get_ports cfg_*]
-set_output_delay {*}$outside -max 508.6 [get_ports status_*]
+set_output_delay {*}$outside -max 450.0 [get_ports status_*]
 set_output_delay {*}$outside -min   0.0 [get_ports status_*]
 
 # Reset tree
@@ -68,7 +70,7 @@ set_input_delay  {*}$outside -max 250.0 [get_ports rst_n]
 set_input_delay  {*}$outside -min  25.0 [get_ports rst_n]
 
 # Scan ports
-set_input_delay  {*}$outside -max 407.0 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -max 450.0 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min  25.0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 508.6 [get_ports scan_out*]
+set_output_delay {*}$outside -max 450.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min   0.0 [get_ports scan_out*]

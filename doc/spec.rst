@@ -467,29 +467,74 @@ every port                                  every clock   0 to 5 ns             
 11.2 Partition ports
 --------------------
 
-Every partition port is registered inside the partition, so each budget
-covers a path between a top register and a partition pin. A lane's budgets
-are derived once and hold for all four placements. The longest delay is taken
-from the farthest placement and the shortest from the nearest, as listed
-below.
+Every data port of the lane and the solver is registered at the partition
+edge, and the register on the other side of the pin belongs to the top. The
+repeater registers drive the lanes' sample and weight ports (edge 3 of the
+latency table), the collector registers take the lanes' layer ports (edge 9),
+and the estimate port stage, the slot timer, the register file and the reset
+tree face the solver. A port path is therefore one register to one register
+with the partition boundary between them, and its budget divides the period
+less the setup uncertainty, 1017.2 - 30 = 987.2 ps, between the two sides. A
+lane's budgets hold for all four placements. The longest delay is taken from
+the farthest placement and the shortest from the nearest.
 
-=========================================  ==================  ==================  =========================================
-Ports                                      Longest outside     Shortest outside    Path
-=========================================  ==================  ==================  =========================================
-lane ``sample_*``                          550 ps              40 ps               repeater register to lane pin
-lane ``weight_*``                          550 ps              40 ps               solver output or repeater register to
-                                                                                   lane pin
-lane ``layer_*``                           450 ps              40 ps               lane pin to the collector register
-solver ``est_*``                           450 ps              40 ps               west strip port stage to solver pin
-solver ``weight_*``, ``set_done``,         450 ps              40 ps               solver pin to the first top or lane
-``status_*``                                                                       register
-solver ``set_*``, ``cfg_*``                450 ps              40 ps               top register to solver pin
-=========================================  ==================  ==================  =========================================
+The segment delays below are estimated from the kit's slow Liberty and the
+platform's wire values (0.032 kohm and 0.173 fF per um), with the 5% late
+derate. The last figure is from the fast Liberty with the 5% early derate.
 
-The partition keeps the rest of the cycle, at least 1017 - 30 - 550 = 437 ps
-before derates, for a pin-to-register path of a buffer and a setup. The
-budgets are estimates until the top is placed, and the flat timing of both
-levels decides.
+==============================================================  ===========
+Segment                                                         Delay (ps)
+==============================================================  ===========
+Register clock to output, LVT flop driving 6 fF, slow corner    90
+Scan flop setup, slow corner                                    35
+Buffer stage driving 50 um of wire, slow corner                 60
+Register clock to output, LVT flop, fast corner, no wire        25
+==============================================================  ===========
+
+The partition's own side is short, since its register stands at the pin. An
+input buffer, a short wire and a setup take about 130 ps, and a clock to
+output and an output buffer about 150 ps. The top's side holds the long
+wires. A budget is chosen so that each side keeps at least 200 ps beyond its
+estimate, which allows any figure from 450 to 637 ps. Every data port gets
+450 ps, except the lane's inputs, which get 550 ps because their top side
+spans four placements and the repeater's wire to the farthest of them. The
+partition then keeps at least 437 ps. The reset is the exception, because it
+fans out inside the partition to every register through a buffer tree of
+about five stages. It gets 250 ps outside and 737 ps inside. The budgets
+are given in the table below.
+
+=====================================  ==========================================  ========  ===========  ============
+Ports                                  Top side at the farthest placement          Top (ps)  Longest      Shortest
+                                                                                             outside      outside
+=====================================  ==========================================  ========  ===========  ============
+lane ``sample_*``, ``weight_*``        repeater register to lane 0 or 1, 100 um    210       550 ps in    25 ps in
+lane ``layer_*``                       50 um to the collector register, setup      155       450 ps out   0 ps out
+solver ``est_*`` inputs                port stage on the west strip, 30 um         150       450 ps in    25 ps in
+solver ``est_ready``                   skid select in the port stage, setup        250       450 ps out   0 ps out
+solver ``weight_*``                    150 um to a weight repeater, setup          215       450 ps out   0 ps out
+solver ``set_*``                       slot timer, 100 um                          210       450 ps in    25 ps in
+solver ``cfg_*``                       register file, 100 um                       210       350 ps in    25 ps in
+solver ``set_done``, ``status_*``      100 um to the slot timer or register file   215       450 ps out   0 ps out
+``rst_n`` of either                    last reset tree register beside it          150       250 ps in    25 ps in
+``scan_en``, ``scan_in*`` of either    top scan wiring, as the data inputs         210       450 ps in    25 ps in
+``scan_out*`` of either                top scan wiring, as the data outputs        155       450 ps out   0 ps out
+every port, scan shift                 one half of the 10 ns shift period                    5 ns         0 ns
+=====================================  ==========================================  ========  ===========  ============
+
+The placed partitions, with wires estimated from placement, show longer
+inside paths where logic stands ahead of the input register. The longest are
+325 ps from the lane's sample tags, 409 ps from ``est_data`` and 518 ps from
+``cfg_floor``, which enters the divider's clamp without a register. Only the
+last misses at 450 ps, so the solver's ``cfg_*`` inputs get 350 ps. The top's
+side of them comes from a static register, and 140 ps of margin suffice.
+
+The shortest input delay is the fast clock to output of the nearest
+launching register with no wire, so the partition closes hold against the
+earliest arrival that the top can give. The placed lane shows 35.8 ps for an
+RVT scan flop at the fast corner, and 25 ps leaves room for an LVT one. An
+output's shortest delay is 0, so no outside wire is credited to the
+partition's hold. The budgets are estimates until the top is placed, and the
+flat timing of both levels decides.
 
 11.3 Derates and crossings
 --------------------------
@@ -500,9 +545,11 @@ have only a typical view. The only paths from ``ring_clk`` to ``clk`` and
 back pass through the register handshake. A request toggle and an
 acknowledge toggle each cross through two-flop synchronizers, and the
 address and data are held stable while the request is outstanding. The held
-buses carry a datapath-only maximum delay of one period of the receiving
-clock (1.0 ns into the core, 10 ns into the ring), which is shorter than the
-two synchronizer cycles that follow the toggle.
+buses carry a datapath-only maximum delay of one core period (1.0 ns) in
+both directions, which is shorter than the two synchronizer cycles that
+follow the toggle. The reset pins ``rst_n`` and ``ring_rst_n`` are
+asynchronous and carry the same 1.0 ns bound to the first stage of their
+synchronizers, with no hold check.
 
 12 Power and IR drop
 ====================

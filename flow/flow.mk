@@ -13,6 +13,10 @@ DOC_PICTURE    ?= 600
 flow_sdc        = $(or $(SDC_$(1)),constraints/$(1).func.sdc)
 flow_view_sdc   = $(or $(VIEW_SDC_$(1)),$(call flow_sdc,$(1)))
 
+# Timing views come from constraints without an outside driver.
+VIEW_SDC_irc_lane   := constraints/irc_lane.views.sdc
+VIEW_SDC_irc_solver := constraints/irc_solver.views.sdc
+
 # ----------------------------------------------------------------------------
 # Inputs by level and stage
 # ----------------------------------------------------------------------------

@@ -28,11 +28,16 @@ sdc  = ["constraints/irc_lane.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Derived for all four placements in the constraints' README, Port budgets.
+# Derived for all four placements in the Sumas-IRC specification, section 11.2.
 [[timing.port]]
-name      = ["sample_*", "weight_*", "scan_en", "scan_in*"]
+name      = ["sample_*", "weight_*"]
 modes     = ["func"]
-input_ns  = [0.025, 0.407]
+input_ns  = [0.025, 0.550]
+
+[[timing.port]]
+name      = ["scan_en", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.025, 0.450]
 
 [[timing.port]]
 name      = ["rst_n"]
@@ -42,7 +47,7 @@ input_ns  = [0.025, 0.250]
 [[timing.port]]
 name      = ["layer_*", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.5086]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name      = ["*"]

@@ -28,11 +28,16 @@ sdc  = ["constraints/irc_solver.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Derived in the constraints' README, Port budgets.
+# Derived in the Sumas-IRC specification, section 11.2.
 [[timing.port]]
-name      = ["est_valid", "est_data*", "est_first", "est_last", "set_cutoff", "set_bank", "cfg_*", "scan_en", "scan_in*"]
+name      = ["est_valid", "est_data*", "est_first", "est_last", "set_cutoff", "set_bank", "scan_en", "scan_in*"]
 modes     = ["func"]
-input_ns  = [0.025, 0.407]
+input_ns  = [0.025, 0.450]
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func"]
+input_ns  = [0.025, 0.350]
 
 [[timing.port]]
 name      = ["rst_n"]
@@ -42,7 +47,7 @@ input_ns  = [0.025, 0.250]
 [[timing.port]]
 name      = ["est_ready", "weight_*", "set_done", "status_*", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.5086]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name      = ["*"]

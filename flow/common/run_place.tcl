@@ -17,9 +17,30 @@ source $level_dir/place.tcl
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
+# The timer lists an endpoint whose only path starts at an unclocked input,
+# such as a reset pin into its synchronizer, even where a set_max_delay
+# bounds that path. Such an endpoint passes, and one without a bound stops
+# the stage.
 check_setup -verbose -unconstrained_endpoints > $build_dir/placed_unconstrained.rpt
-if {[file size $build_dir/placed_unconstrained.rpt] > 0} {
-    error "place: unconstrained endpoints, listed in placed_unconstrained.rpt"
+set listed    [open $build_dir/placed_unconstrained.rpt]
+set unbounded {}
+foreach line [split [read $listed] "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+        continue
+    }
+    set bounded 0
+    foreach path_end [find_timing_paths -to [get_pins $pin_name] -path_delay max -unconstrained] {
+        if {[$path_end is_path_delay]} {
+            set bounded 1
+        }
+    }
+    if {!$bounded} {
+        lappend unbounded $pin_name
+    }
+}
+close $listed
+if {[llength $unbounded] > 0} {
+    error "place: [llength $unbounded] unconstrained endpoints, such as [lindex $unbounded 0], listed in placed_unconstrained.rpt"
 }
 
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
