@@ -106,9 +106,11 @@ module irc_ingress (
     // ------------------------------------------------------------------------
     // Bank flip
     // ------------------------------------------------------------------------
-    // Outside a symbol the flip waits for a cycle without a first sample, so
-    // a symbol never starts on one bank and continues on the other.
-    wire flip_now = flip_pending & ((~in_symbol & ~take) | symbol_end | link_drop);
+    // Outside a symbol the flip applies at once, also in the cycle of a first
+    // sample, which then carries the new bank. The lanes hold both banks'
+    // first weights at a symbol start, so that sample needs no refetch.
+    wire flip_now   = flip_pending & (~in_symbol | symbol_end | link_drop);
+    wire flip_start = flip_now & symbol_start;
 
     assign flip_applied = flip_now;
 
@@ -303,8 +305,8 @@ module irc_ingress (
         end else begin
             sample_valid         <= take;
             sample_first         <= take & at_start;
-            sample_bank          <= active_bank;
-            sample_active        <= set_active;
+            sample_bank          <= active_bank ^ flip_start;
+            sample_active        <= set_active | flip_start;
             sample_restart       <= link_drop;
             subcarrier_zero_done <= take & at_port_last & in_first_subcarrier;
         end
