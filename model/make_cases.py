@@ -37,6 +37,11 @@ SETS = {
     "serv6_alt0":     ["@serv6", "serv_0_alt"],
     "partial":        ["serv_0", "serv_2"],
     "full":           ["@serv6", "join_0", "join_1", "join_2", "join_3"],
+    "serv6_j0_l0":    ["@serv6_j0", "leave_0"],
+    "serv6_j0_alt0":  ["@serv6_j0", "serv_0_alt"],
+    "rejoin":         ["@serv6_j0_j1_l0", "join_0", "join_2", "join_3"],
+    "rejoin_lead":    ["@rejoin", "join_0_alt", "leave_2", "leave_3", "join_2"],
+    "partial_zero":   ["@partial", "serv_1_zero"],
 }
 
 
@@ -131,6 +136,8 @@ def build_messages(channel, alternate):
         messages["join_%d" % slot] = join_message(channel, slot)
         messages["leave_%d" % slot] = (model.encode_leave(slot), None)
     messages["join_0_alt"] = join_message(alternate, 0)
+    silent = [[(0, 0)] * model.SERVING_LAYERS for port in range(model.PORTS)]
+    messages["serv_1_zero"] = (model.encode_serving(1, 0, silent), silent)
     return messages
 
 
@@ -271,7 +278,8 @@ def main():
         with open(path, "w") as handle:
             handle.write("".join(model.beat_line(beat) + "\n" for beat in beats))
         files[name] = model.read_words(path)
-        check_message(name, files[name], estimates, (alternate if name.endswith("alt") else channel)["noise"])
+        noise = [0] * model.BUNDLES if name.endswith("zero") else (alternate if name.endswith("alt") else channel)["noise"]
+        check_message(name, files[name], estimates, noise)
 
     symbols = {}
     for index in range(len(SYMBOL_SEEDS)):

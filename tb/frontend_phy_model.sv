@@ -92,6 +92,7 @@ module frontend_phy (
 
                 if (position == 0) begin
                     span_start = cycle;
+                    symbol_start_cycles.push_back(cycle);
                 end
                 if (position == SYMBOL_SAMPLES - 1 && span_start >= 0) begin
                     symbol_spans.push_back(cycle - span_start + 1);

@@ -58,6 +58,7 @@ package tb_phy_pkg;
     int credits_in_reset   = 0;
     int credits_link_down  = 0;
     int symbol_spans          [$];
+    int symbol_start_cycles   [$];
     int subcarrier_end_cycles [$];
 
     // ========================================================================

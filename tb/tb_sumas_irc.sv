@@ -16,7 +16,7 @@ module tb_sumas_irc;
 
     localparam int SUBCARRIERS      = 864;
     localparam int SYMBOL_BEATS     = 4 * SUBCARRIERS;
-    localparam int PAIR_CAPACITY    = 8;
+    localparam int PAIR_CAPACITY    = 12;
     localparam int MESSAGE_CAPACITY = 128;
     localparam int RESET_GRACE      = 8;
     localparam int RING_TIMEOUT     = 300;
@@ -32,6 +32,11 @@ module tb_sumas_irc;
     localparam int SETUP_SLOT       = 24576;
     localparam int SETUP_LEAD       = 12288;
     localparam int JOIN_LEAD        = 39321;
+    localparam int EARLY_LEAD       = 2048;
+    localparam int LATE_LEAD        = 8192;
+    localparam int SWEEP_SLOT       = 28672;
+    localparam int SWEEP_LEAD       = 14336;
+    localparam int SWEEP_REACH      = 8;
 
     // Register map
     localparam logic [7:0]  ADDRESS_ID           = 8'h00;
@@ -173,11 +178,16 @@ module tb_sumas_irc;
     int          pair_base      [string];
     int          pairs_loaded   = 0;
 
-    // Symbols whose beats are due, in order
-    int    expect_base  [$];
-    int    expect_limit [$];
-    string expect_name  [$];
-    int    beat_index   = 0;
+    // Symbols whose beats are due, in order, each with an optional second
+    // weight set that it may match instead
+    int    expect_base   [$];
+    int    expect_other  [$];
+    int    expect_limit  [$];
+    string expect_name   [$];
+    int    beat_index    = 0;
+    bit    first_agrees  = 1'b1;
+    bit    other_agrees  = 1'b1;
+    int    either_choice [$];
 
     // North port hold rule
     bit          hold_pending = 1'b0;
@@ -233,16 +243,33 @@ module tb_sumas_irc;
 
     function automatic void expect_symbol(string set_name, int symbol);
         expect_base.push_back(load_pair(set_name, symbol));
+        expect_other.push_back(-1);
         expect_limit.push_back(SYMBOL_BEATS);
         expect_name.push_back($sformatf("%s__sym_%0d", set_name, symbol));
     endfunction
 
+    function automatic void expect_either(string first_set, string other_set, int symbol);
+        expect_base.push_back(load_pair(first_set, symbol));
+        expect_other.push_back(load_pair(other_set, symbol));
+        expect_limit.push_back(SYMBOL_BEATS);
+        expect_name.push_back($sformatf("%s__sym_%0d or %s__sym_%0d", first_set, symbol, other_set, symbol));
+    endfunction
+
     function automatic void close_expectation(string how);
-        $display("[cycle %0d] %s %s after %0d beats", cycle, expect_name[0], how, beat_index);
+        string chosen;
+        chosen = "";
+        if (expect_other[0] >= 0) begin
+            either_choice.push_back(first_agrees ? 0 : 1);
+            chosen = first_agrees ? " (first set)" : " (second set)";
+        end
+        $display("[cycle %0d] %s %s%s after %0d beats", cycle, expect_name[0], how, chosen, beat_index);
         void'(expect_base.pop_front());
+        void'(expect_other.pop_front());
         void'(expect_limit.pop_front());
         void'(expect_name.pop_front());
-        beat_index = 0;
+        beat_index   = 0;
+        first_agrees = 1'b1;
+        other_agrees = 1'b1;
     endfunction
 
     function automatic void limit_expectation(int limit);
@@ -267,7 +294,15 @@ module tb_sumas_irc;
             return;
         end
         wanted = expected_beats[expect_base[0] + beat_index];
-        if (data !== wanted) begin
+        // A set that mixes the two agrees with neither over the whole symbol
+        if (expect_other[0] >= 0) begin
+            first_agrees = first_agrees && data === wanted;
+            other_agrees = other_agrees && data === expected_beats[expect_other[0] + beat_index];
+            if (!first_agrees && !other_agrees) begin
+                fail($sformatf("%s subcarrier %0d beat %0d: layer_data %h, the beats so far match neither set",
+                               expect_name[0], beat_index / 4, beat_index % 4, data));
+            end
+        end else if (data !== wanted) begin
             fail($sformatf("%s subcarrier %0d beat %0d: layer_data %h, expected %h",
                            expect_name[0], beat_index / 4, beat_index % 4, data, wanted));
         end
@@ -431,6 +466,66 @@ module tb_sumas_irc;
         symbol_strobe = 1'b1;
         @(negedge clk);
         symbol_strobe = 1'b0;
+    endtask
+
+    task automatic start_either_at(int at_cycle, int symbol, string first_set, string other_set);
+        wait_until(at_cycle);
+        if (stream_active || stream_request) begin
+            fail($sformatf("sym_%0d due while the link still streams", symbol));
+        end
+        expect_either(first_set, other_set, symbol);
+        start_stream(symbol, 0);
+        symbol_strobe = 1'b1;
+        @(negedge clk);
+        symbol_strobe = 1'b0;
+    endtask
+
+    // The strobe is taken ahead edges before the symbol's first sample is
+    // captured from the PHY pins, which is two cycles after its stream starts.
+    task automatic strobe_ahead_of_symbol(int strobe_at, int ahead, int symbol, string set_name);
+        int stream_at;
+        int started;
+        stream_at = strobe_at + ahead - 2;
+        started   = symbol_start_cycles.size();
+        for (int at = (stream_at < strobe_at ? stream_at : strobe_at);
+             at <= (stream_at > strobe_at ? stream_at : strobe_at); at++) begin
+            wait_until(at);
+            slot_strobe   = (at == strobe_at);
+            symbol_strobe = (at == stream_at);
+            if (at == stream_at) begin
+                if (stream_active || stream_request) begin
+                    fail($sformatf("sym_%0d due while the link still streams", symbol));
+                end
+                expect_symbol(set_name, symbol);
+                start_stream(symbol, 0);
+            end
+        end
+        @(negedge clk);
+        slot_strobe   = 1'b0;
+        symbol_strobe = 1'b0;
+        wait_cycles(4);
+        if (symbol_start_cycles.size() != started + 1) begin
+            fail($sformatf("sym_%0d did not reach the PHY pins at once", symbol));
+        end else if (symbol_start_cycles[started] - strobe_at != ahead) begin
+            fail($sformatf("sym_%0d reached the PHY pins %0d cycles after the strobe, not %0d",
+                           symbol, symbol_start_cycles[started] - strobe_at, ahead));
+        end
+    endtask
+
+    // Drop the link inside a symbol, after the given number of samples
+    task automatic drop_link_in_symbol(int symbol, string set_name, int samples);
+        int complete;
+        start_symbol_at(cycle + 64, symbol, set_name);
+        while (!(stream_active && stream_position >= samples)) begin
+            @(negedge clk);
+        end
+        link_control = 1'b0;
+        wait_cycles(2);
+        complete = (sent_symbol == symbol) ? (sent_position + 1) / PORTS : 0;
+        limit_expectation(4 * complete);
+        wait_cycles(400);
+        link_control = 1'b1;
+        wait_cycles(64);
     endtask
 
     // The wait ends when neither the PHY pins nor the north port move.
@@ -789,8 +884,9 @@ module tb_sumas_irc;
         int strobe;
         int cutoff;
         int waited;
+        int offer;
 
-        watchdog_limit = 220000;
+        watchdog_limit = 400000;
         period         = 45056;
         register_write(ADDRESS_SLOT_PERIOD, period);
         register_expect(ADDRESS_CUTOFF_LEAD, RESET_CUTOFF_LEAD, '1, "cutoff lead at reset");
@@ -840,6 +936,53 @@ module tb_sumas_irc;
 
         expect_set_state("serv6_j0_j1_l0", 1'b1, "state after the leave");
         expect_status(events_of("serv6_j0_j1_l0"), "status after the leave");
+
+        // Twelve positions, from joins that wait for the next boundary
+        queue_message("join_0");
+        queue_message("join_2");
+        queue_message("join_3");
+        strobe = strobe + period;
+        strobe_slot(strobe);
+        wait_messages();
+        strobe = strobe + period;
+        strobe_slot(strobe);
+        start_symbol_at(strobe + SYMBOL_LEAD, 0, "rejoin");
+
+        // Join at the lead behind a replacing join being applied and two
+        // leaves held in the port stage
+        offer = strobe + period - JOIN_LEAD;
+        queue_message("join_0_alt", 0, offer - 600);
+        queue_message("leave_2");
+        queue_message("leave_3");
+        queue_message("join_2", 0, offer);
+        wait_until(strobe + period - 1);
+        if (!message_done_cycle.exists("join_2")) begin
+            fail("join_2 offered at the lead was not taken whole by the boundary, so it missed the cutoff");
+        end
+        $display("[cycle %0d] join_0_alt done %0d cycles before the join's offer, join_2 header taken %0d cycles after it",
+                 cycle, offer - message_done_cycle["join_0_alt"], header_accept_cycle["join_2"] - offer);
+        if (header_offer_cycle["join_2"] != offer) begin
+            fail($sformatf("join_2 offered %0d cycles before the boundary", strobe + period - header_offer_cycle["join_2"]));
+        end
+        if (offer - message_done_cycle["join_0_alt"] > 1000) begin
+            fail($sformatf("join_0_alt ended %0d cycles before the offer, so it was no longer being applied",
+                           offer - message_done_cycle["join_0_alt"]));
+        end
+        if (last_accept_cycle["leave_3"] >= offer) begin
+            fail("the two leaves were not held in the port stage when join_2 was offered");
+        end
+        if (header_accept_cycle["join_2"] - offer < 3000) begin
+            fail($sformatf("join_2 header taken %0d cycles after its offer, so it did not wait behind the port stage",
+                           header_accept_cycle["join_2"] - offer));
+        end
+        strobe = strobe + period;
+        strobe_slot(strobe);
+        start_symbol_at(strobe + SYMBOL_LEAD, 1, "rejoin_lead");
+        wait_messages();
+        drain();
+
+        expect_set_state("rejoin_lead", 1'b1, "state after the join at the lead");
+        expect_status(events_of("rejoin_lead"), "status after the join at the lead");
         if (error_count == 0) begin
             $display("FIGURE join_lead_cycles %0d", JOIN_LEAD);
         end
@@ -849,7 +992,7 @@ module tb_sumas_irc;
         int strobe;
         int cutoff;
 
-        watchdog_limit = 110000;
+        watchdog_limit = 700000;
         program_slot(SHORT_SLOT, SHORT_LEAD);
         queue_serving(0, 5);
         wait_messages();
@@ -877,6 +1020,46 @@ module tb_sumas_irc;
 
         expect_set_state("serv6_j0", 1'b1, "state after the straddle and a join");
         expect_status(events_of("serv6_alt0"), "status after the straddle");
+
+        // Leave offered from 8 cycles before to 8 after the cutoff, one slot
+        // each, with a join that restores the slot after every strobe
+        program_slot(SWEEP_SLOT, SWEEP_LEAD);
+        strobe = cycle + 64;
+        strobe_slot(strobe);
+        queue_message("serv_0");
+        wait_messages();
+        either_choice.delete();
+        for (int offset = -SWEEP_REACH; offset <= SWEEP_REACH; offset++) begin
+            cutoff = strobe + SWEEP_SLOT - SWEEP_LEAD;
+            queue_message("leave_0", 0, cutoff + offset);
+            strobe = strobe + SWEEP_SLOT;
+            strobe_slot(strobe);
+            start_either_at(strobe + SYMBOL_LEAD, offset & 1, "serv6_j0_l0", "serv6_j0");
+            wait_messages();
+            queue_message("join_0");
+            wait_messages();
+        end
+        drain();
+
+        // Outcome by offset: early leaves in, late ones out, one change
+        if (either_choice.size() != 2 * SWEEP_REACH + 1) begin
+            fail($sformatf("%0d sweep symbols decided, expected %0d", either_choice.size(), 2 * SWEEP_REACH + 1));
+        end else begin
+            for (int index = 0; index < either_choice.size(); index++) begin
+                if (index < SWEEP_REACH - 3 && either_choice[index] != 0) begin
+                    fail($sformatf("leave offered %0d cycles before the cutoff missed the set", SWEEP_REACH - index));
+                end
+                if (index > SWEEP_REACH && either_choice[index] != 1) begin
+                    fail($sformatf("leave offered %0d cycles after the cutoff entered the set", index - SWEEP_REACH));
+                end
+                if (index > 0 && either_choice[index] < either_choice[index - 1]) begin
+                    fail($sformatf("leave offered at cutoff %0d entered the set after an earlier one missed",
+                                   index - SWEEP_REACH));
+                end
+            end
+        end
+        expect_set_state("serv6_j0", 1'b1, "state after the sweep");
+        expect_status(events_of("serv6_alt0"), "status after the sweep");
     endtask
 
     task automatic run_wrong_slot();
@@ -916,7 +1099,7 @@ module tb_sumas_irc;
     task automatic run_partial_valid();
         int strobe;
 
-        watchdog_limit = 160000;
+        watchdog_limit = 220000;
         program_slot(SHORT_SLOT, SHORT_LEAD);
         queue_message("serv_0");
         queue_message("serv_2");
@@ -957,15 +1140,33 @@ module tb_sumas_irc;
 
         expect_set_state("partial", 1'b1, "state after the second partial set");
         expect_status(events_of("partial"), "status after the second partial set");
+
+        // Zero estimates and zero noise variance clamp the Schur complement
+        strobe = cycle + 64;
+        strobe_slot(strobe);
+        queue_message("serv_1_zero");
+        wait_messages();
+        wait_solver_idle();
+        if ((events_of("partial_zero") & (1 << STATUS_SCHUR_CLAMPED)) == 0) begin
+            fail("the model raises no clamp for serv_1_zero");
+        end
+        expect_status(events_of("partial_zero"), "status after zero estimates");
+        strobe = strobe + SHORT_SLOT;
+        strobe_slot(strobe);
+        start_symbol_at(strobe + SYMBOL_LEAD, 2, "partial_zero");
+        drain();
+        expect_set_state("partial_zero", 1'b1, "state after zero estimates");
     endtask
 
     task automatic run_link_drop();
-        int strobe;
-        int complete;
-        int drop;
-        int next;
+        int          strobe;
+        int          complete;
+        int          drop;
+        int          next;
+        int          spans;
+        logic [31:0] creditless_seeking;
 
-        watchdog_limit = 160000;
+        watchdog_limit = 220000;
         program_slot(SETUP_SLOT, SETUP_LEAD);
         queue_serving(0, 5);
         wait_messages();
@@ -993,6 +1194,32 @@ module tb_sumas_irc;
         start_stream(0, 12345);
         wait_link_idle();
 
+        // A return in mid-symbol whose first sample has no credit, while
+        // the ingress seeks rx_first
+        wait_cycles(64);
+        link_control = 1'b0;
+        wait_cycles(200);
+        link_control     = 1'b1;
+        creditless_sends = 1;
+        start_stream(1, 20000);
+        wait_link_idle();
+        if (creditless_sent != 1) begin
+            fail("the PHY sent no sample without a credit while the ingress sought rx_first");
+        end
+        wait_cycles(64);
+        if (buffer_level != 0) begin
+            fail($sformatf("%0d samples left in the PHY buffer after the discarded samples", buffer_level));
+        end
+        register_read(ADDRESS_CREDITLESS, creditless_seeking);
+        $display("[cycle %0d] CREDITLESS reads %0d after a sample without a credit while seeking",
+                 cycle, creditless_seeking);
+        spans = symbol_spans.size();
+        start_symbol_at(cycle + 64, 0, "serv6");
+        drain();
+        if (symbol_spans.size() != spans + 1 || symbol_spans[spans] != SYMBOL_SAMPLES) begin
+            fail("the symbol after a discarded sample without a credit was not at full rate");
+        end
+
         // A drop between symbols, then a first sample without a credit
         wait_cycles(64);
         link_control = 1'b0;
@@ -1003,17 +1230,17 @@ module tb_sumas_irc;
         start_symbol_at(next, 1, "serv6");
         start_symbol_at(next + SYMBOL_SPACING, 2, "serv6");
         drain();
-        if (creditless_sent != 1) begin
+        if (creditless_sent != 2) begin
             fail("the PHY sent no sample without a credit");
         end
 
         // Full rate once credits flow again
-        if (symbol_spans.size() != 2) begin
-            fail($sformatf("%0d complete symbols at the PHY pins, expected 2", symbol_spans.size()));
-        end else if (symbol_spans[1] != SYMBOL_SAMPLES) begin
-            fail($sformatf("sym_2 after the drops took %0d cycles at the PHY pins", symbol_spans[1]));
+        if (symbol_spans.size() != 3) begin
+            fail($sformatf("%0d complete symbols at the PHY pins, expected 3", symbol_spans.size()));
+        end else if (symbol_spans[2] != SYMBOL_SAMPLES) begin
+            fail($sformatf("sym_2 after the drops took %0d cycles at the PHY pins", symbol_spans[2]));
         end
-        register_expect(ADDRESS_CREDITLESS, 1, '1, "samples without a credit");
+        register_expect(ADDRESS_CREDITLESS, creditless_seeking + 1, '1, "samples without a credit");
         expect_set_state("serv6", 1'b1, "state after the link drop");
         expect_status(events_of("serv6") | (1 << STATUS_CREDITLESS) | (1 << STATUS_LINK_DROP),
                       "status after the link drop");
@@ -1024,7 +1251,7 @@ module tb_sumas_irc;
         logic [31:0] state;
         logic [31:0] bank;
 
-        watchdog_limit = 150000;
+        watchdog_limit = 340000;
         program_slot(SHORT_SLOT, SHORT_LEAD);
         queue_serving(0, 5);
         wait_messages();
@@ -1054,6 +1281,21 @@ module tb_sumas_irc;
         $display("[cycle %0d] PHY buffer peak %0d of %0d samples", cycle, buffer_peak, BUFFER_DEPTH);
         expect_set_state("serv6_j0", 1'b1, "state after the stall");
         expect_status(events_of("serv6_j0"), "status after the stall");
+
+        // Strobes 1, 2 and 3 cycles before a symbol whose credits are out,
+        // with bundle 0 changed in every slot
+        strobe = cycle + 64;
+        strobe_slot(strobe);
+        for (int ahead = 1; ahead <= 3; ahead++) begin
+            queue_message(ahead == 2 ? "serv_0" : "serv_0_alt");
+            wait_messages();
+            strobe = strobe + SHORT_SLOT;
+            strobe_ahead_of_symbol(strobe, ahead, ahead - 1, ahead == 2 ? "serv6_j0" : "serv6_j0_alt0");
+            drain();
+            register_expect(ADDRESS_STATUS, 0, 1 << STATUS_MISPREDICT,
+                            $sformatf("weight mispredict with the strobe %0d cycles ahead", ahead));
+        end
+        expect_set_state("serv6_j0_alt0", 1'b1, "state after the strobes ahead of a symbol");
     endtask
 
     task automatic run_core_reset();
@@ -1132,7 +1374,7 @@ module tb_sumas_irc;
         logic [47:0] response;
         bit          answered;
 
-        watchdog_limit = 100000;
+        watchdog_limit = 140000;
         program_slot(SETUP_SLOT, SETUP_LEAD);
         queue_serving(0, 5);
         wait_messages();
@@ -1197,6 +1439,31 @@ module tb_sumas_irc;
 
         expect_set_state("serv6", 1'b1, "state after ring resets");
         expect_status(events_of("serv6"), "status after ring resets");
+
+        // A ring reset after a completed clear of bit 8 must not repeat it,
+        // with an odd and an even count of requests since the node's reset
+        for (int parity = 0; parity < 2; parity++) begin
+            ring_rst_n = 1'b0;
+            repeat (6) @(negedge ring_clk);
+            ring_rst_n = 1'b1;
+            repeat (20) @(negedge ring_clk);
+            drop_link_in_symbol(parity, "serv6", 5000);
+            register_write(ADDRESS_STATUS, 1 << STATUS_LINK_DROP);
+            expect_status(events_of("serv6"), "status after clearing the link drop");
+            if (parity == 1) begin
+                register_expect(ADDRESS_ID, IDENTIFICATION, '1, "identification between the clears");
+            end
+            register_write(ADDRESS_STATUS, 1 << STATUS_LINK_DROP);
+            drop_link_in_symbol(parity, "serv6", 7000);
+            ring_rst_n = 1'b0;
+            repeat (6) @(negedge ring_clk);
+            ring_rst_n = 1'b1;
+            repeat (20) @(negedge ring_clk);
+            expect_status(events_of("serv6") | (1 << STATUS_LINK_DROP),
+                          $sformatf("link drop after a clear and a ring reset, %s requests",
+                                    parity == 0 ? "odd" : "even"));
+            register_write(ADDRESS_STATUS, 1 << STATUS_LINK_DROP);
+        end
     endtask
 
     task automatic run_first_set();
@@ -1206,7 +1473,7 @@ module tb_sumas_irc;
         logic [47:0] response;
         bit          answered;
 
-        watchdog_limit = 160000;
+        watchdog_limit = 300000;
 
         // Reset values
         register_expect(ADDRESS_ID, IDENTIFICATION, '1, "identification");
@@ -1265,7 +1532,7 @@ module tb_sumas_irc;
         // The lead is shortened once this slot's set is written, so that
         // the next slot's set cannot complete.
         wait_until(strobe + SHORT_SLOT - 1500);
-        register_write(ADDRESS_CUTOFF_LEAD, 2048);
+        register_write(ADDRESS_CUTOFF_LEAD, EARLY_LEAD);
 
         // The second boundary activates the first set
         strobe = strobe + SHORT_SLOT;
@@ -1301,6 +1568,49 @@ module tb_sumas_irc;
         drain();
 
         expect_set_state("serv6_alt0", 1'b1, "state after the incomplete set");
+
+        // The set of the next cutoff becomes active, and serv_0 undoes it
+        wait_until(strobe + SHORT_SLOT - EARLY_LEAD + 64);
+        wait_solver_idle();
+        strobe = cycle + 64;
+        strobe_slot(strobe);
+        start_symbol_at(strobe + SYMBOL_LEAD, 1, "serv6_alt0");
+        queue_message("serv_0");
+        wait_messages();
+        register_read(ADDRESS_STATE, state);
+        bank = state & STATE_BANK;
+
+        // Two strobes in a row in the middle of a set. The lead written
+        // after the first applies from the second, and lets the set after it
+        // complete only once that slot's symbol has ended.
+        for (int round = 0; round < 2; round++) begin
+            strobe = strobe + SHORT_SLOT;
+            strobe_slot(strobe);
+            start_symbol_at(strobe + SYMBOL_LEAD, round, "serv6_alt0");
+            expect_status(1 << STATUS_INCOMPLETE, $sformatf("set incomplete at strobe %0d in a row", round + 1));
+            register_expect(ADDRESS_STATE, STATE_ACTIVE | bank, STATE_ACTIVE | STATE_BANK | STATE_FLIP_PENDING,
+                            $sformatf("old set kept at strobe %0d in a row", round + 1));
+            register_write(ADDRESS_STATUS, 1 << STATUS_INCOMPLETE);
+            if (round == 0) begin
+                register_write(ADDRESS_CUTOFF_LEAD, LATE_LEAD);
+            end
+        end
+
+        // Strobe once the set is written, with no symbol in progress
+        wait_until(strobe + SHORT_SLOT - LATE_LEAD + 64);
+        wait_solver_idle();
+        $display("[cycle %0d] set written %0d cycles after the cutoff", cycle, cycle - (strobe + SHORT_SLOT - LATE_LEAD));
+        if (stream_active || stream_request || expect_base.size() != 0) begin
+            fail("a symbol was still in progress when the set had been written");
+        end
+        strobe = cycle + 1;
+        strobe_slot(strobe);
+        register_expect(ADDRESS_STATE, STATE_ACTIVE | (bank ^ STATE_BANK), STATE_ACTIVE | STATE_BANK | STATE_FLIP_PENDING,
+                        "set active at once after a strobe just after it was written");
+        start_symbol_at(strobe + SYMBOL_LEAD, 2, "serv6");
+        drain();
+        expect_status(0, "status after a strobe just after the set");
+        expect_set_state("serv6", 1'b1, "state after a strobe just after the set");
     endtask
 
     // ========================================================================
