@@ -17,8 +17,11 @@ failing case and fixed in the plan. Findings R1 to R21 come from the first
 review. S1 to S5 come from a second review of the plan after the interface
 was fixed. M1 was found by the pipeline model of the specification, section
 15, in its rules as first written. M2 and M3 are failing cases that the same
-model showed for the obvious alternatives of two of its rules. The table gives each failing case, its severity, the fix and the
-test or run that covers it.
+model showed for the obvious alternatives of two of its rules. N1 to N7 come
+from a review of the changed plan, after the first synthesis and placement
+and the RTL, by reviewers who had no part in the changes. The table gives
+each failing case, its severity, the fix or the reason for none, and the test
+or run that covers it.
 
 =====  ================================================  ========  ===============================================  ==================================
 ID     Failing case                                      Severity  Fix                                              Covered by
@@ -37,11 +40,11 @@ R5     the first set read unwritten memory, and a core   serious   a valid flag 
 R6     a link loss left a collector entry that never     serious   no credit while the link is down, the partial    bench run link_drop
        drained, and throughput fell                                symbol ends and releases its space, credit
                                                                    counts restart from zero
-R7     five SRAMs in a row did not fit the solver        serious   four upright columns in mirrored pairs           floorplan check script
-R8     a 51 x 100 um lane was 1.96:1                     serious   lanes of about 60 x 90 um, every outline at      floorplan check script
+R7     five SRAMs in a row did not fit the solver        serious   four upright columns in mirrored pairs           floorplan check script, runs B, C
+R8     a 51 x 100 um lane was 1.96:1                     serious   lanes of about 60 x 90 um, every outline at      floorplan check script, runs B, C
                                                                    most 1.5:1
-R9     two 24 x 24 complex MACs could exceed the         serious   multipliers sized to their operands, and the     cell counts of the first synthesis
-       solver's 24,000 cells                                       planned size corrected after first synthesis     in the run records
+R9     two 24 x 24 complex MACs could exceed the         serious   multipliers sized to their operands, and the     cell counts of the first synthesis,
+       solver's 24,000 cells                                       planned size corrected after first synthesis     run A
 R10    the plan's utilization differed from the          serious   standard-cell utilization of the placeable area  floorplan check script
        sign-off figure                                             at 54%, ``utilisation_pct`` reported beside it
 R11    the latency table left out the repeater stage     minor     13 of 16 cycles with equal depth for every lane  bench run workload
@@ -83,11 +86,38 @@ M2     a late write of a set abandoned at a strobe       serious   ``set_done`` 
 M3     ``set_done`` raised at the last read let a flip   serious   ``set_done`` rises after the last lane word has  pipeline model, bench run first_set
        activate a bank whose last word was still to be             been written
        written
+N1     an immediate flip in the gap landed on credits    serious   the lane holds copies of words 0 and 1 of its    bench run north_stall, with a
+       already returned, so ports 0 and 1 of the first             shadow bank and absorbs a bank change at the     strobe 1, 2 and 3 cycles before
+       subcarrier used weights of the old bank                     start of a symbol                                the first sample
+N2     with the estimated apply times, a join behind a   serious   none in the design, since with the measured      bench run join_lead, with a
+       message being applied and two leaves queued in              apply times the wait is 6,335 cycles and         replacing join applying and two
+       the port stage needed a lead of 40,886 cycles               handshake against 6,553, and the specification   queued leaves
+                                                                   derives the bound with the two-entry stage
+N3     the plan gave the weight bus to lanes 0 and 1 no  serious   none in the design, since the RTL has a          flat timing script
+       top register, so its 200 um path had to close in            repeater register for each lane pair, and the
+       one cycle                                                   specification states both
+N4     the recorded start rule let the weight engine     serious   the engine also waits for an idle update         pipeline model, which fails with
+       start between a join's paced data beats, while              sequencer and for a parser that waits for a      the recorded rule, and bench run
+       ``est_ready`` was low 7 cycles in 8                         header, and the specification states the full    straddle, with a leave swept
+                                                                   rule                                             across the cutoff
+N5     a ring reset could make the core replay the last  minor     none in the design, since the block handshake    bench run ring_reset, with a
+       access, such as a ``STATUS`` clear after a new              makes the core adopt the node's request toggle   clear, an event, then a ring reset
+       event                                                       without an access, and the specification states
+                                                                   it
+N6     the top's IR-drop run had no load for the PHY's   minor     the top's run loads the PHY with 60 mW at its    IR-drop run at the top, not yet
+       return current in the common ``VSS``                        supply pins, ``VSS`` included, and the           run
+                                                                   specification states the PHY's share
+N7     the first outline left a 30-um-wide open region   minor     the placed solver stands 4.59 um from the halo,  floorplan check script on the
+       between the solver and the PHY halo, neither a              a plain channel, and the top logic stands above  placed top of run C
+       channel of at most 12 um nor logic area                     the PHY
 =====  ================================================  ========  ===============================================  ==================================
 
 2 Open items
 ============
 
-The IR-drop run at the top, the flat timing script, the floorplan check
-script and the first synthesis had not run when this table was written. The
-result of every covering run is recorded with the runs.
+The first synthesis (run A) and the placement of every level (runs B and C)
+have run, and the floorplan check passes on the placed levels. The IR-drop
+run at the top and the flat timing script with extracted parasitics had not
+run when this table was written, and neither had the bench cases named for
+N1, N2, N4 and N5. The result of every covering run is recorded with the
+runs.

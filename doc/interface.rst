@@ -149,11 +149,35 @@ Bits       Field
 =========  =====================
 
 The lane fetches each weight two samples ahead from its expected position,
-which advances with every sample. A change of ``sample_bank`` or a
-``sample_restart`` makes the lane fetch its pending weights again. The top
-leaves at least 8 cycles without a sample after either. ``layer_error``
-pulses when a sample's port, bundle or bank differs from its fetched
-weight's, and when a write addresses the active bank, which is then dropped.
+which advances with every sample. It also holds copies of words 0 and 1 of
+its shadow bank, so a change of ``sample_bank`` at the start of a symbol
+needs no refetch. The outcomes of a change of ``sample_bank`` are listed
+below, and the conditions under which a change is absorbed are given in the
+Sumas-IRC specification, section 4.2.
+
+=============================================================  ======================================================
+Case                                                           Outcome
+=============================================================  ======================================================
+change absorbed, under the conditions of the specification,    no refetch, and the first sample may arrive in the
+section 4.2                                                    cycle of the change or later with every weight
+                                                               correct
+change not absorbed, first sample 2 or more cycles after it    the queue is flushed and fetched again, and every
+                                                               weight is correct
+change not absorbed, a sample in the cycle of the change or    the sample is combined with the weight in the queue
+the next                                                       and ``layer_error`` pulses
+change or ``sample_restart`` in mid-symbol                     the top leaves at least 8 cycles without a sample
+                                                               after it
+a sample that finds no weight                                  the sample is multiplied by zero, ``layer_error``
+                                                               pulses, and the lane skips one position ahead
+=============================================================  ======================================================
+
+``layer_error`` pulses for one cycle in two cases. A sample whose port,
+bundle or bank differs from its fetched weight's gives a pulse one cycle
+after the lane's input register. A write that addresses the active bank is
+dropped and gives a pulse in the cycle after its write register. Two pulses
+that fall in the same cycle merge into one. A sample with ``sample_first``
+sets the expected position to subcarrier 0, port 1, and at most the two
+queued weights after it can be flagged.
 
 5 Solver ports
 ==============
@@ -188,9 +212,17 @@ Port                        Dir   Width  Meaning
 ``status_busy``             out   1      a message is received or applied, or a set is written
 ==========================  ====  =====  ====================================================================
 
-``set_done`` rises after the last lane word of the set has been written and
-falls when ``set_cutoff`` falls. The weight engine starts only when the
-solver's ``est_ready`` register is low and no beat is taken in that cycle.
+The weight engine starts in the first cycle in which ``set_cutoff`` is high,
+no apply is running or waiting, the parser waits for a header (or seeks
+``est_first``) and the solver's ``est_ready`` register is low. It writes
+bundle by bundle, within a bundle lane by lane and within a lane port by
+port. A bundle that is not valid is written as zeros with all four bits of
+``weight_write`` high. ``weight_bank`` holds ``set_bank`` as sampled when the
+set starts, and it resets to 0. ``set_done`` rises after the last lane word
+of the set has been written and falls 2 cycles after ``set_cutoff`` falls.
+If ``set_cutoff`` falls before the set is complete, the set is abandoned and
+``set_done`` stays low. ``status_event`` bit 2 pulses once for every clamp of
+a Schur complement.
 
 6 Estimate messages
 ===================
@@ -234,9 +266,13 @@ join       t (t = 0..47)     the slot's estimate at address a = 4t + m, that is
 The port takes one message at a time. After a header it accepts that
 message's data beats, serving beats at up to one a cycle and join beats at
 most one every 8 cycles, since each join beat is written by read, modify and
-write. After the last beat the port takes no beat until the message has been
-applied. The port stage at the top holds up to two beats, so ``est_ready`` at
-the pins can stay high for two beats after the solver stops accepting.
+write. The solver's ``est_ready`` is therefore low for 7 cycles of every 8
+during a join's data beats. After the last beat the port takes no beat until
+the message has been applied, and the solver's ``est_ready`` rises 2 cycles
+after the apply ends. The apply times are given in the Sumas-IRC
+specification, section 8.1. The port stage at the top holds up to two
+beats, so ``est_ready`` at the pins can stay high for two beats after the
+solver stops accepting.
 
 6.3 Errors
 ----------
@@ -281,15 +317,31 @@ Word   Bits       Field
 
 The node forwards a request whose hop count is not zero with the count less
 one, and forwards a response unchanged. It answers a request whose hop count
-is zero by replacing the frame with a response. The response carries
-operation 2 and the read data, or the written data for a write. It carries
-operation 3 and zero data for an unknown address, for a write to a read-only
-register and while the core domain is in reset. The response frame leaves the
-node at most 8 ``ring_clk`` cycles after the request's last word. Between the
-request and its response the node sends idle cycles. At most one frame is
-outstanding on the ring, so the controller sends a frame only after the
-previous response has returned. The node realigns on every idle cycle, and a
-frame shorter than three words is dropped.
+is zero by replacing the frame with a response. The response keeps hop count
+0 and echoes the address. Its operation and data are listed below.
+
+=============================================================  =========  ===================
+Request                                                        Operation  Data
+=============================================================  =========  ===================
+read of a register                                             2          the read data
+write of a read-write or W1C register                          2          the written data
+write of a read-only register (``ID``, ``STATE``,              3          0, and the write
+``CREDITLESS``, ``SYMBOL_COUNT``)                                         has no effect
+unknown address                                                3          0
+request taken by the core side while the core is in reset      3          0
+=============================================================  =========  ===================
+
+The response frame leaves the node at most 8 ``ring_clk`` cycles after the
+request's last word. Between the request and its response the node sends
+idle cycles. At most one frame is outstanding on the ring, so the controller
+sends a frame only after the previous response has returned.
+
+The node realigns on every idle cycle. Frames that arrive while the node
+holds a request, from the request's word 0 until one cycle after its
+response, are dropped without an answer. Words beyond the third of a frame
+are dropped up to the next idle cycle, and so is the rest of a frame that was
+in progress when the node left reset. A frame addressed to the node that an
+idle cycle cuts short gets no answer.
 
 8 Registers
 ===========
@@ -304,18 +356,22 @@ below.
 Address  Name              Access  Reset            Meaning
 =======  ================  ======  ===============  ==============================================================
 0x00     ``ID``            RO      0x5349_5243      identification
-0x01     ``SLOT_PERIOD``   RW      491,520          cycles from one ``slot_strobe`` to the next
-0x02     ``CUTOFF_LEAD``   RW      32,768           the cutoff is raised this many cycles before the next boundary
-0x03     ``SCHUR_FLOOR``   RW      1,024            Schur complement floor, Q7.16 in [23:0], [31:24] read as zero
-0x04     ``STATUS``        W1C     0                sticky status bits, section 8.2
-0x05     ``STATE``         RO      0                current state, section 8.3
-0x06     ``CREDITLESS``    RO      0                samples accepted without a credit, [15:0], saturating
-0x07     ``SYMBOL_COUNT``  RO      0                ``symbol_strobe`` pulses since the last ``slot_strobe``, [7:0],
-                                                    saturating
+0x01     ``SLOT_PERIOD``   RW      491,520          cycles from one ``slot_strobe`` to the next, [23:0]
+0x02     ``CUTOFF_LEAD``   RW      32,768           the cutoff is raised this many cycles before the next boundary,
+                                                    [23:0]
+0x03     ``SCHUR_FLOOR``   RW      1,024            Schur complement floor, Q7.16 in [23:0]
+0x04     ``STATUS``        W1C     0                sticky status bits in [8:0], section 8.2
+0x05     ``STATE``         RO      0                current state in [16:0], section 8.3
+0x06     ``CREDITLESS``    RO      0                samples accepted without a credit, [15:0], saturating at 65,535
+0x07     ``SYMBOL_COUNT``  RO      0                ``symbol_strobe`` pulses since the last ``slot_strobe``, [15:0],
+                                                    saturating at 65,535
 =======  ================  ======  ===============  ==============================================================
 
-The slot timer reads ``SLOT_PERIOD`` and ``CUTOFF_LEAD`` at each
-``slot_strobe``, so a write applies from the next slot. The solver reads
+Bits [31:24] of ``SLOT_PERIOD``, ``CUTOFF_LEAD`` and ``SCHUR_FLOOR`` read
+as zero and ignore writes. Bits above the named field of every other
+register read as zero. The slot timer reads ``SLOT_PERIOD`` and
+``CUTOFF_LEAD`` at each ``slot_strobe``, so a write applies from the next
+slot. The solver reads
 ``SCHUR_FLOOR`` at the start of each message's apply. A read returns the
 value in the core cycle in which the request crosses into the core.
 
@@ -373,6 +429,16 @@ and ``set_done`` rises after the last word is written. A write that
 addresses a lane's active bank is dropped, pulses ``layer_error`` and sets
 ``STATUS`` bit 7.
 
+A flip at a ``slot_strobe`` in the gap between symbols is applied in the
+cycle in which the top samples the strobe, and credits already returned to
+the PHY stay valid. If the next symbol's first sample is captured in that
+same cycle, it carries the new bank. The first sample may also follow in any
+later cycle, and it is combined with the new set, since the lanes absorb a
+bank change at the start of a symbol (section 4). A flip whose strobe meets a
+symbol in progress waits for that symbol's last sample or a link loss. No credit
+is returned while a flip is pending, and the 8-cycle wait before the next
+symbol's credits starts again after the flip.
+
 9.2 Messages against the cutoff
 -------------------------------
 
@@ -412,26 +478,54 @@ no effect, whether it arrives during the reset or waits to cross into the
 core when the reset begins. An access that crosses into the core after the
 reset has ended is served normally, also in the first cycle after it.
 
-A ring reset in mid-frame clears the node and drops the partial frame. A
-write that has already crossed into the core is applied and gets no
-response, and one that has not crossed is dropped. After the reset the node
-ignores the handshake until the core side is idle. The node samples
-``ring_in_valid`` also during reset, so a frame that starts in the first
-cycle after the reset ends is received when the cycle before it was idle.
-The controller detects a lost response by its own timeout and repeats the
-frame.
+A ring reset in mid-frame clears the node and drops the partial frame. The
+node raises a block toward the core one ``ring_clk`` cycle before it enters
+reset and lowers it one cycle after it leaves. A write has crossed into the
+core when the core sampled its request toggle before it saw the block. A
+crossed write is applied and gets no response, and a frame not yet handed
+over is dropped without an answer. While the core sees the block it adopts
+the node's request toggle without an access, so a ring reset never replays
+the last access, and a register written or cleared before the reset is not
+written again.
+
+After the reset the node waits for the block's round trip, about 6
+``ring_clk`` cycles, before it issues a request to the core. A frame that
+arrives meanwhile, also one that starts in the first cycle after the reset
+ends, is held and answered late, provided that the cycle before it was idle.
+The node samples ``ring_in_valid`` also during reset. The controller detects
+a lost response by its own timeout and repeats the frame.
 
 9.6 Samples, link and north port
 --------------------------------
 
-A sample that arrives without a credit is accepted and combined, counted in
-``CREDITLESS`` and flagged in ``STATUS`` bit 6. Its results are stored if a
-collector entry is free and are otherwise dropped. The collector is never
-full while the PHY keeps to its credits.
+The credit rules at the PHY pins are listed below.
+
+=============================================================  ======================================================
+Case                                                           Outcome
+=============================================================  ======================================================
+``rx_credit`` high for n consecutive cycles                    n credits, counted from the edge at which the PHY
+                                                               samples the pin
+a sample accepted while the PHY holds no credit by this count  accepted and combined, counted in ``CREDITLESS``,
+                                                               ``STATUS`` bit 6 set
+a sample discarded while the ingress seeks ``rx_first``        neither counted nor flagged, and a credit it held is
+                                                               returned
+``rx_first`` on a sample outside the seek                      ignored, since the ingress counters set port, bundle
+                                                               and ``sample_first``
+a sample between symbols                                       starts the next symbol
+a sample without a credit meets the collector                  takes a collector slot, so more than 128 slots can be
+                                                               reserved
+a lane result meets a full collector                           dropped and its slots released, with no status bit of
+                                                               its own
+=============================================================  ======================================================
+
+A lane result can meet a full collector only after samples without a
+credit, so the collector is never full while the PHY keeps to its credits.
 
 A link loss ends the partial subcarrier and symbol. The partial subcarrier
-gives no north beats, the subcarriers already complete are sent, and
-``STATUS`` bit 8 is set. No credit is returned while ``link_up`` is low.
+gives no north beats, and the subcarriers already complete are sent. Every
+link loss sends ``sample_restart`` to the lanes and applies a pending flip,
+and it sets ``STATUS`` bit 8 only if a symbol was in progress. No credit is
+returned while ``link_up`` is low.
 When the link returns, samples before the next ``rx_first`` are discarded
 and their credits are returned, and the next symbol starts from bundle 0 and
 port 0 with the weights it would have had without the loss.
@@ -446,16 +540,22 @@ to 16,384 cycles loses no sample.
 
 A ``slot_strobe`` in a slot whose cutoff was raised, while ``set_done`` is
 low, keeps the old set active, abandons the set in progress and sets
-``STATUS`` bit 5. A ``slot_strobe`` before its slot's cutoff, and the first
-one after a core reset, activate nothing and set no bit. A ``slot_strobe``
-and a ``symbol_strobe`` in the same cycle leave ``SYMBOL_COUNT`` at 1.
+``STATUS`` bit 5. This includes a slot whose cutoff was raised while a flip
+was pending. A ``slot_strobe`` before its slot's cutoff, and the first one
+after a core reset, activate nothing and set no bit. ``set_cutoff`` rises
+exactly ``SLOT_PERIOD - CUTOFF_LEAD`` cycles after the strobe, or 4 cycles
+after it when that difference is below 4. A ``slot_strobe`` and a
+``symbol_strobe`` in the same cycle leave ``SYMBOL_COUNT`` at 1.
 
 9.8 First cycle after a reset
 -----------------------------
 
-In the first cycle after the core reset ends, ``est_ready`` and
+A core reset reaches the top's units four ``clk`` edges after ``rst_n`` falls
+at the pin, two in the synchronizer and two in the reset tree. ``est_ready``,
+``layer_valid`` and ``rx_credit`` are low from the next cycle until the reset
+ends. In the first cycle after the core reset ends, ``est_ready`` and
 ``layer_valid`` are still low, and a beat offered then is held by its source
-and accepted from the second cycle. The first ``rx_credit`` can be returned
-in that first cycle. A ``slot_strobe`` in that cycle is the first boundary
-after the reset. After the ring reset ends, the outcome for a frame in the
-first cycle is given in section 9.5.
+and accepted from the second cycle. The first ``rx_credit`` can be returned in
+that first cycle. A ``slot_strobe`` in that cycle is the first boundary after
+the reset. After the ring reset ends, the outcome for a frame in the first
+cycle is given in section 9.5.

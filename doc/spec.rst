@@ -42,31 +42,58 @@ in the Sumas-IRC interface.
 
 The design has three levels. The lane is one hardened partition that is placed
 four times, and the solver is a second hardened partition. The levels and
-their planned sizes are listed below.
+their units are listed below.
 
-=======  ==============  ==============================  ================================  ===========================  ===============
-Level    Module          Instances                       Units                             SRAMs                        Estimated cells
-=======  ==============  ==============================  ================================  ===========================  ===============
-top      ``sumas_irc``   1                               ingress, broadcast, collector,    none (PHY macro ``u_phy``)   10,000
-                                                         north port, ring node and
-                                                         registers, slot timer, estimate
-                                                         port stage, reset tree
-lane     ``irc_lane``    ``u_lane_0`` to ``u_lane_3``    sample input, weight fetch, two   2 x ``fakeram_256x64``       20,000 each
+=======  ==============  ==============================  ================================  ===========================
+Level    Module          Instances                       Units                             SRAMs
+=======  ==============  ==============================  ================================  ===========================
+top      ``sumas_irc``   1                               ingress, broadcast, repeaters,    none (PHY macro ``u_phy``)
+                                                         collector, north port, ring node
+                                                         and registers, slot timer,
+                                                         estimate port stage, reset tree
+lane     ``irc_lane``    ``u_lane_0`` to ``u_lane_3``    sample input, weight fetch, two   2 x ``fakeram_256x64``
                                                          complex MACs, accumulators,
                                                          rounding, weight write port
-solver   ``irc_solver``  ``u_solver``                    parser, estimate store, Gram      3 x ``fakeram_256x128``,     24,000
+solver   ``irc_solver``  ``u_solver``                    parser, estimate store, Gram      3 x ``fakeram_256x128``,
                                                          engine, inverter with reciprocal  2 x ``fakeram_256x64``
                                                          unit, inverse store, weight
                                                          engine, update sequencer
-=======  ==============  ==============================  ================================  ===========================  ===============
+=======  ==============  ==============================  ================================  ===========================
 
-The total is 114,000 cells and 13 SRAMs. Lane q computes layers 2q and 2q+1.
-Every SRAM, clock gate and synchronizer is instantiated through a wrapper
-module. Multipliers are sized to their operands, so the Gram engine uses
-16 x 16, the weight engine 24 x 16 and only the inverter 24 x 24. The cell
-counts are estimates until the first synthesis of each level. A level whose
-first synthesis is off its estimate gets a corrected planned size, and the
-design is neither padded nor cut.
+Lane q computes layers 2q and 2q+1. Every SRAM, clock gate and synchronizer
+is instantiated through a wrapper module. Multipliers are sized to their
+operands, so the Gram engine uses 16 x 16, the weight engine 24 x 16 and only
+the inverter 24 x 24.
+
+The planned cell counts were estimates until the first synthesis of every
+level (run A), and they were corrected to its counts. The sizes are compared
+below.
+
+=======  =============  =======================  =============
+Level    First plan     First synthesis (run A)  Planned size
+=======  =============  =======================  =============
+lane     20,000 each    8,786 each               9,000 each
+solver   24,000         39,803                   40,000
+top      10,000         5,489                    5,500
+total    114,000        80,436                   81,500
+=======  =============  =======================  =============
+
+The lane needs less than half its estimate. Its eight multipliers are built
+from registered nibble partial products, and its weight prefetch holds two
+words with no further buffer. The solver needs 1.7 times its estimate because
+no multiplier is shared. The inverter has its own complex 24 x 24 multiplier,
+the weight engine two complex 24 x 16 multipliers and the Gram engine a
+complex 16 x 16 multiplier. The weight engine also caches two inverse rows,
+and the Gram engine buffers its columns, each in 1,152 flops. The top's own
+logic is half its estimate, since its collector holds only four subcarrier
+entries and its other units are small.
+
+Two later changes of the RTL were synthesized but are not yet recorded as
+runs. The lane's dual-bank prefetch of section 4.2 raised it to 9,329 cells
+(1,511 registers). The solver counts 43,661 cells (6,849 registers), of which
+the multipliers take about 26,100 (inverter 9,800, weight engine 2 x 6,200,
+Gram engine 3,900). No level is padded or cut, and the final sizes are set at
+RTL freeze together with the outline.
 
 3 Clocks, resets and modes
 ==========================
@@ -114,8 +141,8 @@ alone           mask, position table, bundle valid flags, weight      ``rx_credi
                 set-active flag, ingress counters, credit counts,     an error response
                 collector, north port, the PHY
 ``ring_rst_n``  the ring node only                                    ``ring_out_valid`` is low, a write that has crossed
-alone                                                                 into the core is applied, one that has not crossed
-                                                                      is dropped
+alone                                                                 into the core is applied without an answer, and
+                                                                      every other frame is dropped without an answer
 ==============  ====================================================  ====================================================
 
 SRAM contents are not cleared by a reset. The bundle valid flags keep the
@@ -123,24 +150,31 @@ solver from reading inverse and estimate words that were written before the
 reset, and the lanes output zeros until the first set after the reset is
 active. After a core reset the parser discards estimate beats until one
 carries ``est_first``, and the ingress discards samples until ``rx_first``.
-After a ring reset the node ignores the handshake until the core side is
-idle again. The outcome of an access in the first cycle after each reset ends
-is stated in the Sumas-IRC interface, section 9.8.
+The ring node blocks its handshake toward the core while it is in reset. The
+block rises one ``ring_clk`` cycle before the node enters reset and falls one
+cycle after it leaves. A write has crossed when the core sampled its request
+toggle before it saw the block. While the core sees the block, it adopts the
+node's request toggle without an access, so a ring reset never replays the
+last access. After the reset the node waits for the block's round trip, about
+6 ``ring_clk`` cycles, before it issues a request. A frame received meanwhile
+is held and answered late. The outcome of an access in the first cycle after
+each reset ends is stated in the Sumas-IRC interface, section 9.8.
 
 4 Data path and latency
 =======================
+
+4.1 Pipeline
+------------
 
 The combining pipeline takes one sample a cycle. The ingress captures the
 PHY's sample at its north face, counts port, subcarrier and bundle, and
 broadcasts the sample with these tags and the active bank level to the four
 lanes. Each lane fetches its weights two samples ahead from its own expected
-position, which ``sample_first`` and ``sample_restart`` reset to bundle 0 and
-port 0. A change of ``sample_bank`` or a ``sample_restart`` makes the lane
-fetch its two pending weights again, and the top leaves at least 8 idle
-cycles after either before the next sample. A sample whose port, bundle or
-bank differs from the fetched weight's is flagged. The accumulator is a
-one-cycle loop because consecutive samples add into the same sum. The lane's
-arithmetic is given in the Sumas-IRC reference model.
+position (section 4.2). A sample whose port, bundle or bank differs from the
+fetched weight's is flagged. The accumulator is a one-cycle loop because
+consecutive samples add into the same sum. All four lanes raise
+``layer_valid`` in the same cycle, and the collector takes lane 0's. The
+lane's arithmetic is given in the Sumas-IRC reference model.
 
 The latency from the last port of a subcarrier at the PHY pins to its last
 layer at the north port is budgeted in the table below, with ``layer_ready``
@@ -154,7 +188,8 @@ Edge       Stage                                                        Place
 3          repeater register                                            top, in the channel for lanes 0 and 1,
                                                                         beside lanes 2 and 3
 4          lane input register                                          lane, south edge
-5, 6       multiplier stages (weight already registered)                lane
+5          nibble partial products of each 16 x 16 product              lane
+6          sum of the partial products into the complex product         lane
 7          accumulator                                                  lane
 8          rounding, saturation and lane output register                lane, north edge
 9          collector register                                           top, north strip
@@ -163,8 +198,43 @@ Edge       Stage                                                        Place
 =========  ===========================================================  ==========================================
 
 The budget is 13 cycles against the specification's limit of 16, and every
-lane has the same depth. The sustained throughput is one symbol of 27,648
-samples in 27,648 cycles.
+lane has the same depth. The weight is registered before edge 5. The
+sustained throughput is one symbol of 27,648 samples in 27,648 cycles.
+
+4.2 Weight prefetch and bank changes
+------------------------------------
+
+The lane's prefetch queue has two slots and the read in flight, and every
+read is issued from registered state. The expected position advances with
+every sample, by port and then by bundle, and wraps to bundle 0, port 0
+after subcarrier 863. A sample with ``sample_first`` sets the expected
+position to subcarrier 0, port 1. Queued weights of another bundle or bank
+are then flagged on their samples, at most two. ``sample_restart`` sets the
+expected position to bundle 0, port 0 and fetches again.
+
+The lane holds copies of words 0 and 1 of its shadow bank, which are the
+weights of bundle 0, ports 0 and 1. A copy is dropped by a reset, by any
+change of ``sample_bank`` and by a write to its word of the shadow bank. It
+is read again in the next cycle in which no write enters the shadow bank,
+word 0 first, and it is held from two cycles after that read. A change of
+``sample_bank`` is absorbed without a refetch when all of the following
+hold in the cycle in which it reaches the lane:
+
+* The expected position is bundle 0, port 0, and no sample has arrived since
+  the last symbol end, reset or ``sample_restart``.
+* ``sample_restart`` is low.
+* Both copies are held, and neither word is being written.
+
+In operation this holds whenever no reset, bank change or shadow write falls
+in the 4 cycles before the change. The solver's writes stop at ``set_done``
+and boundaries are a slot apart, so every flip at a slot boundary is
+absorbed. The first sample of the symbol may then arrive in the cycle of the
+change or later, and every weight is correct.
+
+A change that is not absorbed flushes the queue and fetches again. The top
+therefore leaves a gap without samples after a ``sample_restart`` or a bank
+change in mid-symbol. The outcome for a sample close to a bank change is
+given in the Sumas-IRC interface, section 4.
 
 5 Flow control and credits
 ==========================
@@ -178,7 +248,10 @@ Flow control is end to end. The collector holds 4 subcarrier entries of
 store, and the PHY sends a sample only against a credit. A stalled north port
 therefore stops the PHY and no sample is lost inside the design. No credit is
 returned while ``link_up`` is low. A sample that arrives without a credit is
-accepted, counted and flagged, so the port count never slips.
+accepted, counted and flagged, so the port count never slips. Such a sample
+also takes a collector slot, so the reserved count can exceed 128, and a
+lane result that then meets a full collector is dropped. The credit rules at
+the pins are given in the Sumas-IRC interface, section 9.6.
 
 5.2 Longest north stall
 -----------------------
@@ -197,22 +270,33 @@ time is limited to the free part of the buffer.
 5.3 Symbol-boundary credit rule
 -------------------------------
 
-Credits for the next symbol are returned only after the current symbol's last
-sample has been captured, any pending bank flip has been applied and 8 cycles
-have passed. The lanes fetch their pending weights again in those 8 cycles,
-so every sample of a symbol is combined with the weights of one set. The
-samples that the link delivers meanwhile wait in the PHY's buffer.
+After the last sample of a symbol has been captured, the ingress waits 8
+cycles before it returns credits for the next symbol. A flip that is pending
+at the end of the symbol is applied then, and the 8-cycle wait starts again
+after any flip. No credit is returned while a flip is pending. The samples
+that the link delivers meanwhile wait in the PHY's buffer. The boundary costs
+about 11 to 12 cycles (the 8-cycle wait and a credit round trip of about 3),
+an estimate, which the gap between symbols absorbs.
+
+A ``slot_strobe`` in the gap between symbols applies its flip at once, as the
+Sumas-IRC interface, section 9.1, states. Credits returned before the strobe
+are still with the PHY, so the first sample of the next symbol can follow the
+flip in the next cycle. The lanes absorb this bank change with their copies
+of words 0 and 1 (section 4.2), so every sample of a symbol is combined with
+the weights of one set.
 
 5.4 Link loss
 -------------
 
 When ``link_up`` falls, the ingress ends the partial subcarrier and symbol,
-releases the collector space reserved for them, pulses ``sample_restart`` to
-the lanes and sets a status bit. When the link returns, the ingress and the
-PHY restart their credit counts from zero. Samples that arrive before the
-next ``rx_first`` have no position in a symbol and are discarded, and their
-credits are returned so that the PHY's buffer drains. A pending flip is
-applied at the link loss, since the symbol has ended there.
+releases the collector space reserved for them and pulses ``sample_restart``
+to the lanes. It sets a status bit only if a symbol was in progress. When the
+link returns, the ingress and the PHY restart their credit counts from zero.
+Samples that arrive before the next ``rx_first`` have no position in a symbol
+and are discarded, and their credits are returned so that the PHY's buffer
+drains. A pending flip is applied at the link loss, since the symbol has ended
+there. After a core reset the ingress also discards samples until
+``rx_first``.
 
 6 Memories and word maps
 ========================
@@ -226,7 +310,8 @@ Memory                     Level   Macro                  Count  Word           
 weight banks A (0), B (1)  lane    ``fakeram_256x64``     2      [63:48] layer 2q+1 Q, [47:32] layer 2q+1 I,  bundle * 32 + port
                                                                  [31:16] layer 2q Q, [15:0] layer 2q I
 serving store 0            solver  ``fakeram_256x128``    1      serving layer m (0 to 3) at [32m+31:32m]     bundle * 32 + port, noise variance of
-                                                                 as {Q, I}                                    bundle b in [23:0] of word 192 + b
+                                                                 as {Q, I}                                    bundle b in [23:0] of word 192 + b,
+                                                                                                              [127:24] written as zero
 serving store 1            solver  ``fakeram_256x128``    1      serving layers 4 to 7, same packing          bundle * 32 + port
 neighbor store             solver  ``fakeram_256x128``    1      neighbor slot m at [32m+31:32m] as {Q, I}    bundle * 32 + port
 inverse stores             solver  ``fakeram_256x64``     2      [47:24] Q, [23:0] I, [63:48] zero            (b % 3) * 78 + j(j+1)/2 + i, i <= j,
@@ -282,12 +367,28 @@ strobe it counts cycles, and ``SLOT_PERIOD - CUTOFF_LEAD`` cycles after it
 (458,752 cycles at reset values) it raises the cutoff. The solver sees
 ``set_cutoff``, which is the cutoff while no flip is pending. The solver's
 port then closes after the message in progress, and that message is applied.
-The weight engine starts when the port has been seen closed, computes a
-complete set from the solver's state and writes it into bank ``set_bank`` of
-all four lanes. It raises ``set_done`` after the last word has been written
-into the lanes. The port stays closed until ``set_cutoff`` falls at the
-strobe. The solver's state does not change while a set is written, so no set
-mixes neighbor sets.
+The weight engine starts in the first cycle in which all of the following
+hold:
+
+* ``set_cutoff`` is high.
+* No apply is running. The update sequencer is idle, and no complete message
+  waits for it.
+* The parser waits for a header, or seeks ``est_first`` after a core reset.
+* The solver's ``est_ready`` register is low.
+
+The parser condition matters during a join. Its data beats are taken at most
+once in 8 cycles, so ``est_ready`` is low for 7 cycles of every 8 between
+them, and the parser is not waiting for a header then. A set therefore never
+starts inside a join.
+
+The weight engine computes a complete set from the solver's state and writes
+it into bank ``set_bank`` of all four lanes. It raises ``set_done`` after the
+last word has been written into the lanes, and a set that ``set_cutoff``
+cuts short is abandoned. The order of the writes and the timing of
+``set_done`` are given in the Sumas-IRC interface, section 5. The port stays
+closed until ``set_cutoff`` falls at the strobe. The
+solver's state does not change while a set is written, so no set mixes
+neighbor sets.
 
 7.4 Swap at the slot boundary
 -----------------------------
@@ -304,40 +405,79 @@ A strobe in a slot whose cutoff was raised, while ``set_done`` is low, leaves
 the old set active and sets the set-incomplete status bit. The set in
 progress is abandoned, and the next cutoff writes a complete set from its
 first word. A strobe before its slot's cutoff activates nothing and sets no
-bit. The slot timer restarts its count at every strobe. It reads
-``SLOT_PERIOD`` and ``CUTOFF_LEAD`` at the strobe, so a write to either
-applies from the next slot.
+bit. The set-incomplete bit is also set when the cutoff was raised while a
+flip was pending, since the cutoff counts as raised in that slot. The slot
+timer restarts its count at every strobe. It reads ``SLOT_PERIOD`` and
+``CUTOFF_LEAD`` at the strobe, so a write to either applies from the next
+slot. The exact cycle of the cutoff is given in the Sumas-IRC interface,
+section 9.7.
 
 8 Solver schedule and cycle budgets
 ===================================
 
-The solver's planned cycle counts are given below. They are estimates of the
-schedule until the solver's RTL is simulated.
+8.1 Measured cycle counts
+-------------------------
 
-===========================  ==============  ====================================================================
-Work                         Cycles          Basis
-===========================  ==============  ====================================================================
-serving message, received    about 4,000     65 beats at one a cycle, the 78 Gram entries over 32 ports, then up to
-and applied                                  12 bordering steps, each waiting for the previous reciprocal
-join, received and applied   about 4,500     48 beats paced at 8 cycles for the read, modify and write (384),
-                                             then one bordering step of each valid bundle, six interleaved
-leave                        about 2,000     one trim of each valid bundle
-weight set                   about 10,000    6 bundles x 32 ports x 8 layers x up to 12 positions is 18,432
-                                             complex products, 9,216 cycles on two complex MACs, and fill
-===========================  ==============  ====================================================================
+The solver's cycle counts were measured in simulation of its RTL and are
+listed below. A message is counted from the acceptance of its last beat to
+the end of its apply, and the handshake after it is given in the Sumas-IRC
+interface, section 6.2.
+The weight set is counted from the rise of ``set_cutoff`` to ``set_done``,
+and n is the size of the inverse after the message.
 
-The longest work after the cutoff is one message in progress and the weight
-set, about 4,500 + 10,000 = 14,500 cycles against the 32,768 cycles of
-``CUTOFF_LEAD``. This leaves about 18,000 cycles of margin before the strobe.
+===============================  ==========  ====================================================
+Work                             Cycles      Basis
+===============================  ==========  ====================================================
+serving message, n = 8           1,405       the 78 Gram entries over 32 ports, then up to 12
+serving message, n = 12          2,947       bordering steps, each waiting for the previous
+                                             reciprocal
+join, n = 9, 10, 11, 12          2,006,      one bordering step of each valid bundle, six
+                                 2,231,      interleaved
+                                 2,464,
+                                 2,705
+replacing join, n = 9            2,818       a trim, then a bordering step, of each valid bundle
+replacing join, n = 12           3,913
+leave, n = 12 before it          1,211       one trim of each valid bundle
+leave, n = 11 before it          1,043
+weight set, n = 8                6,390       6 bundles x 32 ports x 8 layers x n positions of
+weight set, n = 12               9,588       complex products on two complex MACs, and fill
+===============================  ==========  ====================================================
 
-A header offered at the ``est_`` pins waits at most for the message in
-progress, about 4,500 cycles for a join, and for the two registers of the
-port stage. To be accepted before the cutoff it must therefore be offered at
-least 32,768 + 4,500 + 2 = 37,270 cycles before the boundary. The
-specification's 40 us at 983.04 MHz is 39,321 cycles, which is 2,051 cycles
-more than needed. A join or leave offered at least 39,321 cycles before a slot
-boundary is therefore applied at that boundary. A message offered after the
-cutoff is applied at the next boundary.
+A join's 48 data beats come before its count, at one beat in 8 cycles
+(384 cycles). The longest time for which ``est_ready`` stays low behind one
+message is 3,913 cycles, after a replacing join at n = 12. Simulation of the
+RTL has not yet confirmed these counts at the top's pins, and bench run
+join_lead will measure them there.
+
+8.2 Work after the cutoff
+-------------------------
+
+After the cutoff the solver applies at most the message in progress and then
+writes the set. The longest case is a replacing join and a set at n = 12,
+3,913 + 9,588 = 13,501 cycles against the 32,768 cycles of ``CUTOFF_LEAD``,
+which leaves about 19,000 cycles before the strobe.
+
+8.3 Lead of a join or leave
+---------------------------
+
+A header offered at the ``est_`` pins is accepted before the cutoff if the
+messages ahead of it have been applied by then. The solver applies one
+message at a time, and the top's port stage holds two beats. Ahead of a
+waiting header there can therefore be the message being applied and at most
+two one-beat messages in the port stage, which are leaves. A longer message
+cannot be queued whole in the stage. All its beats must pass the stage before
+the next header is offered, so its header is then already in the solver and
+it is the message being applied.
+
+The worst case is a replacing join at n = 12 being applied and two leaves
+queued behind it. The wait is at most 3,913 + 1,211 + 1,211 = 6,335 cycles,
+plus a few cycles of handshake for each message (the 2 cycles of
+``est_ready`` and the port stage's registers). The specification's 40 us at
+983.04 MHz is 39,321 cycles, and 39,321 - 32,768 = 6,553 cycles are left
+before the cutoff. The margin is 218 cycles less the handshake. A join or
+leave offered at least 39,321 cycles before a slot boundary is therefore
+applied at that boundary. A message offered after the cutoff is applied at
+the next boundary.
 
 9 Front-end PHY
 ===============
@@ -368,6 +508,15 @@ and their clock arrival is balanced with the clock at the PHY's ``clk`` pin.
 The PHY's behavioral model for simulation takes its samples from a package of
 the testbench.
 
+The views are derated by a further 10% as typical-only views, as the SRAMs are,
+so the 661 ps arc reads 727 ps in the timing reports of run B. The signal
+pins lie on M5 at a 2.4 um pitch, from west to east ``rx_data[0]`` to
+``rx_data[15]``, ``rx_first``, ``rx_valid``, ``clk``, ``rst_n``,
+``rx_credit``, ``link_up`` and ``rx_data[16]`` to ``rx_data[31]``. The PHY's
+x origin is a multiple of 0.048 um. Its supplies are four ``VDDPHY`` and four
+``VSS`` stripes on M8, 1.6 um wide and 6 um apart. The PHY has no layout of
+its own and stays a black box in the GDS.
+
 10 Floorplan
 ============
 
@@ -376,33 +525,58 @@ the testbench.
 
 The floorplan follows the data flow. Samples enter at the PHY on the south
 edge, cross the lanes northward and leave at the north edge, and estimates
-enter at the west. The first outline is given in the table below, with the
-origin at the south-west corner of the die. The final outline is set at RTL
-freeze from the measured cell area.
+enter at the west. The outlines were derived from the first synthesis and
+placed in runs B and C, which give the same outlines. The placed top is given
+below, with the origin at the south-west corner of the die and every figure
+read from run C's placed top. A partition's place and size are those of its
+abstract, which includes its boundary margin.
 
 ==========================  ======================  ===============  =============
 Region                      Size (um)               Place (x, y)     Aspect ratio
 ==========================  ======================  ===============  =============
-die                         275 x 205                                1.34:1
-west port strip             10 x 205                0, 0             strip
-solver                      117 x 90                12, 4            1.30:1
-top logic above the PHY     131 x 42                133, 52          strip
-PHY                         96 x 48                 163, 0           macro
-PHY halo                    4 around the PHY        159, 0           halo
-channel between rows        252 x 12                12, 94           channel
-lanes 0 to 3                60 x 90 each            12, 76, 140,     1.50:1
-                                                    204 at y 106
-east port strip             11 x 205                264, 0           strip
-north collector strip       275 x 9                 0, 196           strip
+die                         287.23 x 234.36                          1.23:1
+west port strip             8.64 wide               0, 0             strip
+solver                      165.29 x 118.80         8.64, 4.32       1.39:1
+PHY                         96 x 48                 182.52, 0        macro
+PHY halo                    4 around the PHY        178.52, 0        halo
+channel, solver to PHY      8.59 wide, 4.59 beyond  173.93, 0        channel
+                            the halo
+top logic above the PHY     113.29 x 82.60          173.93, 51.32    region
+channel, solver to lanes    10.80 wide              8.64, 123.12     channel
+lanes 0 to 3                59.78 x 89.64 each      8.64, 72.90,     1.50:1
+                                                    136.62, 200.88
+                                                    at y 133.92
+east strip beside lanes     26.57 wide              260.66, 133.92   strip
+north collector strip       10.80 high              0, 223.56        strip
 ==========================  ======================  ===============  =============
 
-The lanes stand 4 um apart, and the solver is 4 um from the top logic. Every
-plain channel is at most 12 um. The die and every partition are rectangles of
-at most 1.5:1. Lanes 0 and 1 are farthest from the PHY, about 200 um, and take
-their samples through the repeater register in the channel. The solver's
-weight bus reaches lanes 2 and 3 through a repeater register beside them.
+The core outlines of the levels in runs B and C are 59.78 x 89.64 um for the
+lane (1.50:1), 163.35 x 116.91 um for the solver (1.40:1) and 285.28 x
+232.47 um for the top (1.23:1). The lanes stand 4.48 um apart. The solver
+grew from the planned 117 x 90 um to hold its measured cells, and the die
+grew from 275 x 205 um with it. Every partition and the die are rectangles
+of at most 1.5:1, and the widest plain channel is 10.80 um against the limit
+of 12 um. The final outline is set at RTL freeze from the measured cell area.
 
-10.2 Macros
+The first outline left an open region about 30 um wide between the solver
+and the PHY halo. In the placed top the solver's east edge is 8.59 um from
+the PHY and 4.59 um from its halo, so that gap is a plain channel, and it
+holds only buffers. The ingress, the ring node, the register file and the
+slot timer stand in the top logic region above the PHY, and the ingress
+capture and credit registers stand against the PHY's north face. The
+floorplan check of run C's placed top passes all 15 of its checks.
+
+10.2 Repeaters
+--------------
+
+Lanes 0 and 1 are farthest from the PHY, about 200 um. The top drives each
+lane pair through its own repeater register at edge 3 of the latency table,
+the low repeater for lanes 0 and 1 in the channel and the high repeater for
+lanes 2 and 3 beside them. Each repeater carries the samples and the solver's
+weight bus, so every lane sees its samples and its weight writes with the
+same depth.
+
+10.3 Macros
 -----------
 
 A ``fakeram_256x64`` is 16.72 x 42 um and a ``fakeram_256x128`` is
@@ -412,36 +586,48 @@ pins face the logic. The solver stands its SRAMs upright as four 84 um
 columns, three 256x128 and the two 256x64 stacked as one. They are placed in
 mirrored pairs whose pins face two logic columns.
 
-10.3 PHY and port strips
+10.4 PHY and port strips
 ------------------------
 
 The PHY stands on the south edge with a 4 um cell-free halo, and the top
-routes nothing over it below M7. The ingress capture and credit registers
-stand against its north face. The top has only vertical M7 over a partition,
-so the estimate port stage stands in the west port strip, and the ``est_``
-pins reach the solver's west face from it. The east strip holds the pins of
-the strobes, the ring and the clocks and resets. The scan pins stand on the
-south edge west of the PHY.
+routes nothing over it below M7. The top has only vertical M7 over a
+partition, so the estimate port stage stands in the west port strip, and the
+``est_`` pins reach the solver's west face from it. The east edge holds the
+pins of the strobes, the ring and the clocks and resets. The scan pins stand
+on the south edge west of the PHY.
 
-10.4 Layers and power
+10.5 Layers and power
 ---------------------
 
 Partitions route signals up to M6 and the top up to M7. M8 and M9 carry the
 core grid from M9 bumps. ``VDDPHY`` has its own bumps and straps over the PHY
 and is never joined to the core grid.
 
-10.5 Utilization
+10.6 Utilization
 ----------------
 
 Utilization is the standard-cell area, taps included, over the partition's
 core less its macros and their halos. The target is 54% for every partition.
 The sign-off figure ``utilisation_pct``, which counts the macros too, is
-reported beside it. With a 2 um halo, the lane's macro column takes about
-18.7 x 88 um, which leaves about 3,750 um2 for cells and about 2,030 um2 of
-cells at 54%, or 0.10 um2 a cell for 20,000 cells. The solver's four columns
-leave about 3,940 um2, which is about 2,130 um2 of cells at 54%, or 0.09 um2 a
-cell for 24,000 cells. These figures are estimates, and the first synthesis
-of each level replaces them.
+reported beside it. The placed figures of runs B and C are listed below.
+
+==========  ===============  ===================  ==================
+Level       Utilization      ``utilisation_pct``  Cells, run A
+==========  ===============  ===================  ==================
+lane        40.5%            54.8%                8,786
+solver      52.1%            63.9%                39,803
+top         7.9% (note 1)    70.2% (note 1)       5,489 (own cells)
+==========  ===============  ===================  ==================
+
+Note 1: the top's figures come from the floorplan check of run C's placed
+top, and the 54% target binds only the partitions.
+
+The lane's 54% target is open. Its two banks stacked as one 84 um column fix
+its height at 89.64 um, and the 1.5:1 limit then fixes its least width at
+59.78 um. At 8,786 cells the lane fills only 40.5% of the area left beside
+the column, and the design is not padded to fill it. The solver is 1.9 points
+below the target. Both outlines are set again at RTL freeze from the
+measured cell area.
 
 11 Timing plan
 ==============
@@ -561,7 +747,15 @@ effective rail resistance of at most 0.16 ohm. The SRAMs load the core grid
 at 3 mW for each 256x64 and 5 mW for each 256x128, so a lane's macros draw
 6 mW and the solver's 21 mW. Each partition's total power, SRAMs included,
 is taken from the sustained workload run and passed to the top as a load at
-the partition's supply pins. The top's IR-drop run uses these loads. That run
+the partition's supply pins. The top's IR-drop run uses these loads.
+
+The same run loads ``frontend_phy`` with its 60 mW at its supply pins, on
+``VSS`` as well as on ``VDDPHY``. The PHY's 86 mA flows in through
+``VDDPHY`` and returns through the common ``VSS`` grid, in which it adds to
+the core's return current near the PHY. The PHY's own drop is its
+``VDDPHY`` drop plus the rise of ``VSS`` at its pins, and the two together
+are held to the PHY rail's 2%. The ``VSS`` rise near the PHY also counts in
+the 2% share of the top grid, for the core cells that stand there. The run
 and the partition power figures are planned and not yet measured.
 
 13 Sizing
@@ -572,7 +766,8 @@ lane would need 12 serving layers a row (384 bits against the 256 of the two
 serving macros), three 32-bit complex weights in a 64-bit word and a 16 x 16
 Gram matrix, where the requirements fix 12 x 12 with up to four
 neighbor layers. The value 3 is therefore taken only after trial synthesis
-and a new review of the plan.
+and a new review of the plan. After the first synthesis (run A) the value
+stays 2, since the memories, not the logic, limit it.
 
 14 Verification
 ===============
@@ -591,9 +786,12 @@ workload          sustained multi-symbol traffic across a swap, every layer agai
                   subcarrier after each swap, FIGURE ``symbol_cycles`` and FIGURE ``latency_cycles``, and
                   the activity for power
 join_lead         a join offered exactly 39,321 cycles before a boundary behind a busy serving message
-                  applies there, a leave offered after the cutoff applies a slot later, FIGURE
+                  applies there, a leave offered after the cutoff applies a slot later, a join offered
+                  behind a replacing join being applied and two queued leaves applies there, FIGURE
                   ``join_lead_cycles``
-straddle          a serving message whose beats straddle the cutoff is applied before the set
+straddle          a serving message whose beats straddle the cutoff is applied before the set, and a leave
+                  offered at every cycle across the cutoff applies either before the set or in the next
+                  slot
 wrong_slot        a join to an active slot replaces it and a leave of an inactive slot is ignored, both
                   with their status bits
 partial_valid     a set with only some bundles valid has zero weights for the rest, and a core reset with
@@ -601,11 +799,13 @@ partial_valid     a set with only some bundles valid has zero weights for the re
 link_drop         a link loss in mid-symbol, a return in mid-symbol, discards until ``rx_first``, then
                   full-rate symbols with no credit lost, and a sample without a credit
 north_stall       ``layer_ready`` low for 8,000 cycles across ``slot_strobe``, the flip waits for the symbol
-                  end and no sample is lost
+                  end and no sample is lost, and a ``slot_strobe`` 1, 2 or 3 cycles before the first sample
+                  of a symbol whose credits are out gives that symbol the new set
 core_reset        a core reset alone in mid-traffic and mid-message, a ring access during it, discards
                   until ``est_first``, and an access on each port in the first cycle after it
-ring_reset        a ring reset alone in mid-frame, a crossed write applied, and an access in the first cycle
-                  after it
+ring_reset        a ring reset alone in mid-frame, a crossed write applied, an access in the first cycle
+                  after it, and a ``STATUS`` clear, then a status event, then a ring reset, with no clear
+                  replayed
 first_set         the first boundary after reset activates nothing, zeros until the first set, a strobe
                   without a complete set, and register accesses against status updates
 ================  ========================================================================================
@@ -623,8 +823,13 @@ A script of the project times all levels flat, with the PHY's Liberty and
 extracted parasitics, since sign-off times the top with the partitions'
 views. A floorplan check script holds the placed design to the outline,
 utilization, keep-outs, pin sides, macro orientation, chains and routing
-layers. The top's IR-drop run uses the partition loads of section 12. Apart
-from the protocol models, none of these checks has run yet, and their results
+layers. The top's IR-drop run uses the partition and PHY loads of section 12.
+
+The protocol models have run (section 15.1). The floorplan check has run on
+the placed levels of runs B and C, and the flat timing script on the placed
+netlists of run B with estimated parasitics, before any hold repair. The
+scan shift and four-state simulations, flat timing with extracted
+parasitics and the IR-drop run have not run yet. The results of every run
 are recorded with the runs.
 
 15 Protocol models
@@ -638,19 +843,28 @@ in Murphi before their RTL is written. Each model is the smallest at which
 requests collide, and a message that a state does not expect is an error.
 ``make model`` generates each verifier, compiles it and runs it with a limit
 of five minutes, and fails on an error or a run that does not finish. The
-results are listed below, from runs on four threads.
+results of the last ``make model`` are listed below, from runs on four
+threads. Both found no error.
 
 ==============  ==============================================  ============  ==========
 Model           Size                                            States        Time
 ==============  ==============================================  ============  ==========
-message model   2 bundles, 2 neighbor slots, one data beat a    7,675,712     about 100 s
+message model   2 bundles, 2 neighbor slots, one data beat a    7,675,712     101 s
                 message, one core reset
-pipeline model  2 bundles, 1 neighbor slot, serving 2, join 1   316,861       about 15 s
-                data beat, one core reset
+pipeline model  2 bundles, 1 neighbor slot, serving 2 data      301,836       12 s
+                beats, join 2 paced data beats, one core
+                reset
 ==============  ==============================================  ============  ==========
 
 Each model was also seen to fail on a deliberately broken rule, such as a
-port that accepts a header after the cutoff.
+port that accepts a header after the cutoff. The pipeline model fails when
+the weight engine's start rule is cut to its first form of section 15.4,
+``est_ready`` register low and no beat taken. In 6 cycles the model takes a
+join's header and its first data beat, the cutoff rises, and the set starts
+in the first cycle of that beat's read, modify and write, while the second
+beat still waits in the port stage. The weight engine's first read then
+meets the neighbor store's write in the same cycle. With the full rule of
+section 7.3 the model passes.
 
 15.2 Message model
 ------------------
@@ -686,13 +900,17 @@ its estimate write stage and the neighbor store's read, modify and write, the
 apply sequencer with a read and a write cycle for each bordering or trimming
 step, the weight engine with its fetch, multiply and write stages, the
 ``set_cutoff`` and ``set_done`` registers, the slot timer, the flip and the
-lanes' bank. It contains only the stalls of section 7 and no bypass. It
+lanes' bank. It contains only the stalls of section 7 and no bypass. A join's
+two data beats are paced, so the solver's ``est_ready`` is low while each is
+written by read, modify and write and high again for the next. The model
 checks that no single-port SRAM sees two accesses in a cycle, that the port
 stage never overflows, that the weight engine never reads a table in the
-middle of a message, that no lane word is written into the active bank, that
-every activated set is complete, and that every message and every set can
-complete. It leaves out the lanes' data path, the arithmetic and the beat
-counts beyond one or two data beats.
+middle of a message, that no beat is taken while a set is written, that no
+set combines a slot's new estimates with an inverse built from its old ones,
+that no lane word is written into the active bank, that every activated set
+is complete, and that every message and every set can complete. It leaves
+out the lanes' data path, the arithmetic and the beat counts beyond two data
+beats.
 
 15.4 Decisions
 --------------
@@ -700,10 +918,12 @@ counts beyond one or two data beats.
 The following rules were decided while the models were written, and the RTL
 follows them:
 
-* The weight engine starts only in a cycle in which the solver's
-  ``est_ready`` register is low and no beat is taken. A header taken in the
-  first cycle of ``set_cutoff`` is a message in progress and is applied
-  before the set.
+* The weight engine was first allowed to start in any cycle in which the
+  solver's ``est_ready`` register is low and no beat is taken. That rule
+  lets a set start between a join's paced data beats, so the engine also
+  waits for an idle update sequencer and for a parser that waits for a
+  header (section 7.3). A header taken in the first cycle of ``set_cutoff``
+  is a message in progress and is applied before the set.
 * ``set_done`` rises only after the last lane word has been written, and only
   for a set that is still current. A write of an abandoned set that is still
   in the pipeline never raises it.

@@ -7,8 +7,9 @@
 -- ingress symbol and the core reset are free inputs of each cycle. Two
 -- bundles and one neighbor slot are enough for every stage to meet every
 -- other on a table or a memory port. A serving message is a header and two
--- data beats (one for each serving store), a join is a header and one data
--- beat, a leave is its header alone.
+-- data beats (one for each serving store), a join is a header and two paced
+-- data beats (the neighbor estimates of bundle 0, then of bundle 1), a leave
+-- is its header alone.
 
 const
   BUNDLES : 2;
@@ -50,6 +51,7 @@ var
   message_kind   : kind_t;
   message_bundle : bundle_t;
   estimate_write : store_t;
+  rmw_last       : boolean;
 
   -- apply sequencer
   phase          : phase_t;
@@ -61,6 +63,7 @@ var
   mask           : boolean;
   valid          : array [bundle_t] of boolean;
   inverse        : array [bundle_t] of boolean;
+  estimate_new   : array [bundle_t] of boolean;
 
   -- weight engine
   writer         : writer_t;
@@ -89,7 +92,7 @@ var
 
 function last_beat(kind : kind_t; index : index_t) : boolean;
 begin
-  return kind = LEAVE | (kind = JOIN & index = 1) | (kind = SERVING & index = 2);
+  return kind = LEAVE | (kind = JOIN & index = 2) | (kind = SERVING & index = 2);
 end;
 
 function first_remaining() : bundle_t;
@@ -138,6 +141,9 @@ end;
 procedure end_apply();
 begin
   parser := WAIT_HEADER;
+  for b : bundle_t do
+    estimate_new[b] := false;
+  end;
   undefine message_kind;
   undefine message_bundle;
   undefine phase;
@@ -157,6 +163,7 @@ begin
   undefine message_kind;
   undefine message_bundle;
   estimate_write := NO_WRITE;
+  undefine rmw_last;
   undefine phase;
   undefine step;
   undefine remaining;
@@ -166,6 +173,7 @@ begin
   for b : bundle_t do
     valid[b] := false;
     undefine inverse[b];
+    estimate_new[b] := false;
   end;
 
   writer         := WRITER_IDLE;
@@ -276,6 +284,9 @@ begin
   -- weight engine reads the tables of the bundle it fetches
   if fetch & valid[writer_next] then
     assert inverse[writer_next] = mask "set mixes neighbor sets";
+    if mask then
+      assert !estimate_new[writer_next] "set combines new estimates with an old inverse";
+    end;
   end;
 
   -- lane shadow write against the lanes' reads
@@ -350,6 +361,7 @@ begin
     elsif parser = RECEIVE then
       assert head.index != 0 "header inside a message";
       assert head.kind = message_kind "beat of another message";
+      assert writer = WRITER_IDLE "data beat accepted while a set is written";
       if head.kind = SERVING then
         if head.index = 1 then
           estimate_write := WRITE_SERVING_0;
@@ -361,6 +373,7 @@ begin
         end;
       else
         next_parser := RMW_READ;
+        rmw_last    := head.last;
       end;
     else
       error "beat taken while a message is applied";
@@ -368,7 +381,14 @@ begin
   elsif parser = RMW_READ then
     next_parser := RMW_WRITE;
   elsif parser = RMW_WRITE then
-    next_parser := APPLY;
+    if rmw_last then
+      estimate_new[BUNDLES - 1] := true;
+      next_parser := APPLY;
+    else
+      estimate_new[0] := true;
+      next_parser := RECEIVE;
+    end;
+    undefine rmw_last;
   end;
 
   -- apply sequencer
