@@ -48,6 +48,7 @@ include tools/sim_checks.mk
 -include tools/flat_timing.mk
 -include flow/flow.mk
 -include murphi/model.mk
+include scripts/targets/targets.mk
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) bench bench-verilator bench-simulator \
         equivalence-irc_lane early $(addprefix early-,$(LEVELS)) signoff \
