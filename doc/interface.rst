@@ -283,12 +283,12 @@ break the framing are handled as listed below.
 ===========================================================  ================================================  ========
 Case                                                          Outcome                                           Status
 ===========================================================  ================================================  ========
-type 0 or 4 to 15, or a serving bundle of 6 or 7              the message is discarded up to the next           bit 4,
-                                                              ``est_first``                                     bit 3
+type 0 or 4 to 15, or a serving bundle of 6 or 7              the message is discarded up to the next           bit 4
+                                                              ``est_first``, with no further event
 ``est_last`` on a beat that is not the last by count          the beat is taken as data, the count decides      bit 4
 ``est_first`` on a data beat                                  the beat is taken as data, the count decides      bit 4
 ``est_last`` missing on the last beat by count                the message ends by count                         bit 4
-a beat without ``est_first`` where a header is expected       the beat is discarded                             bit 3
+a beat without ``est_first`` where a header is expected       the beat is taken as a header                     bit 4
 any beat after a core reset, before one with ``est_first``    the beat is discarded                             bit 3
 ===========================================================  ================================================  ========
 

@@ -930,8 +930,9 @@ follows them:
 * A strobe returns the weight engine to idle from any state.
 * ``set_cutoff`` is low while a flip is pending, so the shadow bank is never
   written before the pending set is active.
-* After a core reset the parser discards beats until ``est_first``. A data
-  beat where a header is expected is discarded and flagged.
+* After a core reset the parser discards beats until ``est_first`` and flags
+  each one. Outside that seek, the beat where a header is expected is taken
+  as a header, and it is flagged as a format error if it lacks ``est_first``.
 * The position table appends at a join and compacts at a leave, and a
   replacing join moves the slot to the last position.
 * A message in progress at a core reset is lost, and no other message is.

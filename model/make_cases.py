@@ -25,6 +25,7 @@ ALTERNATE_SEED    = 7002
 SYMBOL_SEEDS      = (7100, 7101, 7102)
 SYMBOL_NEIGHBORS  = ((0,), (0, 1), (0, 1, 2, 3))
 FULL_SCALE        = 1 << 15
+QUIET_NOISE       = (1 << 24) - 1
 
 SETS = {
     "zero":           [],
@@ -138,6 +139,8 @@ def build_messages(channel, alternate):
     messages["join_0_alt"] = join_message(alternate, 0)
     silent = [[(0, 0)] * model.SERVING_LAYERS for port in range(model.PORTS)]
     messages["serv_1_zero"] = (model.encode_serving(1, 0, silent), silent)
+    messages["serv_1_quiet"] = (model.encode_serving(1, QUIET_NOISE, silent), silent)
+    messages["type_4"] = ([(True, False, 4 << 124)], None)
     return messages
 
 
@@ -154,6 +157,10 @@ def check_message(name, lines, estimates, noise):
     elif name.startswith("join"):
         decoded = (solver.neighbor[slot], solver.table)
         expected = (estimates, [slot])
+    elif name.startswith("type"):
+        if solver.event_mask() != 1 << model.EVENT_FORMAT:
+            sys.exit("message %s does not raise a format error alone" % name)
+        return
     else:
         decoded = (solver.events[model.EVENT_IGNORED],)
         expected = (1,)
@@ -279,6 +286,8 @@ def main():
             handle.write("".join(model.beat_line(beat) + "\n" for beat in beats))
         files[name] = model.read_words(path)
         noise = [0] * model.BUNDLES if name.endswith("zero") else (alternate if name.endswith("alt") else channel)["noise"]
+        if name.endswith("quiet"):
+            noise = [QUIET_NOISE] * model.BUNDLES
         check_message(name, files[name], estimates, noise)
 
     symbols = {}

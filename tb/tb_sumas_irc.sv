@@ -561,17 +561,22 @@ module tb_sumas_irc;
             fail({"missing message file ", path});
         end
         for (int index = 0; index < MESSAGE_CAPACITY; index++) begin
-            message_buffer[index] = '0;
+            message_buffer[index] = 'x;
         end
         $readmemh(path, message_buffer);
+
+        // A message that breaks its format may end without a last beat
         beats = 0;
-        while (beats < MESSAGE_CAPACITY && message_buffer[beats][128] !== 1'b1) begin
+        while (beats < MESSAGE_CAPACITY && !$isunknown(message_buffer[beats])) begin
+            if (message_buffer[beats][128] === 1'b1) begin
+                return beats + 1;
+            end
             beats++;
         end
-        if (beats == MESSAGE_CAPACITY) begin
-            fail({"no last beat in ", path});
+        if (beats == 0) begin
+            fail({"no beat in ", path});
         end
-        return beats + 1;
+        return beats;
     endfunction
 
     // A name of format_errors sends that many headers of an unknown type.
@@ -1156,6 +1161,19 @@ module tb_sumas_irc;
         start_symbol_at(strobe + SYMBOL_LEAD, 2, "partial_zero");
         drain();
         expect_set_state("partial_zero", 1'b1, "state after zero estimates");
+
+        // A noise variance above full scale saturates every diagonal to
+        // 2^23 - 1, which a floor of the same value does not clamp. The
+        // strobe reopens the port closed by this slot's cutoff.
+        strobe_slot(cycle + 64);
+        register_write(ADDRESS_SCHUR_FLOOR, 32'h007F_FFFF);
+        register_write(ADDRESS_STATUS, 1 << STATUS_SCHUR_CLAMPED);
+        queue_message("serv_1_quiet");
+        wait_messages();
+        wait_solver_idle();
+        expect_status(events_of("partial_zero") & ~(1 << STATUS_SCHUR_CLAMPED),
+                      "saturated diagonals at the highest floor");
+        register_write(ADDRESS_SCHUR_FLOOR, RESET_SCHUR_FLOOR);
     endtask
 
     task automatic run_link_drop();
@@ -1283,14 +1301,18 @@ module tb_sumas_irc;
         expect_status(events_of("serv6_j0"), "status after the stall");
 
         // Strobes 1, 2 and 3 cycles before a symbol whose credits are out,
-        // with bundle 0 changed in every slot
+        // with bundle 0 changed in every slot. The next message is queued
+        // while the symbol streams, since its slot's cutoff falls inside it.
         strobe = cycle + 64;
         strobe_slot(strobe);
+        queue_message("serv_0_alt");
         for (int ahead = 1; ahead <= 3; ahead++) begin
-            queue_message(ahead == 2 ? "serv_0" : "serv_0_alt");
             wait_messages();
             strobe = strobe + SHORT_SLOT;
             strobe_ahead_of_symbol(strobe, ahead, ahead - 1, ahead == 2 ? "serv6_j0" : "serv6_j0_alt0");
+            if (ahead < 3) begin
+                queue_message(ahead == 1 ? "serv_0" : "serv_0_alt");
+            end
             drain();
             register_expect(ADDRESS_STATUS, 0, 1 << STATUS_MISPREDICT,
                             $sformatf("weight mispredict with the strobe %0d cycles ahead", ahead));
@@ -1505,6 +1527,18 @@ module tb_sumas_irc;
             fail($sformatf("response frame forwarded as %h", response));
         end
 
+        // Frames cut short are neither applied nor completed
+        ring_frames.delete();
+        ring_cut_allowed = 1'b1;
+        ring_send({OPERATION_WRITE, 6'd0, ADDRESS_SCHUR_FLOOR}, 16'h0000, 16'h0ABC, 2);
+        ring_send({OPERATION_READ, 6'd1, ADDRESS_ID}, 16'h0000, 16'h0000, 2);
+        repeat (40) @(negedge ring_clk);
+        ring_cut_allowed = 1'b0;
+        if (ring_frames.size() != 0) begin
+            fail($sformatf("a frame cut after two words came out whole as %h", ring_frames[0]));
+        end
+        register_expect(ADDRESS_SCHUR_FLOOR, RESET_SCHUR_FLOOR, '1, "write in a frame cut short");
+
         // Write and read back
         register_write(ADDRESS_SCHUR_FLOOR, 32'h0000_0ABC);
         register_expect(ADDRESS_SCHUR_FLOOR, 32'h0000_0ABC, '1, "Schur floor written");
@@ -1565,6 +1599,13 @@ module tb_sumas_irc;
         wait_cycles(16);
         register_write(ADDRESS_STATUS, 1 << STATUS_FORMAT_ERROR);
         expect_status(0, "status after the events stop");
+
+        // Header of an unknown type without est_last
+        queue_message("type_4");
+        wait_messages();
+        wait_cycles(16);
+        expect_status(1 << STATUS_FORMAT_ERROR, "header of an unknown type without est_last");
+        register_write(ADDRESS_STATUS, 1 << STATUS_FORMAT_ERROR);
         drain();
 
         expect_set_state("serv6_alt0", 1'b1, "state after the incomplete set");
