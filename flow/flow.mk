@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Floorplan, placement, views and pictures of every level
+# Every level from floorplan to GDS, views and pictures
 # ============================================================================
 
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
@@ -39,6 +39,12 @@ floorplan_inputs = $(BUILD_DIR)/$(1)/synth.v $(call flow_sdc,$(1)) $(FLOW_KIT) \
                    flow/common/scan_swap.tcl flow/common/run_floorplan.tcl
 place_inputs     = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
                    flow/common/scan_stitch.tcl flow/common/run_place.tcl
+cts_inputs       = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/$(1)/cts.tcl flow/common/shift_hold.tcl \
+                   flow/common/clock_pins.tcl flow/common/reports.tcl flow/common/run_cts.tcl
+route_inputs     = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/common/shift_hold.tcl \
+                   flow/common/reports.tcl flow/common/run_route.tcl
+final_inputs     = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/common/reports.tcl \
+                   flow/common/run_final.tcl
 views_inputs     = $(call flow_view_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/common/run_views.tcl
 
 # ----------------------------------------------------------------------------
@@ -49,9 +55,12 @@ views_inputs     = $(call flow_view_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl fl
 .SECONDEXPANSION:
 .PHONY: flow-always
 .NOTINTERMEDIATE: $(BUILD_DIR)/%/floorplan.inputs $(BUILD_DIR)/%/place.inputs $(BUILD_DIR)/%/views.inputs \
+                  $(BUILD_DIR)/%/cts.inputs $(BUILD_DIR)/%/route.inputs $(BUILD_DIR)/%/final.inputs \
                   $(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/floorplan.def \
                   $(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/placed.def $(BUILD_DIR)/%/placed.v \
-                  $(BUILD_DIR)/%/placed.png
+                  $(BUILD_DIR)/%/cts.odb $(BUILD_DIR)/%/cts.def $(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/routed.def \
+                  $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/final.gds \
+                  $(BUILD_DIR)/%/placed.png $(BUILD_DIR)/%/routed.png
 
 $(BUILD_DIR)/%/floorplan.inputs: $$(call floorplan_inputs,$$*) $$(LEVEL_VIEWS_$$*) flow-always
 	@mkdir -p $(@D)
@@ -59,6 +68,21 @@ $(BUILD_DIR)/%/floorplan.inputs: $$(call floorplan_inputs,$$*) $$(LEVEL_VIEWS_$$
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD_DIR)/%/place.inputs: $$(call place_inputs,$$*) flow-always
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-always,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD_DIR)/%/cts.inputs: $$(call cts_inputs,$$*) flow-always
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-always,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD_DIR)/%/route.inputs: $$(call route_inputs,$$*) flow-always
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-always,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD_DIR)/%/final.inputs: $$(call final_inputs,$$*) flow-always
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out flow-always,$^) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -74,7 +98,13 @@ $(BUILD_DIR)/%/views.inputs: $$(call views_inputs,$$*) flow-always
 flow_env = LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
            BUILD_ROOT=$(CURDIR)/$(BUILD_DIR) BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/$(1) \
            NETLIST=$(CURDIR)/$(BUILD_DIR)/$(1)/synth.v SDC=$(abspath $(call flow_sdc,$(1))) \
-           PHY_DIR=$(CURDIR)/views/phy
+           PHY_DIR=$(CURDIR)/views/phy THREADS=$(or $(FLOW_THREADS_$(1)),4)
+
+# The clock tree and routing stages repair hold at the fast corner too.
+FLOW_TIMING_CORNERS   := slow fast
+
+# The top runs alone, once both partitions are built.
+FLOW_THREADS_sumas_irc := 8
 
 $(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/floorplan.def &: $(BUILD_DIR)/%/floorplan.inputs
 	env $(call flow_env,$*) $(ROUTER) -exit flow/common/run_floorplan.tcl > $(BUILD_DIR)/$*/floorplan.log 2>&1 \
@@ -86,14 +116,46 @@ $(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/placed.def $(BUILD_DIR)/%/placed.v &: \
 	    $(ROUTER) -exit flow/common/run_place.tcl > $(BUILD_DIR)/$*/place.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/$*/place.log; exit 1)
 
+$(BUILD_DIR)/%/cts.odb $(BUILD_DIR)/%/cts.def &: $(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/cts.inputs
+	env $(call flow_env,$*) CORNERS="$(FLOW_TIMING_CORNERS)" START_DB=$(CURDIR)/$(BUILD_DIR)/$*/placed.odb \
+	    $(ROUTER) -exit flow/common/run_cts.tcl > $(BUILD_DIR)/$*/cts.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/$*/cts.log; exit 1)
+
+$(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/routed.def &: $(BUILD_DIR)/%/cts.odb $(BUILD_DIR)/%/route.inputs
+	env $(call flow_env,$*) CORNERS="$(FLOW_TIMING_CORNERS)" START_DB=$(CURDIR)/$(BUILD_DIR)/$*/cts.odb \
+	    $(ROUTER) -exit flow/common/run_route.tcl > $(BUILD_DIR)/$*/route.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/$*/route.log; exit 1)
+
+$(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.v &: \
+        $(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/final.inputs
+	env $(call flow_env,$*) CORNERS="$(FLOW_TIMING_CORNERS)" START_DB=$(CURDIR)/$(BUILD_DIR)/$*/routed.odb \
+	    $(ROUTER) -exit flow/common/run_final.tcl > $(BUILD_DIR)/$*/final.log 2>&1 \
+	    || (tail -20 $(BUILD_DIR)/$*/final.log; exit 1)
+
+# The GDS takes the kit's cell layouts and, at the top, the partitions'.
+# The SRAMs and the PHY have no layout and stay empty cells.
+KIT_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(MACRO_LEFS_$(1))
+GDS_PARTS_sumas_irc := $(BUILD_DIR)/irc_lane/final.gds $(BUILD_DIR)/irc_solver/final.gds
+
+$(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/final.def flow/common/merge_gds.py $$(GDS_PARTS_$$*)
+	klayout -b -r flow/common/merge_gds.py \
+	    -rd design_def=$(CURDIR)/$< -rd out=$(CURDIR)/$@ -rd top=$* \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='fakeram_.*|frontend_phy' \
+	    -rd lefs="$(call GDS_LEFS,$*)" \
+	    -rd gds="$(KIT_GDS) $(addprefix $(CURDIR)/,$(GDS_PARTS_$*))" \
+	    > $(BUILD_DIR)/$*/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/$*/gds.log; exit 1)
+
 # Each corner's timing model is written in a session of its own, since a
 # session with several corners gives the fast model slow output delays. The
 # stem is LEVEL/LEVEL, so the files carry the block's name.
 $(BUILD_DIR)/%.lef $(foreach corner,$(FLOW_CORNERS),$(BUILD_DIR)/%_$(corner).lib) &: \
-        $(BUILD_DIR)/$$(dir $$*)placed.odb $(BUILD_DIR)/$$(dir $$*)views.inputs
+        $(BUILD_DIR)/$$(dir $$*)final.odb $(BUILD_DIR)/$$(dir $$*)views.inputs
 	for corner in $(FLOW_CORNERS); do \
 	    env $(call flow_env,$(notdir $*)) SDC=$(abspath $(call flow_view_sdc,$(notdir $*))) \
-	        START_DB=$(CURDIR)/$(BUILD_DIR)/$(dir $*)placed.odb CORNER=$$corner \
+	        START_DB=$(CURDIR)/$(BUILD_DIR)/$(dir $*)final.odb CORNER=$$corner \
 	        $(ROUTER) -exit flow/common/run_views.tcl > $(BUILD_DIR)/$*_$$corner.log 2>&1 \
 	        || (tail -20 $(BUILD_DIR)/$*_$$corner.log; exit 1); \
 	done
@@ -110,15 +172,32 @@ doc/images/%_placed.png: $(BUILD_DIR)/%/placed.png
 	@mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
 
+$(BUILD_DIR)/%/routed.png: $(BUILD_DIR)/%/final.def
+	env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_init -exit flow/common/picture.tcl \
+	    > $(BUILD_DIR)/$*/routed_picture.log 2>&1
+
+doc/images/%_routed.png: $(BUILD_DIR)/%/routed.png
+	@mkdir -p $(@D)
+	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
+
 # ----------------------------------------------------------------------------
 # Short names
 # ----------------------------------------------------------------------------
 .PHONY: $(addprefix floorplan-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
+        $(addprefix cts-,$(FLOW_LEVELS)) $(addprefix route-,$(FLOW_LEVELS)) \
+        $(addprefix final-,$(FLOW_LEVELS)) $(addprefix gds-,$(FLOW_LEVELS)) \
         $(addprefix picture-,$(FLOW_LEVELS)) $(addprefix check-floorplan-,$(FLOW_LEVELS))
 
 $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: $(BUILD_DIR)/%/floorplan.odb
 $(addprefix place-,$(FLOW_LEVELS)): place-%: $(BUILD_DIR)/%/placed.odb
-$(addprefix picture-,$(FLOW_LEVELS)): picture-%: $(BUILD_DIR)/%/placed.png doc/images/%_placed.png
+$(addprefix cts-,$(FLOW_LEVELS)): cts-%: $(BUILD_DIR)/%/cts.odb
+$(addprefix route-,$(FLOW_LEVELS)): route-%: $(BUILD_DIR)/%/routed.odb
+$(addprefix final-,$(FLOW_LEVELS)): final-%: $(BUILD_DIR)/%/final.odb
+$(addprefix gds-,$(FLOW_LEVELS)): gds-%: $(BUILD_DIR)/%/final.gds
+$(addprefix picture-,$(FLOW_LEVELS)): picture-%: $(BUILD_DIR)/%/placed.png doc/images/%_placed.png \
+                                                 $(BUILD_DIR)/%/routed.png doc/images/%_routed.png
 
 $(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/placed.def
 	env FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$*)" \

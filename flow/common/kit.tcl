@@ -19,19 +19,24 @@ foreach vt $kit_vts {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-# Placement times the slow corner (SS, 0.63 V, 100 C); views of a block
-# are written for each corner in turn.
+# Placement times the slow corner (SS, 0.63 V, 100 C); the clock tree and
+# routing stages load the fast corner (FF) beside it for hold, and views of
+# a block are written for each corner in turn.
 set kit_corner       [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set kit_corners      [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $kit_corner}]
 set kit_corner_codes {slow SS typical TT fast FF}
-set kit_corner_code  [dict get $kit_corner_codes $kit_corner]
 
-set kit_libs {}
-foreach vt $kit_vts {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set files [lsort [glob $kit_lib_dir/asap7sc7p5t_${group}_${vt}VT_${kit_corner_code}_nldm_2*.lib*]]
-        lappend kit_libs [lindex $files 0]
+set kit_libs_by_corner {}
+foreach corner $kit_corners {
+    set code [dict get $kit_corner_codes $corner]
+    foreach vt $kit_vts {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            set files [lsort [glob $kit_lib_dir/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_2*.lib*]]
+            dict lappend kit_libs_by_corner $corner [lindex $files 0]
+        }
     }
 }
+set kit_libs [dict get $kit_libs_by_corner [lindex $kit_corners 0]]
 
 # ----------------------------------------------------------------------------
 # Cells kept out of repair

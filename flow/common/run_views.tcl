@@ -6,8 +6,12 @@
 set level_dir $::env(FLOW_DIR)/$::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 
+# The constraints are read on the built tree, and the routed wires are
+# extracted, so the model carries the block's own clock latency.
+set ::clock_tree_built 1
 source $level_dir/setup.tcl
-estimate_parasitics -placement
+set_extraction_rules_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing
 
 set view $build_dir/$::env(LEVEL)
 if {$kit_corner eq "slow"} {

@@ -9,12 +9,15 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------------------
 # Weight banks
 # ----------------------------------------------------------------------------
-# Bank A lies below bank B.
+# Bank A lies below bank B. A bank's lowest pin sits one M4 track above
+# its edge, where the router cannot reach it past a bank that abuts it, so
+# the banks stand ten tracks apart.
 set sram_master  [$db findMaster fakeram_256x64]
 set srams        [instances_of $block fakeram_256x64]
 set sram_width   [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height  [ord::dbu_to_microns [$sram_master getHeight]]
-set stack_height [expr {[llength $srams] * $sram_height}]
+set sram_gap     0.48
+set stack_height [expr {[llength $srams] * ($sram_height + $sram_gap) - $sram_gap}]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -61,7 +64,7 @@ set y        $stack_y
 foreach sram $srams {
     place_macro -macro_name [$sram getName] -location [list $stack_x $y] -orientation MY -exact
     $sram setPlacementStatus FIRM
-    set y [expr {$y + $sram_height}]
+    set y [expr {$y + $sram_height + $sram_gap}]
 }
 
 # ----------------------------------------------------------------------------

@@ -36,8 +36,13 @@ set columns [list \
     [list neighbor      MY $neighbor] \
     [list inverse       R0 $inverse]]
 
+# A SRAM's lowest pin sits one M4 track above its edge, where the router
+# cannot reach it past a SRAM that abuts it, so the stacked inverse stores
+# stand ten tracks apart.
+set stack_gap     0.48
 set column_width  [ord::dbu_to_microns [$wide_master getWidth]]
-set column_height [ord::dbu_to_microns [$wide_master getHeight]]
+set column_height [expr {max([ord::dbu_to_microns [$wide_master getHeight]], \
+                             2 * [ord::dbu_to_microns [$narrow_master getHeight]] + $stack_gap)}]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -101,7 +106,7 @@ foreach column $columns x $column_x {
     foreach sram $srams {
         place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation -exact
         $sram setPlacementStatus FIRM
-        set y [expr {$y + [ord::dbu_to_microns [[$sram getMaster] getHeight]]}]
+        set y [expr {$y + [ord::dbu_to_microns [[$sram getMaster] getHeight]] + $stack_gap}]
     }
 }
 

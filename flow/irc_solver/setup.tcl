@@ -4,16 +4,20 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/kit.tcl
-set_thread_count 4
+set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-foreach lib $kit_libs {
-    read_liberty $lib
+# The SRAMs have one typical view, read for every corner.
+define_corners {*}$kit_corners
+foreach corner $kit_corners {
+    foreach lib [dict get $kit_libs_by_corner $corner] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $kit_lib_dir/fakeram_256x64.lib
+    read_liberty -corner $corner $kit_lib_dir/fakeram_256x128.lib
 }
-read_liberty $kit_lib_dir/fakeram_256x64.lib
-read_liberty $kit_lib_dir/fakeram_256x128.lib
 
 # ----------------------------------------------------------------------------
 # Design

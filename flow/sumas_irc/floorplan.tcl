@@ -39,7 +39,13 @@ set lane_channel    4.32
 set phy_channel     8.64
 set phy_halo        4.00
 set block_halo      0.54
-set place_grid      0.54
+set place_grid      2.16
+set place_grid_y    0.192
+
+# Blocks stand at x on a 2.16 um grid, a multiple of the sites (0.054 um)
+# and of the M5 track pitch (0.048 um), and at y on a 0.192 um grid, a
+# multiple of the M4 and M6 track pitches (0.048 and 0.064 um), so that
+# the pins on their edges meet the top's tracks.
 
 set lane_row_width [expr {4 * $lane_width + 3 * $lane_channel}]
 set low_row_width  [expr {$solver_width + $phy_channel + $phy_width}]
@@ -63,7 +69,7 @@ proc snap {value grid} {
 }
 
 # Lanes in a row along the north half, lane 0 in the west
-set lane_y [snap [expr {$south_strip + $low_row_height + $row_channel}] $place_grid]
+set lane_y [snap [expr {$south_strip + $low_row_height + $row_channel}] $place_grid_y]
 set x      $west_strip
 foreach lane $lanes {
     place_macro -macro_name [$lane getName] -location [list [snap $x $place_grid] $lane_y] -exact
@@ -72,7 +78,7 @@ foreach lane $lanes {
 }
 
 # Solver in the south-west, its estimate pins facing the port strip
-place_macro -macro_name [$solver getName] -location [list $west_strip $south_strip] -exact
+place_macro -macro_name [$solver getName] -location [list $west_strip [snap $south_strip $place_grid_y]] -exact
 $solver setPlacementStatus FIRM
 
 # PHY on the south edge beside the solver, pins north towards the ingress
@@ -160,4 +166,17 @@ for {set chain 0} {$chain < 24} {incr chain} {
     lappend scan_pairs "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_io_pin_constraint -group -order -pin_names $scan_pairs
-place_pins -hor_layers M4 -ver_layers M5
+
+# The grid's via stacks from the rails up to each pair of M7 straps land on
+# M5 at the north and south edges too, so pins keep 0.5 um clear of them.
+# Pitch, offset and width are the M7 straps' in the power grid.
+set strap_pitch  10.80
+set strap_offset 2.70
+set strap_pair   [expr {3 * 0.544}]
+set die_x1       [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set excluded     {}
+for {set x $strap_offset} {$x < $die_x1} {set x [expr {$x + $strap_pitch}]} {
+    set span [format "%.3f-%.3f" [expr {max(0.0, $x - 0.5)}] [expr {min($die_x1, $x + $strap_pair + 0.5)}]]
+    lappend excluded -exclude top:$span -exclude bottom:$span
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$excluded

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/kit.tcl
-set_thread_count 4
+set_thread_count $::env(THREADS)
 
 # Partitions come as placed abstracts, the PHY as its own views.
 set partition_dir $::env(BUILD_ROOT)
@@ -13,12 +13,15 @@ set phy_dir       $::env(PHY_DIR)
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-foreach lib $kit_libs {
-    read_liberty $lib
+define_corners {*}$kit_corners
+foreach corner $kit_corners {
+    foreach lib [dict get $kit_libs_by_corner $corner] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $partition_dir/irc_lane/irc_lane_$corner.lib
+    read_liberty -corner $corner $partition_dir/irc_solver/irc_solver_$corner.lib
+    read_liberty -corner $corner $phy_dir/frontend_phy_$corner.lib
 }
-read_liberty $partition_dir/irc_lane/irc_lane_$kit_corner.lib
-read_liberty $partition_dir/irc_solver/irc_solver_$kit_corner.lib
-read_liberty $phy_dir/frontend_phy_$kit_corner.lib
 
 # ----------------------------------------------------------------------------
 # Design
@@ -46,5 +49,10 @@ read_sdc $::env(SDC)
 # kit's mean clock resistance.
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# The platform gives the supply layers M8 and M9 no resistance, which stops
+# the grid's drop analysis; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $kit_dont_use

@@ -1,0 +1,128 @@
+# ============================================================================
+# clock_pins.tcl
+# Macro clock pins taken off and hung on trees
+# ============================================================================
+
+# Disconnects the named clock pin of each instance and returns a list of
+# {instance pin net}.
+proc detach_clock_pins {insts pin_name} {
+    set detached {}
+    foreach inst $insts {
+        set pin [$inst findITerm $pin_name]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "clock pins: [$inst getName]/$pin_name is not connected"
+        }
+        $pin disconnect
+        lappend detached [list $inst $pin_name $net]
+    }
+    return $detached
+}
+
+# The clock port from which the net is reached through buffers alone, or
+# "" where a clock gate or other logic stands between.
+proc ungated_clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# Outputs of the ungated tree of a clock port: buffers reached from it
+# through buffers alone, each as {net x y} with the place of its driver.
+proc ungated_tree_nets {block port} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [ungated_clock_port $net] eq $port} {
+            lappend found [list $net {*}[$inst getLocation]]
+        }
+    }
+    return $found
+}
+
+# Hangs a group of clock pins, taken off their net, on a buffer of its own
+# at their centre. The buffer is fed from the ungated tree net of the clock
+# port, and through as many chain buffers as it needs, at which the clock
+# comes closest to the target arrival. The last buffer is taken to add
+# last_delay and each chain buffer chain_delay, and the wire from the net's
+# driver to the group its Elmore delay on M5 (19 ohm and 0.17 fF a micron),
+# which grows with the square of its length. The clocks must be propagated.
+proc hang_on_tree {block port name pins target last_buffer last_delay chain_buffer chain_delay} {
+    set candidates [ungated_tree_nets $block $port]
+    if {[llength $candidates] == 0} {
+        error "clock pins: the tree has no ungated net"
+    }
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set box [$pin getBBox]
+        set x   [expr {$x + ([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+        set y   [expr {$y + ([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+    }
+
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net net_x net_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        set arrival  [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + 0.5 * 19.3 * 0.17e-3 * $distance ** 2}]
+        set chain    [expr {max(0, int(round(($target - $arrival - $last_delay) / $chain_delay)))}]
+        set cost     [expr {abs($arrival + $last_delay + $chain * $chain_delay - $target) + 0.01 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best       $net
+            set best_cost  $cost
+            set best_chain $chain
+        }
+    }
+
+    set net $best
+    for {set stage 0} {$stage <= $best_chain} {incr stage} {
+        set master [expr {$stage < $best_chain ? $chain_buffer : $last_buffer}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_$stage]
+        set output [odb::dbNet_create $block ${name}_clock_net_$stage]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    foreach pin $pins {
+        $pin connect $net
+    }
+    puts [format "clock pins: %s, %d pins on %d buffers from %s, aiming at %.1f ps" \
+        $name [llength $pins] [expr {$best_chain + 1}] [$best getName] $target]
+}
+
+# Mean clock tree latency of a hardened block, as its Liberty view gives it
+# (max_clock_tree_path, one value for each clock slew, in ps).
+proc block_clock_latency {liberty} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    if {![regexp {max_clock_tree_path;.*?values\s*\(\s*"([^"]*)"} $text -> values]} {
+        error "clock pins: $liberty states no clock tree latency"
+    }
+    set numbers [split $values ,]
+    return [expr {[tcl::mathop::+ {*}$numbers] / [llength $numbers]}]
+}

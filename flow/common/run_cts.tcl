@@ -1,0 +1,17 @@
+# ============================================================================
+# run_cts.tcl
+# Clock tree stage from the saved placement
+# ============================================================================
+
+set level_dir $::env(FLOW_DIR)/$::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+
+source $level_dir/setup.tcl
+source $::env(FLOW_DIR)/common/clock_pins.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $level_dir/cts.tcl
+
+report_stage cts
+
+write_db  $build_dir/cts.odb
+write_def $build_dir/cts.def
