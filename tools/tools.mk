@@ -12,6 +12,9 @@ SIMULATOR         := poppy
 EQUIVALENCE_TOOL  := eqcheck
 TOOL_THREADS      ?= 4
 
+# Router commands of its own, which the flow calls by step
+ROUTER_STEPS      := tools/router_steps.tcl
+
 # ----------------------------------------------------------------------------
 # ASAP7 kit
 # ----------------------------------------------------------------------------
