@@ -20,7 +20,7 @@ VIEW_SDC_irc_solver := constraints/irc_solver.views.sdc
 # ----------------------------------------------------------------------------
 # Inputs by level and stage
 # ----------------------------------------------------------------------------
-FLOW_KIT        := flow/common/kit.tcl
+FLOW_KIT        := flow/common/kit.tcl flow/common/setup.tcl $(ROUTER_STEPS)
 
 PHY_VIEWS       := views/phy/frontend_phy.lef \
                    $(foreach corner,$(FLOW_CORNERS),views/phy/frontend_phy_$(corner).lib)
@@ -59,7 +59,8 @@ views_inputs     = $(call flow_view_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl fl
                   $(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/floorplan.def \
                   $(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/placed.def $(BUILD_DIR)/%/placed.v \
                   $(BUILD_DIR)/%/cts.odb $(BUILD_DIR)/%/cts.def $(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/routed.def \
-                  $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/final.gds \
+                  $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.v \
+                  $(BUILD_DIR)/%/final.spef $(BUILD_DIR)/%/final.gds \
                   $(BUILD_DIR)/%/placed.png $(BUILD_DIR)/%/routed.png
 
 $(BUILD_DIR)/%/floorplan.inputs: $$(call floorplan_inputs,$$*) $$(LEVEL_VIEWS_$$*) flow-always
@@ -98,7 +99,8 @@ $(BUILD_DIR)/%/views.inputs: $$(call views_inputs,$$*) flow-always
 flow_env = LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
            BUILD_ROOT=$(CURDIR)/$(BUILD_DIR) BUILD_DIR=$(CURDIR)/$(BUILD_DIR)/$(1) \
            NETLIST=$(CURDIR)/$(BUILD_DIR)/$(1)/synth.v SDC=$(abspath $(call flow_sdc,$(1))) \
-           PHY_DIR=$(CURDIR)/views/phy THREADS=$(or $(FLOW_THREADS_$(1)),4)
+           PHY_DIR=$(CURDIR)/views/phy THREADS=$(or $(FLOW_THREADS_$(1)),4) \
+           ROUTER_STEPS=$(CURDIR)/$(ROUTER_STEPS)
 
 # The clock tree and routing stages repair hold at the fast corner too.
 FLOW_TIMING_CORNERS   := slow fast
@@ -126,7 +128,7 @@ $(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/routed.def &: $(BUILD_DIR)/%/cts.odb $(
 	    $(ROUTER) -exit flow/common/run_route.tcl > $(BUILD_DIR)/$*/route.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/$*/route.log; exit 1)
 
-$(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.v &: \
+$(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/final.spef &: \
         $(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/final.inputs
 	env $(call flow_env,$*) CORNERS="$(FLOW_TIMING_CORNERS)" START_DB=$(CURDIR)/$(BUILD_DIR)/$*/routed.odb \
 	    $(ROUTER) -exit flow/common/run_final.tcl > $(BUILD_DIR)/$*/final.log 2>&1 \

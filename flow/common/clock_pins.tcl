@@ -126,3 +126,29 @@ proc block_clock_latency {liberty} {
     set numbers [split $values ,]
     return [expr {[tcl::mathop::+ {*}$numbers] / [llength $numbers]}]
 }
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+# LVT buffers alone, so that every level of the tree scales alike between
+# corners. Clusters of at most 24 sinks within 20 um keep the slew at the
+# flops near 40 ps at SS and inside the 60 ps limit at TT, and the skew
+# bound leaves room in the 51 ps window of the port registers.
+proc build_register_tree {} {
+    set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    router_clock_tree 25 45 -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
+        -sink_clustering_size 24 -sink_clustering_max_diameter 20 -apply_ndr root_only
+}
+
+# Hangs each detached SRAM clock pin on the register tree at the registers'
+# mean arrival. Each SRAM gets a BUFx6f of its own, which takes about 45 ps
+# at SS to drive the 25 fF clock pin, behind BUFx4 stages of about 20 ps
+# where the tree has no net late enough.
+proc hang_srams_on_tree {block entries} {
+    set register_mean [mean_clock_arrival clk [lindex $::kit_corners 0]]
+    foreach entry $entries {
+        lassign $entry inst pin_name
+        hang_on_tree $block clk [string map {. _} [$inst getName]] [list [$inst findITerm $pin_name]] \
+            $register_mean BUFx6f_ASAP7_75t_L 45.0 BUFx4_ASAP7_75t_L 20.0
+    }
+}

@@ -23,5 +23,5 @@ proc report_stage {stage} {
         -fields {fanout input_pin} -digits 1 > $build_dir/${stage}_hold.rpt
     report_clock_skew -digits 1 > $build_dir/${stage}_clock.rpt
     report_clock_latency -digits 1 >> $build_dir/${stage}_clock.rpt
-    report_failing_paths > $build_dir/${stage}_failing.rpt
+    router_failing_paths $build_dir/${stage}_failing.rpt
 }

@@ -10,7 +10,7 @@ set build_dir $::env(BUILD_DIR)
 set ::clock_tree_built 1
 source $level_dir/setup.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
-set_extraction_rules_file $kit_dir/rcx_patterns.rules
+router_extraction_rules $kit_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -30,6 +30,7 @@ write_verilog $build_dir/final.v
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing
+router_extract
+write_spef $build_dir/final.spef
 report_stage final
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+router_check_routes $build_dir/final_drc.rpt

@@ -84,7 +84,7 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full \
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end \
     -digits 1 > $build_dir/placed_endpoints.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/placed_hold.rpt
-report_failing_paths > $build_dir/placed_failing.rpt
+router_failing_paths $build_dir/placed_failing.rpt
 
 write_db      $build_dir/placed.odb
 write_def     $build_dir/placed.def

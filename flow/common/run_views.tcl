@@ -10,8 +10,8 @@ set build_dir $::env(BUILD_DIR)
 # extracted, so the model carries the block's own clock latency.
 set ::clock_tree_built 1
 source $level_dir/setup.tcl
-set_extraction_rules_file $kit_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+router_extraction_rules $kit_dir/rcx_patterns.rules
+router_extract
 
 set view $build_dir/$::env(LEVEL)
 if {$kit_corner eq "slow"} {

@@ -48,13 +48,14 @@ set column_height [expr {max([ord::dbu_to_microns [$wide_master getHeight]], \
 # Outline
 # ----------------------------------------------------------------------------
 # The core holds the standard cells at the target utilization, each flop
-# counted as its scan twin, with room for the buffers of placement repair.
+# counted as its scan twin, with the growth from the scan netlist to the
+# routed solver (4% in the first routed solver).
 # Where that area would make a block of column height too wide for the
 # aspect limit, the core grows taller, and the columns stand on its south
 # side under a band of logic that spans the whole width along the north
 # edge, where the weights leave.
 set target_util      0.54
-set placed_growth    1.08
+set placed_growth    1.04
 set max_aspect       1.5
 set sizing_aspect    1.4
 set core_margin      0.54
@@ -82,9 +83,12 @@ if {$aspect > $max_aspect || 1.0 / $aspect > $max_aspect} {
 }
 set core_sites   [expr {int(ceil($core_width / $kit_site_width))}]
 
-initialize_floorplan -site $kit_site -rows $core_rows -sites $core_sites -core_space $core_margin
+set core_x1 [expr {$core_margin + $core_sites * $kit_site_width}]
+set core_y1 [expr {$core_margin + $core_rows * $kit_row_height}]
+initialize_floorplan -site $kit_site -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+    -core_area [list $core_margin $core_margin $core_x1 $core_y1]
 source $kit_dir/openRoad/make_tracks.tcl
-align_tracks
+router_align_tracks
 
 puts [format "solver outline: core %.2f x %.2f um, %.1f um2 of cells, logic columns %.2f um" \
     $core_width $core_height $cell_area $logic_width]

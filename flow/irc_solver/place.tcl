@@ -31,11 +31,11 @@ global_placement -timing_driven -incremental -density 0.65
 # Every port gets a buffer of its own, which later repairs keep. The
 # functional constraints hold scan_en at 0, so buffer_ports passes it by
 # and it gets its buffer and fanout tree here.
-set_opt_config -keep_port_buffers 1
+router_keep_port_buffers
 buffer_ports
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_input -net_name scan_en_buffered
 estimate_parasitics -placement
-repair_design -case_ports
+router_repair_design
 detailed_placement
 repair_timing -setup
 detailed_placement

@@ -1,6 +1,6 @@
 # ============================================================================
 # cts.tcl
-# Top-level clock tree, timing and hold repair
+# Top-level clock tree
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -12,8 +12,7 @@ set block [ord::get_db_block]
 # straps; leaf nets take the signal layers to reach the flops.
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-# Cures of nets that neighbours throw buffer wires that no limit asks for.
-set_signoff_parts -noise_cures 0
+router_tree_settings
 
 # ----------------------------------------------------------------------------
 # Blocks and PHY capture off the tree
@@ -41,13 +40,8 @@ set capture_pins   [concat [detach_clock_pins [list $phy] clk] [detach_clock_pin
 # Register tree
 # ----------------------------------------------------------------------------
 # About 2,200 flops over the whole die under the clk port on the east edge,
-# and the register ring's few under ring_clk. Buffers, clusters, slew and
-# skew as in the partitions.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -no_inverters \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 20 \
-    -max_skew 25 -max_slew 45 -apply_ndr root_only
+# and the register ring's few under ring_clk
+build_register_tree
 
 # ----------------------------------------------------------------------------
 # Timing on the built tree
@@ -116,11 +110,3 @@ foreach entry $partition_pins {
     hang_on_tree $block clk [string map {. _} [$inst getName]] [list [$inst findITerm $pin_name]] \
         [expr {$register_mean - $latency}] BUFx6f_ASAP7_75t_L 30.0 BUFx4_ASAP7_75t_L 20.0
 }
-estimate_parasitics -placement
-
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement
-
-global_connect

@@ -55,9 +55,10 @@ set die_height     [expr {$south_strip + $low_row_height + $row_channel + $lane_
 set core_rows      [expr {int(ceil($die_height / $kit_row_height))}]
 set core_sites     [expr {int(ceil($die_width / $kit_site_width))}]
 
-initialize_floorplan -site $kit_site -rows $core_rows -sites $core_sites -core_space 0
+set die_box [list 0 0 [expr {$core_sites * $kit_site_width}] [expr {$core_rows * $kit_row_height}]]
+initialize_floorplan -site $kit_site -die_area $die_box -core_area $die_box
 source $kit_dir/openRoad/make_tracks.tcl
-align_tracks
+router_align_tracks
 
 puts [format "top outline: %.2f x %.2f um" [expr {$core_sites * $kit_site_width}] [expr {$core_rows * $kit_row_height}]]
 
