@@ -19,7 +19,9 @@ was fixed. M1 was found by the pipeline model of the specification, section
 15, in its rules as first written. M2 and M3 are failing cases that the same
 model showed for the obvious alternatives of two of its rules. N1 to N7 come
 from a review of the changed plan, after the first synthesis and placement
-and the RTL, by reviewers who had no part in the changes. The table gives
+and the RTL, by reviewers who had no part in the changes. L1 to L4 come from
+a review of the lane floorplan changed at RTL freeze, by a reviewer who had
+no part in the change. The table gives
 each failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -41,8 +43,9 @@ R6     a link loss left a collector entry that never     serious   no credit whi
        drained, and throughput fell                                symbol ends and releases its space, credit
                                                                    counts restart from zero
 R7     five SRAMs in a row did not fit the solver        serious   four upright columns in mirrored pairs           floorplan check script, runs B, C
-R8     a 51 x 100 um lane was 1.96:1                     serious   lanes of about 60 x 90 um, every outline at      floorplan check script, runs B, C
-                                                                   most 1.5:1
+R8     a 51 x 100 um lane was 1.96:1                     serious   lanes of about 60 x 90 um, every outline at      floorplan check script, runs B, C,
+                                                                   most 1.5:1; since RTL freeze the lane is         E
+                                                                   68.5 x 68.6 um (L1 to L4)
 R9     two 24 x 24 complex MACs could exceed the         serious   multipliers sized to their operands, and the     cell counts of the first synthesis,
        solver's 24,000 cells                                       planned size corrected after first synthesis     run A
 R10    the plan's utilization differed from the          serious   standard-cell utilization of the placeable area  floorplan check script
@@ -110,6 +113,20 @@ N6     the top's IR-drop run had no load for the PHY's   minor     the top's run
 N7     the first outline left a 30-um-wide open region   minor     the placed solver stands 4.59 um from the halo,  floorplan check script on the
        between the solver and the PHY halo, neither a              a plain channel, and the top logic stands above  placed top of run C
        channel of at most 12 um nor logic area                     the PHY
+L1     the high repeater's weight stage, placed midway   minor     none in the design while the routed top meets    top sign-off timing and the flat
+       between lanes 2 and 3, lies about 190 um from               the solver's 450 ps output budget, and the       timing script, run E
+       the solver's weight pins, which by the                      specification's derivation takes the longer
+       specification's wire figures leaves 187 ps of               distance
+       the 450 ps output budget against its 200 ps
+       rule
+L2     the lane's 5% growth allowance is its placed      minor     the 54% target is judged on the placed level,    floorplan check script on the
+       growth; routed, the lane stands at 56.7%                    where the outline is sized, and the routed       placed and routed levels, run E
+                                                                   figure is reported beside it
+L3     lanes snapped one by one to the 2.16 um grid      minor     the lanes stand at one pitch of 73.44 um, so     floorplan check script on the
+       stood 4.91, 2.75 and 4.91 um apart, off the                 every gap is 4.91 um                             routed top of run E
+       planned channel
+L4     the specification still described the stacked     minor     the specification states the new outline, the    this table and the specification,
+       lane and its 43% utilization                                banks and the measured utilization               section 10
 =====  ================================================  ========  ===============================================  ==================================
 
 2 Open items

@@ -88,12 +88,12 @@ and the Gram engine buffers its columns, each in 1,152 flops. The top's own
 logic is half its estimate, since its collector holds only four subcarrier
 entries and its other units are small.
 
-Two later changes of the RTL were synthesized but are not yet recorded as
-runs. The lane's dual-bank prefetch of section 4.2 raised it to 9,329 cells
-(1,511 registers). The solver counts 43,661 cells (6,849 registers), of which
-the multipliers take about 26,100 (inverter 9,800, weight engine 2 x 6,200,
-Gram engine 3,900). No level is padded or cut, and the final sizes are set at
-RTL freeze together with the outline.
+The RTL is frozen since run E, whose synthesis gives the final sizes: the
+lane 9,329 cells (1,511 registers) with the dual-bank prefetch of section
+4.2, the solver 40,697 cells (6,922 registers), of which the multipliers take
+about 26,000, and the top 5,510 cells of its own. No level is padded or cut.
+A later change of the RTL needs a reason from a report, a review or a
+failing test.
 
 3 Clocks, resets and modes
 ==========================
@@ -525,46 +525,42 @@ its own and stays a black box in the GDS.
 
 The floorplan follows the data flow. Samples enter at the PHY on the south
 edge, cross the lanes northward and leave at the north edge, and estimates
-enter at the west. The outlines were derived from the first synthesis and
-placed in runs B and C, which give the same outlines. The placed top is given
-below, with the origin at the south-west corner of the die and every figure
-read from run C's placed top. A partition's place and size are those of its
+enter at the west. The outline was set at RTL freeze from the measured cell
+area, and run E routed it at every level. The routed top is given below,
+with the origin at the south-west corner of the die and every figure read
+from run E's final layout. A partition's place and size are those of its
 abstract, which includes its boundary margin.
 
 ==========================  ======================  ===============  =============
 Region                      Size (um)               Place (x, y)     Aspect ratio
 ==========================  ======================  ===============  =============
-die                         287.23 x 234.36                          1.23:1
+die                         306.13 x 212.22                          1.44:1
 west port strip             8.64 wide               0, 0             strip
-solver                      165.29 x 118.80         8.64, 4.32       1.39:1
-PHY                         96 x 48                 182.52, 0        macro
-PHY halo                    4 around the PHY        178.52, 0        halo
-channel, solver to PHY      8.59 wide, 4.59 beyond  173.93, 0        channel
+solver                      163.46 x 117.45         8.64, 4.42       1.39:1
+PHY                         96 x 48                 181.44, 0        macro
+PHY halo                    4 around the PHY        177.44, 0        halo
+channel, solver to PHY      9.34 wide, 5.34 beyond  172.10, 0        channel
                             the halo
-top logic above the PHY     113.29 x 82.60          173.93, 51.32    region
-channel, solver to lanes    10.80 wide              8.64, 123.12     channel
-lanes 0 to 3                59.78 x 89.64 each      8.64, 72.90,     1.50:1
-                                                    136.62, 200.88
-                                                    at y 133.92
-east strip beside lanes     26.57 wide              260.66, 133.92   strip
-north collector strip       10.80 high              0, 223.56        strip
+top logic above the PHY     128.69 x 80.48          177.44, 52.00    region
+channel, solver to lanes    10.61 high              8.64, 121.87     channel
+lanes 0 to 3                68.53 x 68.58 each      8.64, 82.08,     1.00:1
+                                                    155.52, 228.96
+                                                    at y 132.48
+east strip beside lanes     8.64 wide               297.49, 132.48   strip
+north collector strip       11.16 high              0, 201.06        strip
 ==========================  ======================  ===============  =============
 
-The core outlines of the levels in runs B and C are 59.78 x 89.64 um for the
-lane (1.50:1), 163.35 x 116.91 um for the solver (1.40:1) and 285.28 x
-232.47 um for the top (1.23:1). The lanes stand 4.48 um apart. The solver
-grew from the planned 117 x 90 um to hold its measured cells, and the die
-grew from 275 x 205 um with it. Every partition and the die are rectangles
-of at most 1.5:1, and the widest plain channel is 10.80 um against the limit
-of 12 um. The final outline is set at RTL freeze from the measured cell area.
+The lanes stand at a pitch of 73.44 um, 4.91 um apart, so that each stands
+on the 2.16 um placement grid. Every partition and the die are rectangles of at
+most 1.5:1, and the widest plain channel is 10.61 um against the limit of
+12 um. The die grew from the first outline of 275 x 205 um with the
+solver's measured cells, and the lane row now sets its width.
 
-The first outline left an open region about 30 um wide between the solver
-and the PHY halo. In the placed top the solver's east edge is 8.59 um from
-the PHY and 4.59 um from its halo, so that gap is a plain channel, and it
-holds only buffers. The ingress, the ring node, the register file and the
-slot timer stand in the top logic region above the PHY, and the ingress
-capture and credit registers stand against the PHY's north face. The
-floorplan check of run C's placed top passes all 15 of its checks.
+In the routed top the solver's east edge is 9.34 um from the PHY and
+5.34 um from its halo, so that gap is a plain channel, and it holds only
+buffers. The ingress, the ring node, the register file and the slot timer
+stand in the top logic region above the PHY, and the ingress capture and
+credit registers stand against the PHY's north face.
 
 10.2 Repeaters
 --------------
@@ -580,9 +576,12 @@ same depth.
 -----------
 
 A ``fakeram_256x64`` is 16.72 x 42 um and a ``fakeram_256x128`` is
-16.72 x 84 um, each with its pins on one 42 or 84 um face. The lane stacks its
-two SRAMs on its west edge as one 16.72 x 84 um column, mirrored so that their
-pins face the logic. The solver stands its SRAMs upright as four 84 um
+16.72 x 84 um, each with its pins on one 42 or 84 um face. The lane stands
+bank A on its west edge, mirrored, and bank B on its east edge, so that both
+banks' pins face the multipliers between them, with rows of logic above and
+below the banks. A stack of both banks on one edge would have fixed the
+lane's height at 84 um and, with the 1.5:1 limit, its width, which left the
+lane's cells at 43% utilization. The solver stands its SRAMs upright as four 84 um
 columns, three 256x128 and the two 256x64 stacked as one. They are placed in
 mirrored pairs whose pins face two logic columns.
 
@@ -607,27 +606,25 @@ and is never joined to the core grid.
 ----------------
 
 Utilization is the standard-cell area, taps included, over the partition's
-core less its macros and their halos. The target is 54% for every partition.
-The sign-off figure ``utilisation_pct``, which counts the macros too, is
-reported beside it. The placed figures of runs B and C are listed below.
+core less its macros and their halos. The target is 54% for every partition
+and is met on the placed level, where the outline is sized. The clock tree
+and hold repair add about two points after placement. The sign-off figure
+``utilisation_pct``, which counts the macros too, is reported beside it. The
+figures of run E are listed below.
 
-==========  ===============  ===================  ==================
-Level       Utilization      ``utilisation_pct``  Cells, run A
-==========  ===============  ===================  ==================
-lane        40.5%            54.8%                8,786
-solver      52.1%            63.9%                39,803
-top         7.9% (note 1)    70.2% (note 1)       5,489 (own cells)
-==========  ===============  ===================  ==================
+==========  ==========  ==========  ===================  ==================
+Level       Placed      Routed      ``utilisation_pct``  Cells, routed
+                                    routed               (note 1)
+==========  ==========  ==========  ===================  ==================
+lane        54.3%       56.7%       66.5%                10,632
+solver      54.1%       55.8%       66.2%                45,277
+top         7.9%        8.5%        68.3%                11,128 (note 2)
+==========  ==========  ==========  ===================  ==================
 
-Note 1: the top's figures come from the floorplan check of run C's placed
-top, and the 54% target binds only the partitions.
+Note 1: cells without fillers and taps, SRAMs excluded.
 
-The lane's 54% target is open. Its two banks stacked as one 84 um column fix
-its height at 89.64 um, and the 1.5:1 limit then fixes its least width at
-59.78 um. At 8,786 cells the lane fills only 40.5% of the area left beside
-the column, and the design is not padded to fill it. The solver is 1.9 points
-below the target. Both outlines are set again at RTL freeze from the
-measured cell area.
+Note 2: the top's own cells, blocks and PHY excluded; the 54% target
+binds only the partitions.
 
 11 Timing plan
 ==============

@@ -47,7 +47,10 @@ set place_grid_y    0.192
 # multiple of the M4 and M6 track pitches (0.048 and 0.064 um), so that
 # the pins on their edges meet the top's tracks.
 
-set lane_row_width [expr {4 * $lane_width + 3 * $lane_channel}]
+# The lanes stand at one pitch on that grid, so every gap between them is
+# the same.
+set lane_pitch     [expr {ceil(($lane_width + $lane_channel) / $place_grid) * $place_grid}]
+set lane_row_width [expr {3 * $lane_pitch + $lane_width}]
 set low_row_width  [expr {$solver_width + $phy_channel + $phy_width}]
 set die_width      [expr {$west_strip + max($lane_row_width, $low_row_width) + $east_strip}]
 set low_row_height [expr {max($solver_height, $phy_height + $phy_halo)}]
@@ -73,9 +76,9 @@ proc snap {value grid} {
 set lane_y [snap [expr {$south_strip + $low_row_height + $row_channel}] $place_grid_y]
 set x      $west_strip
 foreach lane $lanes {
-    place_macro -macro_name [$lane getName] -location [list [snap $x $place_grid] $lane_y] -exact
+    place_macro -macro_name [$lane getName] -location [list $x $lane_y] -exact
     $lane setPlacementStatus FIRM
-    set x [expr {$x + $lane_width + $lane_channel}]
+    set x [expr {$x + $lane_pitch}]
 }
 
 # Solver in the south-west, its estimate pins facing the port strip
