@@ -102,34 +102,44 @@ flow_env = LEVEL=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
            PHY_DIR=$(CURDIR)/views/phy THREADS=$(or $(FLOW_THREADS_$(1)),4) \
            ROUTER_STEPS=$(CURDIR)/$(ROUTER_STEPS)
 
+# Each stage's recipe makes its database; the DEF, netlist and SPEF that it
+# writes after the database follow from it. One target a recipe keeps make
+# from running a stage again for a file of the group that it left alone.
+$(BUILD_DIR)/%/floorplan.def: $(BUILD_DIR)/%/floorplan.odb ;
+$(BUILD_DIR)/%/placed.def: $(BUILD_DIR)/%/placed.odb ;
+$(BUILD_DIR)/%/placed.v: $(BUILD_DIR)/%/placed.odb ;
+$(BUILD_DIR)/%/cts.def: $(BUILD_DIR)/%/cts.odb ;
+$(BUILD_DIR)/%/routed.def: $(BUILD_DIR)/%/routed.odb ;
+$(BUILD_DIR)/%/final.def: $(BUILD_DIR)/%/final.odb ;
+$(BUILD_DIR)/%/final.v: $(BUILD_DIR)/%/final.odb ;
+$(BUILD_DIR)/%/final.spef: $(BUILD_DIR)/%/final.odb ;
+
 # The clock tree and routing stages repair hold at the fast corner too.
 FLOW_TIMING_CORNERS   := slow fast
 
 # The top runs alone, once both partitions are built.
 FLOW_THREADS_sumas_irc := 8
 
-$(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/floorplan.def &: $(BUILD_DIR)/%/floorplan.inputs
+$(BUILD_DIR)/%/floorplan.odb: $(BUILD_DIR)/%/floorplan.inputs
 	env $(call flow_env,$*) $(ROUTER) -exit flow/common/run_floorplan.tcl > $(BUILD_DIR)/$*/floorplan.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/$*/floorplan.log; exit 1)
 
-$(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/placed.def $(BUILD_DIR)/%/placed.v &: \
-        $(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/place.inputs
+$(BUILD_DIR)/%/placed.odb: $(BUILD_DIR)/%/floorplan.odb $(BUILD_DIR)/%/place.inputs
 	env $(call flow_env,$*) START_DB=$(CURDIR)/$(BUILD_DIR)/$*/floorplan.odb \
 	    $(ROUTER) -exit flow/common/run_place.tcl > $(BUILD_DIR)/$*/place.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/$*/place.log; exit 1)
 
-$(BUILD_DIR)/%/cts.odb $(BUILD_DIR)/%/cts.def &: $(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/cts.inputs
+$(BUILD_DIR)/%/cts.odb: $(BUILD_DIR)/%/placed.odb $(BUILD_DIR)/%/cts.inputs
 	env $(call flow_env,$*) CORNERS="$(FLOW_TIMING_CORNERS)" START_DB=$(CURDIR)/$(BUILD_DIR)/$*/placed.odb \
 	    $(ROUTER) -exit flow/common/run_cts.tcl > $(BUILD_DIR)/$*/cts.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/$*/cts.log; exit 1)
 
-$(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/routed.def &: $(BUILD_DIR)/%/cts.odb $(BUILD_DIR)/%/route.inputs
+$(BUILD_DIR)/%/routed.odb: $(BUILD_DIR)/%/cts.odb $(BUILD_DIR)/%/route.inputs
 	env $(call flow_env,$*) CORNERS="$(FLOW_TIMING_CORNERS)" START_DB=$(CURDIR)/$(BUILD_DIR)/$*/cts.odb \
 	    $(ROUTER) -exit flow/common/run_route.tcl > $(BUILD_DIR)/$*/route.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/$*/route.log; exit 1)
 
-$(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.def $(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/final.spef &: \
-        $(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/final.inputs
+$(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/routed.odb $(BUILD_DIR)/%/final.inputs
 	env $(call flow_env,$*) CORNERS="$(FLOW_TIMING_CORNERS)" START_DB=$(CURDIR)/$(BUILD_DIR)/$*/routed.odb \
 	    $(ROUTER) -exit flow/common/run_final.tcl > $(BUILD_DIR)/$*/final.log 2>&1 \
 	    || (tail -20 $(BUILD_DIR)/$*/final.log; exit 1)
@@ -152,15 +162,19 @@ $(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/final.def flow/common/merge_gds.py $$(G
 
 # Each corner's timing model is written in a session of its own, since a
 # session with several corners gives the fast model slow output delays. The
-# stem is LEVEL/LEVEL, so the files carry the block's name.
-$(BUILD_DIR)/%.lef $(foreach corner,$(FLOW_CORNERS),$(BUILD_DIR)/%_$(corner).lib) &: \
-        $(BUILD_DIR)/$$(dir $$*)final.odb $(BUILD_DIR)/$$(dir $$*)views.inputs
+# stem is LEVEL/LEVEL, so the files carry the block's name. The fast view
+# comes last, and the abstract and the other views follow from it.
+$(BUILD_DIR)/%_fast.lib: $(BUILD_DIR)/$$(dir $$*)final.odb $(BUILD_DIR)/$$(dir $$*)views.inputs
 	for corner in $(FLOW_CORNERS); do \
 	    env $(call flow_env,$(notdir $*)) SDC=$(abspath $(call flow_view_sdc,$(notdir $*))) \
 	        START_DB=$(CURDIR)/$(BUILD_DIR)/$(dir $*)final.odb CORNER=$$corner \
 	        $(ROUTER) -exit flow/common/run_views.tcl > $(BUILD_DIR)/$*_$$corner.log 2>&1 \
 	        || (tail -20 $(BUILD_DIR)/$*_$$corner.log; exit 1); \
 	done
+
+$(BUILD_DIR)/%.lef: $(BUILD_DIR)/%_fast.lib ;
+$(BUILD_DIR)/%_slow.lib: $(BUILD_DIR)/%_fast.lib ;
+$(BUILD_DIR)/%_typical.lib: $(BUILD_DIR)/%_fast.lib ;
 
 # The viewer leaves out cells smaller than a pixel, so the picture is drawn
 # large and the document's copy is scaled down from it.
