@@ -20,16 +20,29 @@ Run    Date        Level      Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overf
 A      2026-12-22  lane       synthesis     -82       -866                                    2,664         2026-12-22_first_synthesis.rst
 A      2026-12-22  solver     synthesis     -293      -25,550                                 11,161        2026-12-22_first_synthesis.rst
 A      2026-12-22  top        synthesis     -97       -2,215                                                2026-12-22_first_synthesis.rst
-B      2026-12-22  lane       placement     +50.4     0         +18.8                         2,847 cells   2026-12-22_first_placement.rst
-B      2026-12-22  solver     placement     +28.3     0                                       12,004 cells  2026-12-22_first_placement.rst
-B      2026-12-22  top        placement     +86.2     0                    0.099 (global)     46,697 (1)    2026-12-22_first_placement.rst
+B      2026-12-22  lane       placement     +50.4     0         +18.8                         2,847 (3)     2026-12-22_first_placement.rst
+B      2026-12-22  solver     placement     +28.3     0                                       12,004 (3)    2026-12-22_first_placement.rst
+B      2026-12-22  top        placement     +86.2     0                    0.099            46,697 (1)    2026-12-22_first_placement.rst
 C      2026-12-22  lane       placement     +62.4     0                                                     2026-12-22_top_constraints.rst
 C      2026-12-22  solver     placement     +47.2     0                                                     2026-12-22_top_constraints.rst
 C      2026-12-22  top        placement     +70.8     0                                                     2026-12-22_top_constraints.rst
+D      2026-12-22  lane       GDS           +7.3      0         +11.1      0         0      3,004         2026-12-22_first_routing.rst
+D      2026-12-22  solver     GDS           +13.4     0         +10.5      0         0      12,487        2026-12-22_first_routing.rst
+D      2026-12-22  top        GDS           +82.5     0         +15.5      0         0      47,751 (1)    2026-12-22_first_routing.rst
+E      2026-12-22  lane       GDS           +39.5     0         +12.1      0         0      3,029         2026-12-22_lane_banks_apart.rst
+E      2026-12-22  solver     GDS           +6.5      0         +13.4      0         0      12,511        2026-12-22_lane_banks_apart.rst
+E      2026-12-22  top        GDS           +77.8     0         +14.1      0         0      44,350 (1)    2026-12-22_lane_banks_apart.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
 
+Note 2: the overflow of run B's top is the share of global-route capacity
+over its limit.
+
+Note 3: a cell count, not an area.
+
 Synthesis slacks are from ideal clocks and fan-out wire loads with a 10% late
 derate, before repair. Placement slacks are from ideal clocks and placement
-parasitics. No run has reached clock tree synthesis or routing yet.
+parasitics. The slacks of runs D and E are the flow's final report on
+extracted parasitics with propagated clocks, setup at SS and hold at FF, and
+the DRC count is the router's.
