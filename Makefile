@@ -153,7 +153,7 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 # fails the target at the end.
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
 
-signoff: $(SIGNOFF_INPUTS) views
+signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml
 	@failed=0; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) || failed=$$((failed + 1)); \

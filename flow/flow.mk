@@ -199,6 +199,14 @@ doc/images/%_routed.png: $(BUILD_DIR)/%/routed.png
 	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
 
 # ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# Sign-off feeds the top's supplies at its bumps, which stand on the M9
+# straps; the table is written again whenever the top's grid moves.
+signoff/sumas_irc.bumps.toml: $(BUILD_DIR)/sumas_irc/final.def flow/sumas_irc/bumps.py
+	python3 flow/sumas_irc/bumps.py $< > $@.new && mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Short names
 # ----------------------------------------------------------------------------
 .PHONY: $(addprefix floorplan-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \

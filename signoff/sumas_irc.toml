@@ -3,7 +3,7 @@
 # Sumas-IRC top-level sign-off configuration
 # ============================================================================
 
-include = "signoff/sumas_irc.limits.toml"
+include = ["signoff/sumas_irc.limits.toml", "signoff/sumas_irc.bumps.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
