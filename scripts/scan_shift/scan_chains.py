@@ -13,7 +13,6 @@ PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp\d+)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^(DLL|DHL)x\w+_ASAP7_75t_\w+$")
-FLAVOUR = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
 
 TOKEN = re.compile(r"\\\S+|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|[A-Za-z_$][\w$]*|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
@@ -292,47 +291,7 @@ def trace(modules, top, chain_count):
     if missing:
         failures.append(f"{len(missing)} of {len(scan_flops)} scan flops on no chain, first {missing[0]}")
 
-    return chains, len(scan_flops), failures, {master for master, _, _ in cells}
-
-
-# ============================================================================
-# Cell flavours
-# ============================================================================
-
-# The kit's behavioral models exist for the regular threshold only, and the
-# other flavours share their function, so each is a thin wrapper around it.
-def flavour_wrappers(masters, model_files):
-    headers = {}
-    for model_file in model_files:
-        with open(model_file) as handle:
-            text = handle.read()
-        for match in re.finditer(r"^module\s+(\w+)\s*(\(([^)]*)\))?\s*;(.*?)^endmodule", text, re.M | re.S):
-            directions = {}
-            for declaration in re.finditer(r"^\s*(input|output)\s+([^;]*);", match.group(4), re.M):
-                for port in declaration.group(2).split(","):
-                    directions[port.strip()] = declaration.group(1)
-            ports = [port.strip() for port in (match.group(3) or "").split(",") if port.strip()]
-            headers[match.group(1)] = [(directions.get(port, "inout"), port) for port in ports]
-
-    lines = []
-    missing = []
-    for master in sorted(masters):
-        flavour = FLAVOUR.match(master)
-        if not flavour or master in headers:
-            continue
-        regular = flavour.group(1) + "R"
-        if regular not in headers:
-            missing.append(master)
-            continue
-        ports = headers[regular]
-        lines.append(f"module {master} ({', '.join(port for _, port in ports)});")
-        for direction, port in ports:
-            lines.append(f"    {direction} {port};")
-        connections = ", ".join(f".{port}({port})" for _, port in ports)
-        lines.append(f"    {regular} model ({connections});")
-        lines.append("endmodule")
-        lines.append("")
-    return "\n".join(lines), missing
+    return chains, len(scan_flops), failures
 
 
 # ============================================================================
@@ -344,8 +303,6 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--parameters", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--wrappers")
-    parser.add_argument("--model", action="append", default=[])
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -361,14 +318,7 @@ def main():
     width = modules[arguments.top].widths.get("scan_in", (0, 0))
     chain_count = abs(width[0] - width[1]) + 1 if width else 1
 
-    chains, flop_count, failures, masters = trace(modules, arguments.top, chain_count)
-
-    if arguments.wrappers:
-        text, missing = flavour_wrappers(masters - set(modules), arguments.model)
-        for master in missing:
-            failures.append(f"no model for cell {master}")
-        with open(arguments.wrappers, "w") as handle:
-            handle.write(text)
+    chains, flop_count, failures = trace(modules, arguments.top, chain_count)
 
     # Parameters of the shift harness
     lengths = ", ".join(str(length) for _, length, _, _ in chains)
