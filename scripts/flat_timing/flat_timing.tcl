@@ -5,7 +5,6 @@
 
 set mode        $::env(FLAT_MODE)
 set corner      $::env(FLAT_CORNER)
-set tree_built  $::env(FLAT_TREE_BUILT)
 set sdc         $::env(FLAT_SDC_$mode)
 set phy_lib     $::env(FLAT_PHY_LIB_$corner)
 set kit_lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -78,28 +77,25 @@ proc judge {what slack} {
 # ============================================================================
 title "Flat timing, mode $mode, $corner corner"
 
-puts [format "%-11s %-7s %-10s %s" level stage parasitics netlist]
+# Every level is timed as its final netlist, with the parasitics extracted
+# from its final layout.
+puts [format "%-11s %s" level "netlist and parasitics"]
 foreach level $levels {
-    set netlist($level)    $::env(FLAT_NETLIST_$level)
-    set spef($level)       $::env(FLAT_SPEF_$level)
-    set parasitics($level) $::env(FLAT_PARASITICS_$level)
-    puts [format "%-11s %-7s %-10s %s" $level $::env(FLAT_STAGE_$level) $parasitics($level) $netlist($level)]
+    set netlist($level) $::env(FLAT_NETLIST_$level)
+    set spef($level)    $::env(FLAT_SPEF_$level)
+    puts [format "%-11s %s" $level $netlist($level)]
+    puts [format "%-11s %s" "" $spef($level)]
     foreach file [list $netlist($level) $spef($level)] {
         if {![file readable $file]} {
             fault "$level: $file can't be read"
         }
     }
 }
-foreach level $levels {
-    if {$parasitics($level) eq "estimated"} {
-        puts "$level: no routed SPEF, so its wires are estimated from the placement"
-    }
-}
-if {!$tree_built} {
-    puts "clocks are ideal: not every level has a clock tree yet"
-}
 if {![file readable $phy_lib]} {
     fault "PHY: $phy_lib can't be read"
+}
+if {![file readable $sdc]} {
+    fault "constraints: $sdc can't be read"
 }
 if {[llength $faults]} {
     finish
@@ -185,13 +181,14 @@ if {[llength $faults]} {
 # Constraints
 # ----------------------------------------------------------------------------
 # The top's constraints as sign-off reads them: with the tree built, port
-# delays count from the mean clock arrival at the registers.
-if {$tree_built} {
-    set ::clock_tree_built 1
-}
+# delays count from the mean clock arrival at the registers. Flat, that mean
+# takes in the partitions' registers too.
+set ::clock_tree_built 1
 read_sdc $sdc
-if {$tree_built} {
-    set_propagated_clock [all_clocks]
+set_propagated_clock [all_clocks]
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    puts [format "port budgets of %s count from its mean arrival, %.1f ps" $name [mean_clock_arrival $name]]
 }
 
 # The partitions' own constraints give the typical-only SRAM views twice the
@@ -242,13 +239,27 @@ if {[llength $unannotated] > $::env(FLAT_UNANNOTATED_LIMIT)} {
 # ============================================================================
 title "Worst slack (ps), mode $mode, $corner corner"
 
+# Each summary line ends with the worst path's start and end points.
+proc worst_path_text {delay} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        return "no path"
+    }
+    return "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+}
+
 set setup [worst_of -path_delay max]
 set hold  [worst_of -path_delay min]
-puts [format "%-6s %-5s %-4s %10s %10s" check mode corner worst total]
-puts [format "%-6s %-5s %-4s %s %10.1f" setup $mode $corner [slack_text $setup] [total_negative_slack -max]]
-puts [format "%-6s %-5s %-4s %s %10.1f" hold  $mode $corner [slack_text $hold]  [total_negative_slack -min]]
+puts [format "%-6s %-5s %-4s %10s %10s  %s" check mode corner WNS TNS "worst path"]
+puts [format "%-6s %-5s %-4s %s %10.1f  %s" setup $mode $corner [slack_text $setup] [total_negative_slack -max] \
+    [worst_path_text max]]
+puts [format "%-6s %-5s %-4s %s %10.1f  %s" hold  $mode $corner [slack_text $hold] [total_negative_slack -min] \
+    [worst_path_text min]]
 judge "setup" $setup
 judge "hold"  $hold
+if {$setup eq "none" || $hold eq "none"} {
+    fault "no timed path"
+}
 
 puts ""
 report_checks -path_delay max -group_path_count 5 -format end
@@ -293,6 +304,9 @@ foreach {instance module} $partitions {
         [slack_text $inside_max] [slack_text $inside_min] [slack_text $edge_max] [slack_text $edge_min]]
     judge "$instance setup" $inside_max
     judge "$instance hold"  $inside_min
+    if {$inside_max eq "none" || $inside_min eq "none"} {
+        fault "$instance has no timed path inside"
+    }
 }
 
 # ============================================================================
@@ -385,11 +399,6 @@ set port_pins(sumas_irc) [port_registers $inward $outward $keep]
 
 puts [format "%-9s %-8s %9s %9s %9s %9s %9s" level clock registers least mean most skew]
 foreach instance [concat sumas_irc [dict keys $partitions]] {
-    if {!$tree_built} {
-        puts [format "%-9s %-8s %9d %s" $instance - [llength $port_pins($instance)] \
-            "    ideal clocks, not measured"]
-        continue
-    }
     set latencies {}
     foreach name $port_pins($instance) {
         with_output_to_variable arrival {
@@ -407,8 +416,4 @@ foreach instance [concat sumas_irc [dict keys $partitions]] {
             $least $mean $most [expr {$most - $least}]]
     }
 }
-if {!$tree_built} {
-    puts "The placed netlists have no clock tree, so every register sees the clock at 0 ps."
-}
-
 finish
