@@ -1,6 +1,6 @@
 # ============================================================================
 # check_floorplan.tcl
-# Floorplan and scan targets of a placed level
+# Floorplan and scan targets of a placed or routed level
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/kit.tcl
@@ -88,7 +88,9 @@ verdict [expr {$aspect <= $max_aspect}] aspect \
 # ============================================================================
 # The rows are the core less the macros and their halos, so the
 # specification's figure is the standard cells, taps included, over the
-# rows. The sign-off figure counts the macros over the whole core.
+# rows. The sign-off figure counts the macros over the whole core. The
+# target holds within three points either way, as repair and the clock
+# tree add cells after placement.
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -109,17 +111,13 @@ foreach inst $blocks {
 set core_area     [expr {[um [$core dx]] * [um [$core dy]]}]
 set util          [expr {100.0 * $cell_area / $row_area}]
 set signoff_util  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set util_detail   [format "%.1f%% of %.0f um2 of rows (target %.0f%%), utilisation_pct %.1f%%" \
-    $util $row_area $target_util $signoff_util]
+set util_detail   [format "%.1f%% of %.0f um2 of rows (target %.0f%% within %.0f points), utilisation_pct %.1f%%" \
+    $util $row_area $target_util $util_tolerance $signoff_util]
 
 if {$level eq "sumas_irc"} {
     verdict 1 utilization "$util_detail; the target binds the partitions"
-} elseif {abs($util - $target_util) <= $util_tolerance} {
-    verdict 1 utilization $util_detail
-} elseif {$util < $target_util && $aspect >= $max_aspect - 0.01} {
-    verdict 1 utilization "$util_detail; below the target, as the macros set the height and the aspect limit the width"
 } else {
-    verdict 0 utilization $util_detail
+    verdict [expr {abs($util - $target_util) <= $util_tolerance}] utilization $util_detail
 }
 
 # ============================================================================
@@ -320,19 +318,71 @@ if {$level eq "sumas_irc"} {
     }
     verdict [expr {$near == 0}] phy_halo "$near cells within $phy_halo um of the PHY"
 
-    # No wire below M7 over the PHY, and M1 to M6 blocked there.
+    # No wire or via below M7 over the PHY, and M1 to M6 blocked there. A
+    # signal wire ends inside the PHY's edge on the pin that it serves, so
+    # the part of a shape on one of the PHY's pins is allowed.
     set low_layers {M1 M2 M3 M4 M5 M6}
-    set wires 0
+    set pin_boxes  {}
+    foreach iterm [$phy getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            lappend pin_boxes [$iterm getBBox]
+        }
+    }
+
+    proc lowest_layer {shape} {
+        if {![$shape isVia]} {
+            return [[$shape getTechLayer] getName]
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [expr {[string match *dbSBox $shape] ? [$shape getBlockVia] : [$shape getVia]}]
+        }
+        return [[$via getBottomLayer] getName]
+    }
+
+    proc over_phy {shape box pin_boxes} {
+        set x0 [expr {max([$shape xMin], [$box xMin])}]
+        set y0 [expr {max([$shape yMin], [$box yMin])}]
+        set x1 [expr {min([$shape xMax], [$box xMax])}]
+        set y1 [expr {min([$shape yMax], [$box yMax])}]
+        if {$x0 >= $x1 || $y0 >= $y1} {
+            return 0
+        }
+        foreach pin $pin_boxes {
+            if {$x0 >= [$pin xMin] && $x1 <= [$pin xMax] && $y0 >= [$pin yMin] && $y1 <= [$pin yMax]} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    set supply_shapes 0
+    set signal_shapes 0
+    set signal_nets   {}
+    set path_iterator [odb::dbWirePathItr]
+    set path          [odb::dbWirePath]
+    set path_shape    [odb::dbWirePathShape]
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
             foreach shape [$swire getWires] {
-                if {[$shape isVia]} {
-                    continue
+                if {[lowest_layer $shape] in $low_layers && [over_phy $shape $box {}]} {
+                    incr supply_shapes
                 }
-                if {[[$shape getTechLayer] getName] in $low_layers &&
-                    [$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] &&
-                    [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
-                    incr wires
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $path_iterator begin $wire
+        while {[$path_iterator getNextPath $path]} {
+            while {[$path_iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[lowest_layer $shape] in $low_layers && [over_phy $shape $box $pin_boxes]} {
+                    incr signal_shapes
+                    if {[$net getName] ni $signal_nets} {
+                        lappend signal_nets [$net getName]
+                    }
                 }
             }
         }
@@ -349,8 +399,11 @@ if {$level eq "sumas_irc"} {
         lappend blocked [[$obstruction getTechLayer] getName]
     }
     set open_layers [lmap layer $low_layers {expr {$layer in $blocked ? [continue] : $layer}}]
-    verdict [expr {$wires == 0 && [llength $open_layers] == 0}] phy_keepout \
-        "$wires supply wires below M7 over the PHY, layers left open [expr {[llength $open_layers] ? $open_layers : "none"}]"
+    verdict [expr {$supply_shapes == 0 && $signal_shapes == 0 && [llength $open_layers] == 0}] phy_keepout \
+        [format "%d supply and %d signal shapes below M7 over the PHY%s, layers left open %s" \
+            $supply_shapes $signal_shapes \
+            [expr {[llength $signal_nets] ? " (nets [lrange $signal_nets 0 4])" : ""}] \
+            [expr {[llength $open_layers] ? $open_layers : "none"}]]
 
     # The PHY rail reaches the PHY alone.
     set rail_net   [[$phy findITerm VDDPHY] getNet]
