@@ -11,7 +11,7 @@ import pathlib
 import re
 import sys
 
-import netlist
+import layout
 
 # ============================================================================
 # Shares
@@ -134,13 +134,13 @@ def main():
         """A missing report, section or figure fails the item."""
         try:
             ok, detail = measure()
-        except (Missing, netlist.NetlistError, OSError) as error:
+        except (Missing, layout.LayoutError, OSError) as error:
             ok, detail = False, str(error)
         verdict(ok, name, detail)
 
     # Reports
     runs = {}
-    for level in netlist.LEVELS:
+    for level in layout.LEVELS:
         try:
             runs[level] = Run(level, pathlib.Path(arguments.reports) / level)
             verdict(True, f"report/{level}", f"{runs[level].path}, verdict {runs[level].report.get('verdict')}")
@@ -154,21 +154,21 @@ def main():
 
     # Partition copies at the top
     try:
-        top_netlist = netlist.find_netlist(arguments.build, netlist.TOP)
-        _, _, top_macros = netlist.census(top_netlist, netlist.TOP)
-    except (netlist.NetlistError, OSError) as error:
+        top_layout = layout.find_layout(arguments.build, layout.TOP)
+        _, _, top_macros = layout.census(top_layout)
+    except (layout.LayoutError, OSError, ValueError) as error:
         top_macros = {}
         verdict(False, "instances", str(error))
-    copies = {level: top_macros.get(level, []) for level in netlist.PARTITIONS}
-    phy_copies = top_macros.get(netlist.PHY, [])
+    copies = {level: top_macros.get(level, []) for level in layout.PARTITIONS}
+    phy_copies = top_macros.get(layout.PHY, [])
     if top_macros:
         found = all(copies.values()) and phy_copies
-        listed = "; ".join(f"{master}: {' '.join(names) or 'none'}" for master, names in list(copies.items()) + [(netlist.PHY, phy_copies)])
-        verdict(bool(found), "instances", f"{listed} in {top_netlist}")
+        listed = "; ".join(f"{master}: {' '.join(names) or 'none'}" for master, names in list(copies.items()) + [(layout.PHY, phy_copies)])
+        verdict(bool(found), "instances", f"{listed} in {top_layout}")
 
     # Drops inside each partition
     partition_nets = {}
-    for level in netlist.PARTITIONS:
+    for level in layout.PARTITIONS:
         try:
             partition_nets[level] = sorted(run(level).drops())
         except Missing as error:
@@ -177,16 +177,16 @@ def main():
     # Both levels added
     def core_sum(level, instance, net):
         own = run(level).drop(net)[0]
-        at_pins = run(netlist.TOP).pin_drop(net, instance)
+        at_pins = run(layout.TOP).pin_drop(net, instance)
         if at_pins is None:
-            at_pins = run(netlist.TOP).drop(net)[0]
+            at_pins = run(layout.TOP).drop(net)[0]
             where = "the top's worst drop, with no voltage file"
         else:
             where = f"the top's drop at the pins of {instance}"
         total = own + at_pins
         return total <= CORE_PCT, f"{total:.4g} % (at most {CORE_PCT:g}): {own:.4g} % inside {level} and {at_pins:.4g} % from {where}"
 
-    for level in netlist.PARTITIONS:
+    for level in layout.PARTITIONS:
         for instance in copies[level]:
             if level not in partition_nets:
                 verdict(False, f"core/{instance}", f"not added up, since the drops inside {level} are not known")
@@ -195,7 +195,7 @@ def main():
 
     # PHY rail and its ground return
     def phy_sum(instance):
-        top = run(netlist.TOP)
+        top = run(layout.TOP)
         rail = top.pin_drop(PHY_RAIL, instance)
         ground = top.pin_drop(PHY_GROUND, instance)
         words = "at its pins"

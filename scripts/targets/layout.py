@@ -1,6 +1,6 @@
 # ============================================================================
-# netlist.py
-# Level netlists and their cell counts
+# layout.py
+# Final layouts of the levels and their cell counts
 # ============================================================================
 
 import pathlib
@@ -11,9 +11,7 @@ LEVELS = ["irc_lane", "irc_solver", "sumas_irc"]
 TOP = "sumas_irc"
 PARTITIONS = ["irc_lane", "irc_solver"]
 PHY = "frontend_phy"
-
-# Latest netlist first
-STAGES = ["final.v", "routed.v", "placed.v"]
+LAYOUT = "final.def"
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 SLVT_CELL = re.compile(r"_SL$")
@@ -21,36 +19,42 @@ FILLER_CELL = re.compile(r"^FILLER")
 TAP_CELL = re.compile(r"^TAPCELL")
 DECAP_CELL = re.compile(r"^DECAP")
 
-MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)", re.M)
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 
 
-class NetlistError(Exception):
+class LayoutError(Exception):
     pass
 
 
-def find_netlist(build, level):
-    for stage in STAGES:
-        path = pathlib.Path(build) / level / stage
-        if path.is_file():
-            return path
-    raise NetlistError(f"no netlist of {level} in {build}/{level} ({', '.join(STAGES)})")
+def find_layout(build, level):
+    path = pathlib.Path(build) / level / LAYOUT
+    if not path.is_file():
+        raise LayoutError(f"no final layout of {level} ({path})")
+    return path
 
 
-def module_text(path, name):
-    text = pathlib.Path(path).read_text()
-    for body in text.split("endmodule"):
-        found = MODULE.search(body)
-        if found and found.group(1).lstrip("\\") == name:
-            return body[found.end():]
-    raise NetlistError(f"{path} holds no module {name}")
-
-
-def instances(path, name):
-    """[(master, instance)] of the module."""
-    body = module_text(path, name)
-    return [(master, instance.lstrip("\\")) for master, instance in INSTANCE.findall(body) if master not in KEYWORDS]
+def components(path):
+    """[(master, instance)] of the DEF's COMPONENTS section."""
+    found = []
+    declared = None
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                if line.startswith("COMPONENTS"):
+                    inside = True
+                    declared = int(line.split()[1])
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            parsed = COMPONENT.match(line)
+            if parsed:
+                found.append((parsed.group(2), parsed.group(1).replace("\\", "")))
+    if declared is None:
+        raise LayoutError(f"{path} has no COMPONENTS section")
+    if len(found) != declared:
+        raise LayoutError(f"{path} declares {declared} components and lists {len(found)}")
+    return found
 
 
 def kind_of(master):
@@ -65,12 +69,12 @@ def kind_of(master):
     return "cell"
 
 
-def census(path, name):
+def census(path):
     """Counts by kind, SLVT cells among the counted ones, and macro instances by master."""
     kinds = Counter()
     slvt = 0
     macros = {}
-    for master, instance in instances(path, name):
+    for master, instance in components(path):
         kind = kind_of(master)
         kinds[kind] += 1
         if kind == "cell" and SLVT_CELL.search(master):

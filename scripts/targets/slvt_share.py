@@ -7,7 +7,7 @@
 import argparse
 import sys
 
-import netlist
+import layout
 
 LIMIT_PCT = 25.0
 
@@ -22,15 +22,15 @@ def share_text(slvt, cells):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
-    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
-                        help="read this netlist for the level instead of the latest in the build folder")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=PATH",
+                        help="read this DEF for the level instead of its final layout in the build folder")
     arguments = parser.parse_args()
 
     chosen = {}
-    for entry in arguments.netlist:
+    for entry in arguments.layout:
         level, _, path = entry.partition("=")
-        if level not in netlist.LEVELS or not path:
-            parser.error(f"--netlist {entry}: give LEVEL=PATH with LEVEL one of {', '.join(netlist.LEVELS)}")
+        if level not in layout.LEVELS or not path:
+            parser.error(f"--layout {entry}: give LEVEL=PATH with LEVEL one of {', '.join(layout.LEVELS)}")
         chosen[level] = path
 
     passed = 0
@@ -46,11 +46,11 @@ def main():
 
     # Each level
     counts = {}
-    for level in netlist.LEVELS:
+    for level in layout.LEVELS:
         try:
-            path = chosen.get(level) or netlist.find_netlist(arguments.build, level)
-            kinds, slvt, macros = netlist.census(path, level)
-        except (netlist.NetlistError, OSError) as error:
+            path = chosen.get(level) or layout.find_layout(arguments.build, level)
+            kinds, slvt, macros = layout.census(path)
+        except (layout.LayoutError, OSError, ValueError) as error:
             verdict(False, f"slvt/{level}", str(error))
             continue
         counts[level] = (kinds["cell"], slvt, macros)
@@ -59,20 +59,20 @@ def main():
         verdict(share is not None and share <= LIMIT_PCT, f"slvt/{level}", f"{text}; read {path}; {excluded}")
 
     # Whole design
-    if set(counts) != set(netlist.LEVELS):
-        missing = ", ".join(level for level in netlist.LEVELS if level not in counts)
+    if set(counts) != set(layout.LEVELS):
+        missing = ", ".join(level for level in layout.LEVELS if level not in counts)
         verdict(False, "slvt/design", f"not counted, since {missing} could not be read")
     else:
-        top_macros = counts[netlist.TOP][2]
-        copies = {level: len(top_macros.get(level, [])) for level in netlist.PARTITIONS}
+        top_macros = counts[layout.TOP][2]
+        copies = {level: len(top_macros.get(level, [])) for level in layout.PARTITIONS}
         if not all(copies.values()):
             absent = ", ".join(level for level, count in copies.items() if not count)
-            verdict(False, "slvt/design", f"the top's netlist places no {absent}")
+            verdict(False, "slvt/design", f"the top's layout places no {absent}")
         else:
-            cells = counts[netlist.TOP][0] + sum(copies[level] * counts[level][0] for level in netlist.PARTITIONS)
-            slvt = counts[netlist.TOP][1] + sum(copies[level] * counts[level][1] for level in netlist.PARTITIONS)
+            cells = counts[layout.TOP][0] + sum(copies[level] * counts[level][0] for level in layout.PARTITIONS)
+            slvt = counts[layout.TOP][1] + sum(copies[level] * counts[level][1] for level in layout.PARTITIONS)
             share, text = share_text(slvt, cells)
-            placed = ", ".join(f"{copies[level]} x {level}" for level in netlist.PARTITIONS)
+            placed = ", ".join(f"{copies[level]} x {level}" for level in layout.PARTITIONS)
             verdict(share is not None and share <= LIMIT_PCT, "slvt/design", f"{text}; the top's own cells and {placed}")
 
     print(f"{passed} passed, {failed} failed")
