@@ -45,7 +45,7 @@ sumas_irc_CLOCKS      := clk ring_clk
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 include tools/sim_checks.mk
--include tools/flat_timing.mk
+include tools/flat_timing.mk
 -include flow/flow.mk
 -include murphi/model.mk
 include scripts/targets/targets.mk
@@ -149,18 +149,22 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
 
 # Whole runs, partitions first so that the top finds their reports, then the
-# project's own checks that the flow lists; every one runs, and any failure
-# fails the target at the end.
+# project's own checks that the included makefiles list: scan shift, four-state,
+# flat timing and the targets that sign-off does not measure. Every one runs,
+# and any failure fails the target at the end.
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
 
 signoff: $(SIGNOFF_INPUTS) views
+	@test -n "$(FLOW_CHECKS)" || { echo "no project checks are listed"; exit 1; }
 	@failed=0; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(THREADS) || failed=$$((failed + 1)); \
 	done; \
 	for check in $(FLOW_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
 	done; \
+	echo "signoff: $$failed of $(words $(LEVELS) $(FLOW_CHECKS)) runs and checks failed"; \
 	[ $$failed -eq 0 ]
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:

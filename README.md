@@ -52,7 +52,8 @@ core grid.
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
 | `make bench` | the ten bench runs in both simulators |
 | `make model` | the two protocol models (Rumur, outside CI) |
-| `make fourstate`, `make scan_shift`, `make flat_timing` | the project's own four-state, scan shift and flat timing checks |
+| `make signoff` | the whole sign-off run of every level, then the project's own checks below |
+| `make fourstate`, `make scan_shift`, `make flat_timing`, `make targets` | the project's own four-state, scan shift, flat timing and target checks, on the final netlists and layouts |
 
 `build/` is a local folder (a link to a cache folder on the development
 machine). The sign-off command `signoff` is a tool that the project needs; its
