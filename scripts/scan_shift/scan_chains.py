@@ -303,6 +303,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--parameters", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--chains", type=int, help="chains that the level must bring out")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -319,6 +320,8 @@ def main():
     chain_count = abs(width[0] - width[1]) + 1 if width else 1
 
     chains, flop_count, failures = trace(modules, arguments.top, chain_count)
+    if arguments.chains is not None and chain_count != arguments.chains:
+        failures.append(f"{chain_count} scan inputs, not {arguments.chains}")
 
     # Parameters of the shift harness
     lengths = ", ".join(str(length) for _, length, _, _ in chains)
