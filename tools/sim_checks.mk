@@ -111,6 +111,12 @@ SCAN_DIR                  := $(SIM_CHECKS_DIR)/scan_shift
 SCAN_HARNESS              := scripts/scan_shift/scan_shift_checks.sv
 SCAN_FLAGS                := --threads 1 -nospecify +incdir+scripts/scan_shift
 
+# Four chains in each partition; the top brings out those of its five
+# partitions beside its own four.
+SCAN_CHAINS_irc_lane      := 4
+SCAN_CHAINS_irc_solver    := 4
+SCAN_CHAINS_sumas_irc     := 24
+
 scan_shift:
 	$(call sim_checks_tally,scan_shift,$(SIM_LEVELS))
 
@@ -118,7 +124,7 @@ scan_shift:
 # expects, and fails by itself on a broken, forked or missing chain.
 $(addprefix scan_shift-,$(SIM_LEVELS)): scan_shift-%:
 	$(call sim_netlist_models,scan_shift,$*,$(SCAN_DIR)/$*)
-	@python3 scripts/scan_shift/scan_chains.py --top $* \
+	@python3 scripts/scan_shift/scan_chains.py --top $* --chains $(SCAN_CHAINS_$*) \
 	    --parameters $(SCAN_DIR)/$*/scan_chains.svh --report $(SCAN_DIR)/$*/chains.rpt \
 	    $(SIM_NETLISTS_$*) \
 	    || { echo "scan_shift $*: FAIL (chain trace, $(SCAN_DIR)/$*/chains.rpt)"; exit 1; }
