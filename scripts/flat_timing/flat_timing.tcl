@@ -304,6 +304,8 @@ foreach {instance module} $partitions {
         [slack_text $inside_max] [slack_text $inside_min] [slack_text $edge_max] [slack_text $edge_min]]
     judge "$instance setup" $inside_max
     judge "$instance hold"  $inside_min
+    judge "$instance boundary setup" $edge_max
+    judge "$instance boundary hold"  $edge_min
     if {$inside_max eq "none" || $inside_min eq "none"} {
         fault "$instance has no timed path inside"
     }
