@@ -821,16 +821,19 @@ simulation shifts a pattern through every one of the 24 chains. A short
 four-state simulation shows that no control output is unknown after reset.
 A script of the project times all levels flat, with the PHY's Liberty and
 extracted parasitics, since sign-off times the top with the partitions'
-views. A floorplan check script holds the placed design to the outline,
-utilization, keep-outs, pin sides, macro orientation, chains and routing
-layers. The top's IR-drop run uses the partition and PHY loads of section 12.
+views. A floorplan check script holds the placed design, and again the final
+layout with its wires, to the outline, utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers. The SLVT share is counted on
+the final layouts, and the IR drops of the levels are added up from their
+sign-off runs. The top's IR-drop run uses the partition and PHY loads of
+section 12.
 
 The protocol models have run (section 15.1). The floorplan check has run on
-the placed levels of runs B and C, and the flat timing script on the placed
-netlists of run B with estimated parasitics, before any hold repair. The
-scan shift and four-state simulations, flat timing with extracted
-parasitics and the IR-drop run have not run yet. The results of every run
-are recorded with the runs.
+the placed levels of runs B and C. The scan shift and four-state
+simulations, flat timing with extracted parasitics and the target checks
+have run on the routed levels, where flat timing misses hold by
+8.6 ps at FF and the PHY rail's drop and the lane's utilization miss their
+targets. The results of every run are recorded with the runs.
 
 15 Protocol models
 ==================
