@@ -30,8 +30,8 @@ The targets are the specification's. Each result names the run that gave it
 | Partition utilization | 54% | lane 40.5%, solver 52.1% (open) | run B |
 | Aspect ratio | 1.5:1 | lane 1.50, solver 1.40, top 1.23 | run B |
 | Plain channels | 12 um | 11.07 um lane row channel, 4.32 um between lanes | run B |
-| Hold, flat across the levels | 0 ps | -4.9 ps at FF on `est_data`, before hold repair (open) | flat timing on placed netlists |
-| Static IR drop | core 3%, PHY rail 2% | not run | |
+| Hold, flat across the levels | 0 ps | -8.6 ps at FF on `slot_strobe` (open) | flat timing on routed levels |
+| Static IR drop | core 3%, PHY rail 2% | core 1.53% (lane and top added), PHY rail 17.5% (open), estimates | IR-drop shares on routed levels |
 | Cells | lane 20,000, solver 24,000, top 10,000 (plan) | lane 9,329, solver 43,661, top 5,489 | run A and later synthesis |
 
 ## Layout
