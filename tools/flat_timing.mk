@@ -29,7 +29,7 @@ FLAT_UNANNOTATED_LIMIT ?= 10
 $(foreach level,$(FLAT_TIMING_LEVELS),$(eval FLAT_NETLIST_$(level) ?= $(BUILD_DIR)/$(level)/final.v))
 $(foreach level,$(FLAT_TIMING_LEVELS),$(eval FLAT_SPEF_$(level) ?= $(BUILD_DIR)/$(level)/final.spef))
 
-flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=1 \
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=1 FLAT_DIR=$(FLAT_TIMING_DIR) \
            FLAT_TOOL_HOOKS=tools/flat_timing.tcl \
            FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
            FLAT_SDC_func=$(FLAT_SDC_func) FLAT_SDC_shift=$(FLAT_SDC_shift) \
