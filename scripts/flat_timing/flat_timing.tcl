@@ -180,16 +180,51 @@ if {[llength $faults]} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The top's constraints as sign-off reads them: with the tree built, port
-# delays count from the mean clock arrival at the registers. Flat, that mean
-# takes in the partitions' registers too.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    puts [format "port budgets of %s count from its mean arrival, %.1f ps" $name [mean_clock_arrival $name]]
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's own timing, where the partitions are blocks.
+# Flat, sign-off's helper would take the mean over the partitions' registers
+# too, which stand up to 95 ps earlier, so the constraints are read with the
+# helper's call replaced by this procedure. A pin of a top register has one
+# separator, a pin inside a partition two or more.
+proc top_mean_arrival {clock} {
+    set_propagated_clock [all_clocks]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {[llength [split [get_full_name $pin] /]] != 2} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        lappend arrivals [list [expr {($early + $late) / 2}] $pin]
+    }
+    if {![llength $arrivals]} {
+        fault "$clock: no top register to count the port budgets from"
+        return [list -clock $clock]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {
+        list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
+    }]] 0 1]
+    puts [format "port budgets of %s count from the top registers' mean arrival, %.1f ps, at %s" \
+        $clock $mean [get_full_name $nearest]]
+    return [list -clock $clock -reference_pin $nearest]
 }
+
+set sdc_file [open $sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {[string first {[at_mean_arrival } $sdc_text] < 0} {
+    fault "$sdc: no port budget counts from the mean clock arrival"
+    finish
+}
+set flat_sdc $::env(FLAT_DIR)/$mode.$corner.sdc
+set sdc_file [open $flat_sdc w]
+puts -nonewline $sdc_file [string map {{[at_mean_arrival } {[top_mean_arrival }} $sdc_text]
+close $sdc_file
+
+set ::clock_tree_built 1
+read_sdc $flat_sdc
+set_propagated_clock [all_clocks]
 
 # The partitions' own constraints give the typical-only SRAM views twice the
 # derate; the top's do not reach inside the partitions, so it is set here.
