@@ -6,6 +6,10 @@
 include = ["signoff/sumas_irc.limits.toml", "signoff/sumas_irc.bumps.toml"]
 design  = "design.json"
 
+# The top's rows hold about 650,000 fillers, so every tool gets three
+# times its time-out.
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -89,12 +93,6 @@ scheme = "synchroniser"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds both reset pins while the synchronizer stages shift chain data"
 
 [[crossing]]
 scheme = "synchroniser"
