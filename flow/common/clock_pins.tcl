@@ -152,3 +152,72 @@ proc hang_srams_on_tree {block entries} {
             $register_mean BUFx6f_ASAP7_75t_L 45.0 BUFx4_ASAP7_75t_L 20.0
     }
 }
+
+# ----------------------------------------------------------------------------
+# Chain trim
+# ----------------------------------------------------------------------------
+# Mean clock arrival at a group of pins, in ps, with the wires of placement
+proc pins_mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# The estimates of hang_on_tree miss by a few ps a buffer, which a long
+# chain adds up, so the group's arrival is measured and chain buffers are
+# taken out, or put in ahead of the chain, until it lies within half a
+# chain buffer of the target.
+proc trim_hung_chain {block name pins target chain_buffer chain_delay} {
+    for {set round 0} {$round < 12} {incr round} {
+        estimate_parasitics -placement
+        set error [expr {[pins_mean_arrival $pins] - $target}]
+        if {abs($error) <= $chain_delay / 2} {
+            break
+        }
+        # The first stage is the one whose input no other stage drives.
+        set stages [lmap inst [$block getInsts] {
+            expr {[string match ${name}_clock_* [$inst getName]] ? $inst : [continue]}
+        }]
+        foreach stage $stages {
+            set input [[$stage findITerm A] getNet]
+            set fed   0
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getInst] in $stages} {
+                    set fed 1
+                }
+            }
+            if {!$fed} {
+                set first $stage
+                break
+            }
+        }
+        if {$error > 0} {
+            if {[llength $stages] < 2} {
+                break
+            }
+            set output [[$first findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] ne $first} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $first
+            odb::dbNet_destroy $output
+        } else {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_buffer] ${name}_clock_a$round]
+            set output [odb::dbNet_create $block ${name}_clock_net_a$round]
+            $output setSigType CLOCK
+            [$first findITerm A] disconnect
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $output
+            [$first findITerm A] connect $output
+            $buffer setLocation {*}[$first getLocation]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    puts [format "clock pins: %s trimmed to %.1f ps from the target" $name $error]
+}

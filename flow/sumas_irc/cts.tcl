@@ -100,6 +100,7 @@ foreach entry $capture_pins {
     lappend pins [$inst findITerm $pin_name]
 }
 hang_on_tree $block clk phy_capture $pins $register_mean BUFx16f_ASAP7_75t_L 35.0 BUFx4_ASAP7_75t_L 20.0
+trim_hung_chain $block phy_capture $pins $register_mean BUFx4_ASAP7_75t_L 20.0
 
 # A partition's clock pin is due its own tree's latency ahead of the
 # registers' mean, so that its registers and the top's meet.
@@ -107,6 +108,9 @@ foreach entry $partition_pins {
     lassign $entry inst pin_name
     set master  [[$inst getMaster] getName]
     set latency [block_clock_latency $partition_dir/$master/${master}_$corner.lib]
-    hang_on_tree $block clk [string map {. _} [$inst getName]] [list [$inst findITerm $pin_name]] \
-        [expr {$register_mean - $latency}] BUFx6f_ASAP7_75t_L 30.0 BUFx4_ASAP7_75t_L 20.0
+    set name [string map {. _} [$inst getName]]
+    set pins [list [$inst findITerm $pin_name]]
+    hang_on_tree $block clk $name $pins [expr {$register_mean - $latency}] \
+        BUFx6f_ASAP7_75t_L 30.0 BUFx4_ASAP7_75t_L 20.0
+    trim_hung_chain $block $name $pins [expr {$register_mean - $latency}] BUFx4_ASAP7_75t_L 20.0
 }
