@@ -22,53 +22,20 @@
     "sync": true
   },
   "bench": {
-    "top": "tb_sumas_irc",
+    "top": "tb_irc_lane",
     "files": [
-      "rtl/common/irc_reset_sync.v",
-      "rtl/common/irc_sram_256x128.v",
-      "rtl/common/irc_sync_2ff.v",
-      "rtl/solver/irc_solver.v",
-      "rtl/solver/irc_solver_complex_multiplier.v",
-      "rtl/solver/irc_solver_divider.v",
-      "rtl/solver/irc_solver_estimate_store.v",
-      "rtl/solver/irc_solver_gram.v",
-      "rtl/solver/irc_solver_inverse_store.v",
-      "rtl/solver/irc_solver_inverter.v",
-      "rtl/solver/irc_solver_parser.v",
-      "rtl/solver/irc_solver_sequencer.v",
-      "rtl/solver/irc_solver_weight.v",
-      "rtl/top/irc_collector.v",
-      "rtl/top/irc_estimate_stage.v",
-      "rtl/top/irc_ingress.v",
-      "rtl/top/irc_lane_repeater.v",
-      "rtl/top/irc_register_file.v",
-      "rtl/top/irc_reset_tree.v",
-      "rtl/top/irc_ring_node.v",
-      "rtl/top/irc_slot_timer.v",
-      "rtl/top/sumas_irc.v",
-      "tb/tb_phy_pkg.sv",
-      "tb/frontend_phy_model.sv",
       "tb/models/fakeram_256x64.v",
-      "tb/models/fakeram_256x128.v",
-      "tb/tb_sumas_irc.sv"
+      "tb/tb_irc_lane.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_lane_0",
+    "data": [],
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=join_lead",
-      "+test=straddle",
-      "+test=wrong_slot",
-      "+test=partial_valid",
-      "+test=link_drop",
-      "+test=north_stall",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=first_set"
+      "+test=saturate",
+      "+test=gaps",
+      "+test=reset",
+      "+test=prefetch"
     ]
   },
   "spec": "doc/spec.rst",

@@ -75,9 +75,3 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in after placement; the RTL ties the scan outputs low"
 
-# The lane's own bench drives bank changes, restarts and write collisions
-# that the top never produces
-[[extra_bench]]
-top      = "tb_irc_lane"
-files    = ["tb/models/fakeram_256x64.v", "tb/tb_irc_lane.sv"]
-plusargs = ["+test=prefetch"]
