@@ -51,6 +51,7 @@ include tools/sim_checks.mk
 include scripts/targets/targets.mk
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) bench bench-verilator bench-simulator \
+        $(foreach level,$(BENCH_LEVELS),bench-verilator-$(level) bench-simulator-$(level)) \
         equivalence-irc_lane early $(addprefix early-,$(LEVELS)) signoff \
         $(addprefix signoff-,$(LEVELS)) views ci
 
@@ -73,19 +74,22 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD_DIR)/%/synth.v
 	@true
 
 # ----------------------------------------------------------------------------
-# Testbench
+# Testbenches
 # ----------------------------------------------------------------------------
-BENCH_TOP        := tb_sumas_irc
-BENCH_FILES      := $(call design_files,$(sumas_irc_DESIGN)) $(call bench_files,$(sumas_irc_DESIGN))
+# The top's bench and the lane's own bench, each named by its level's design
+# description, run in both simulators.
+bench_top        = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(1))
+
+BENCH_LEVELS     := sumas_irc irc_lane
 BENCH_CELLS      := tb/models/ICGx1_ASAP7_75t_R.v
-BENCH_RUNS       := $(call bench_runs,$(sumas_irc_DESIGN))
 BENCH_PERIOD_NS  := 1.0172
 BENCH_DIR        := $(BUILD_DIR)/bench
 
 # A run passes when it exits with 0, prints BENCH PASS and never BENCH FAIL.
+# $(1) log folder, $(2) label, $(3) runs
 define bench_verdict
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(3); do \
 	    if [ "$$(cat $(1)/$$run.status)" = 0 ] \
 	        && grep -qx "BENCH PASS" $(1)/$$run.log \
 	        && ! grep -q "BENCH FAIL" $(1)/$$run.log; then \
@@ -98,33 +102,49 @@ define bench_verdict
 	[ $$failed -eq 0 ]
 endef
 
+# $(1) level
+define bench_rules
+BENCH_TOP_$(1)    := $$(call bench_top,$$($(1)_DESIGN))
+BENCH_FILES_$(1)  := $$(call design_files,$$($(1)_DESIGN)) $$(call bench_files,$$($(1)_DESIGN))
+BENCH_RUNS_$(1)   := $$(call bench_runs,$$($(1)_DESIGN))
+BENCH_BINARY_$(1) := $$(BENCH_DIR)/$(1)/verilator/obj/V$$(BENCH_TOP_$(1))
+
+$$(BENCH_BINARY_$(1)): $$(BENCH_CELLS) $$(BENCH_FILES_$(1)) | $$(BUILD_DIR)
+	@mkdir -p $$(BENCH_DIR)/$(1)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $$(THREADS) \
+	    --top-module $$(BENCH_TOP_$(1)) -Mdir $$(@D) \
+	    $$(BENCH_CELLS) $$(BENCH_FILES_$(1)) > $$(BENCH_DIR)/$(1)/verilator/build.log 2>&1 \
+	    || { tail -30 $$(BENCH_DIR)/$(1)/verilator/build.log; exit 1; }
+
+bench-verilator-$(1): $$(BENCH_BINARY_$(1))
+	@for run in $$(BENCH_RUNS_$(1)); do \
+	    $$(BENCH_BINARY_$(1)) +test=$$$$run +period_ns=$$(BENCH_PERIOD_NS) \
+	        > $$(BENCH_DIR)/$(1)/verilator/$$$$run.log 2>&1; \
+	    echo $$$$? > $$(BENCH_DIR)/$(1)/verilator/$$$$run.status; \
+	done
+	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/verilator,verilator $$(BENCH_TOP_$(1)),$$(BENCH_RUNS_$(1)))
+
+bench-simulator-$(1): | $$(BUILD_DIR)
+	@mkdir -p $$(BENCH_DIR)/$(1)/simulator
+	@printf '%s\n' $$(BENCH_CELLS) $$(BENCH_FILES_$(1)) > $$(BENCH_DIR)/$(1)/simulator/files.f
+	@for run in $$(BENCH_RUNS_$(1)); do \
+	    $$(call simulator_run,$$(BENCH_DIR)/$(1)/simulator/files.f,$$(BENCH_TOP_$(1)),+test=$$$$run +period_ns=$$(BENCH_PERIOD_NS),$$(BENCH_DIR)/$(1)/simulator/$$$$run.log,$$(BENCH_DIR)/$(1)/simulator/cache); \
+	    echo $$$$? > $$(BENCH_DIR)/$(1)/simulator/$$$$run.status; \
+	done
+	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/simulator,simulator $$(BENCH_TOP_$(1)),$$(BENCH_RUNS_$(1)))
+endef
+
+$(foreach level,$(BENCH_LEVELS),$(eval $(call bench_rules,$(level))))
+
+# Every bench runs, and any failure fails the target at the end.
 bench: bench-verilator bench-simulator
 
-BENCH_BINARY     := $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP)
-
-$(BENCH_BINARY): $(BENCH_CELLS) $(BENCH_FILES) | $(BUILD_DIR)
-	@mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	    --top-module $(BENCH_TOP) -Mdir $(@D) \
-	    $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
-	    || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
-
-bench-verilator: $(BENCH_BINARY)
-	@for run in $(BENCH_RUNS); do \
-	    $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
-	        > $(BENCH_DIR)/verilator/$$run.log 2>&1; \
-	    echo $$? > $(BENCH_DIR)/verilator/$$run.status; \
-	done
-	$(call bench_verdict,$(BENCH_DIR)/verilator,verilator)
-
-bench-simulator: | $(BUILD_DIR)
-	@mkdir -p $(BENCH_DIR)/simulator
-	@printf '%s\n' $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/simulator/files.f
-	@for run in $(BENCH_RUNS); do \
-	    $(call simulator_run,$(BENCH_DIR)/simulator/files.f,$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/simulator/$$run.log,$(BENCH_DIR)/simulator/cache); \
-	    echo $$? > $(BENCH_DIR)/simulator/$$run.status; \
-	done
-	$(call bench_verdict,$(BENCH_DIR)/simulator,simulator)
+bench-verilator bench-simulator:
+	@failed=0; \
+	for level in $(BENCH_LEVELS); do \
+	    $(MAKE) --no-print-directory $@-$$level || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed lane
