@@ -43,6 +43,14 @@ SETS = {
     "rejoin":         ["@serv6_j0_j1_l0", "join_0", "join_2", "join_3"],
     "rejoin_lead":    ["@rejoin", "join_0_alt", "leave_2", "leave_3", "join_2"],
     "partial_zero":   ["@partial", "serv_1_zero"],
+    "partial_rank1":  ["@partial", "join_0", "serv_1_rank1", "leave_0"],
+    "rank1_low":      ["@partial", "serv_1_rank1"],
+    "last_leave":     ["@serv6_j0_alt", "join_1", "join_2", "join_3", "leave_3"],
+}
+
+# Sets whose messages are applied at another SCHUR_FLOOR than the reset value
+FLOORS = {
+    "rank1_low": 256,
 }
 
 
@@ -139,6 +147,11 @@ def build_messages(channel, alternate):
     messages["join_0_alt"] = join_message(alternate, 0)
     silent = [[(0, 0)] * model.SERVING_LAYERS for port in range(model.PORTS)]
     messages["serv_1_zero"] = (model.encode_serving(1, 0, silent), silent)
+    # Eight full-scale layers of one direction, alternating in sign, with no
+    # noise: the Gram matrix has rank one and every stage saturates.
+    rank_one = [[(-FULL_SCALE, FULL_SCALE - 1) if layer % 2 == 0 else (FULL_SCALE - 1, -FULL_SCALE)
+                 for layer in range(model.SERVING_LAYERS)] for port in range(model.PORTS)]
+    messages["serv_1_rank1"] = (model.encode_serving(1, 0, rank_one), rank_one)
     messages["serv_1_quiet"] = (model.encode_serving(1, QUIET_NOISE, silent), silent)
     messages["type_4"] = ([(True, False, 4 << 124)], None)
     return messages
@@ -238,7 +251,9 @@ Symbol  Neighbor slots
 
 
 def readme(directory):
-    sets = "\n".join("%-17s  %s" % (name, ", ".join(sequence(name)) or "none") for name in SETS)
+    sets = "\n".join("%-17s  %s%s" % (name, ", ".join(sequence(name)) or "none",
+                                       ", at SCHUR_FLOOR %d" % FLOORS[name] if name in FLOORS else "")
+                     for name in SETS)
     symbols = "\n".join("sym_%d   %s" % (index, ", ".join(str(slot) for slot in slots))
                         for index, slots in enumerate(SYMBOL_NEIGHBORS))
     text = README.format(python=sys.version.split()[0], numpy=numpy.__version__, sets=sets,
@@ -257,8 +272,8 @@ def sample_words(samples):
     return [model.pack_complex(pair, 16) for pair in pairs]
 
 
-def replay(names, files):
-    solver = model.Solver()
+def replay(names, files, floor=model.DEFAULT_FLOOR):
+    solver = model.Solver(floor)
     for name in names:
         for line in files[name]:
             solver.receive(*model.parse_beat(line))
@@ -285,7 +300,7 @@ def main():
         with open(path, "w") as handle:
             handle.write("".join(model.beat_line(beat) + "\n" for beat in beats))
         files[name] = model.read_words(path)
-        noise = [0] * model.BUNDLES if name.endswith("zero") else (alternate if name.endswith("alt") else channel)["noise"]
+        noise = [0] * model.BUNDLES if name.endswith(("zero", "rank1")) else (alternate if name.endswith("alt") else channel)["noise"]
         if name.endswith("quiet"):
             noise = [QUIET_NOISE] * model.BUNDLES
         check_message(name, files[name], estimates, noise)
@@ -297,7 +312,7 @@ def main():
         model.write_words(os.path.join(arguments.directory, "sym", name + ".hex"), symbols[name], 8)
 
     for name in SETS:
-        solver = replay(sequence(name), files)
+        solver = replay(sequence(name), files, FLOORS.get(name, model.DEFAULT_FLOOR))
         words = solver.weight_set()
         model.write_words(os.path.join(arguments.directory, "sets", name + ".hex"), words, 16)
         with open(os.path.join(arguments.directory, "status", name + ".txt"), "w") as handle:

@@ -678,13 +678,14 @@ module tb_sumas_irc;
     // Register ring
     // ========================================================================
 
+    // Words past the third are sent as all ones
     task automatic ring_send(logic [15:0] word_0, logic [15:0] word_1, logic [15:0] word_2, int words);
         logic [15:0] frame [3];
         frame = '{word_0, word_1, word_2};
         for (int index = 0; index < words; index++) begin
             @(negedge ring_clk);
             ring_in_valid = 1'b1;
-            ring_in_data  = frame[index];
+            ring_in_data  = index < 3 ? frame[index] : 16'hFFFF;
         end
         @(negedge ring_clk);
         ring_in_valid = 1'b0;
@@ -1070,7 +1071,7 @@ module tb_sumas_irc;
     task automatic run_wrong_slot();
         int strobe;
 
-        watchdog_limit = 150000;
+        watchdog_limit = 200000;
         program_slot(SHORT_SLOT, SHORT_LEAD);
         queue_serving(0, 5);
         queue_message("join_0");
@@ -1098,13 +1099,27 @@ module tb_sumas_irc;
         strobe = strobe + SHORT_SLOT;
         strobe_slot(strobe);
         start_symbol_at(strobe + SYMBOL_LEAD, 1, "serv6_j0_alt");
+
+        // Leave of the last of four positions
+        queue_message("join_1");
+        queue_message("join_2");
+        queue_message("join_3");
+        queue_message("leave_3");
+        wait_messages();
+        wait_solver_idle();
+        expect_header_before("leave_3", strobe + SHORT_SLOT - SHORT_LEAD, "before the cutoff");
+        expect_set_state("last_leave", 1'b1, "state after a leave of the last position");
+        strobe = strobe + SHORT_SLOT;
+        strobe_slot(strobe);
+        start_symbol_at(strobe + SYMBOL_LEAD, 2, "last_leave");
         drain();
+        expect_status(events_of("last_leave") | events_of("serv6_j0_l3"), "status after a leave of the last position");
     endtask
 
     task automatic run_partial_valid();
         int strobe;
 
-        watchdog_limit = 220000;
+        watchdog_limit = 300000;
         program_slot(SHORT_SLOT, SHORT_LEAD);
         queue_message("serv_0");
         queue_message("serv_2");
@@ -1121,6 +1136,23 @@ module tb_sumas_irc;
         wait_messages();
         wait_solver_idle();
         register_expect(ADDRESS_STATE, 32'h0000_0051, STATE_NEIGHBORS | STATE_VALID,
+                        "neighbor active with two bundles valid");
+
+        // A rank-one bundle saturates the inverse and the weights, and the
+        // leave then trims only the valid bundles
+        queue_message("serv_1_rank1");
+        queue_message("leave_0");
+        wait_messages();
+        wait_solver_idle();
+        expect_set_state("partial_rank1", 1'b1, "state after a rank-one bundle and a leave");
+        expect_status(events_of("partial_rank1"), "status after a rank-one bundle and a leave");
+        strobe = strobe + SHORT_SLOT;
+        strobe_slot(strobe);
+        start_symbol_at(strobe + SYMBOL_LEAD, 1, "partial_rank1");
+        queue_message("join_0");
+        wait_messages();
+        wait_solver_idle();
+        register_expect(ADDRESS_STATE, 32'h0000_0071, STATE_NEIGHBORS | STATE_VALID,
                         "neighbor active before the reset");
         drain();
 
@@ -1165,7 +1197,8 @@ module tb_sumas_irc;
         // A noise variance above full scale saturates every diagonal to
         // 2^23 - 1, which a floor of the same value does not clamp. The
         // strobe reopens the port closed by this slot's cutoff.
-        strobe_slot(cycle + 64);
+        strobe = cycle + 64;
+        strobe_slot(strobe);
         register_write(ADDRESS_SCHUR_FLOOR, 32'h007F_FFFF);
         register_write(ADDRESS_STATUS, 1 << STATUS_SCHUR_CLAMPED);
         queue_message("serv_1_quiet");
@@ -1173,7 +1206,20 @@ module tb_sumas_irc;
         wait_solver_idle();
         expect_status(events_of("partial_zero") & ~(1 << STATUS_SCHUR_CLAMPED),
                       "saturated diagonals at the highest floor");
+
+        // A floor of 256 takes the rank-one pivots to the reciprocal unit
+        // below 512, where the quotient saturates at once
+        register_write(ADDRESS_SCHUR_FLOOR, 32'd256);
+        queue_message("serv_1_rank1");
+        wait_messages();
+        wait_solver_idle();
         register_write(ADDRESS_SCHUR_FLOOR, RESET_SCHUR_FLOOR);
+        expect_status(events_of("rank1_low"), "status after a rank-one bundle at a floor of 256");
+        strobe = strobe + SHORT_SLOT;
+        strobe_slot(strobe);
+        start_symbol_at(strobe + SYMBOL_LEAD, 0, "rank1_low");
+        drain();
+        expect_set_state("rank1_low", 1'b1, "state after a rank-one bundle at a floor of 256");
     endtask
 
     task automatic run_link_drop();
@@ -1183,6 +1229,7 @@ module tb_sumas_irc;
         int          next;
         int          spans;
         logic [31:0] creditless_seeking;
+        logic [31:0] state;
 
         watchdog_limit = 220000;
         program_slot(SETUP_SLOT, SETUP_LEAD);
@@ -1207,9 +1254,18 @@ module tb_sumas_irc;
         register_expect(ADDRESS_STATE, 32'b0, STATE_LINK, "link_up while the link is down");
         wait_until(drop + 400);
 
-        // Return in mid-symbol
+        // Return in mid-symbol, with a boundary while the ingress still
+        // discards samples up to rx_first, which applies its flip at once
         link_control = 1'b1;
         start_stream(0, 12345);
+        register_read(ADDRESS_STATE, state);
+        strobe = strobe + SETUP_SLOT - SETUP_LEAD + 8000;
+        strobe_slot(strobe);
+        if (!stream_active) begin
+            fail("the discarded samples ended before the boundary");
+        end
+        register_expect(ADDRESS_STATE, (state & STATE_BANK) ^ STATE_BANK, STATE_BANK | STATE_FLIP_PENDING,
+                        "flip at a boundary while samples are discarded");
         wait_link_idle();
 
         // A return in mid-symbol whose first sample has no credit, while
@@ -1538,6 +1594,25 @@ module tb_sumas_irc;
             fail($sformatf("a frame cut after two words came out whole as %h", ring_frames[0]));
         end
         register_expect(ADDRESS_SCHUR_FLOOR, RESET_SCHUR_FLOOR, '1, "write in a frame cut short");
+
+        // Words beyond the third of a frame are dropped
+        ring_frames.delete();
+        ring_send({OPERATION_WRITE, 6'd0, ADDRESS_SCHUR_FLOOR}, 16'h0000, 16'h0ABC, 5);
+        ring_wait_frame(RING_TIMEOUT, response, answered);
+        if (!answered || response !== {OPERATION_OK, 6'd0, ADDRESS_SCHUR_FLOOR, 32'h0000_0ABC}) begin
+            fail($sformatf("write in a frame of five words answered %b with %h", answered, response));
+        end
+        ring_send({OPERATION_READ, 6'd1, ADDRESS_ID}, 16'h1234, 16'h5678, 5);
+        ring_wait_frame(RING_TIMEOUT, response, answered);
+        if (!answered || response !== {OPERATION_READ, 6'd0, ADDRESS_ID, 32'h1234_5678}) begin
+            fail($sformatf("request of five words with hop 1 forwarded %b as %h", answered, response));
+        end
+        repeat (40) @(negedge ring_clk);
+        if (ring_frames.size() != 0) begin
+            fail($sformatf("words beyond the third of a frame came out as %h", ring_frames[0]));
+        end
+        register_expect(ADDRESS_SCHUR_FLOOR, 32'h0000_0ABC, '1, "write in a frame of five words");
+        register_write(ADDRESS_SCHUR_FLOOR, RESET_SCHUR_FLOOR);
 
         // Write and read back
         register_write(ADDRESS_SCHUR_FLOOR, 32'h0000_0ABC);
