@@ -832,6 +832,12 @@ scan shift and four-state simulations, flat timing with extracted
 parasitics and the IR-drop run have not run yet. The results of every run
 are recorded with the runs.
 
+Two pieces of the solver's RTL are excluded from coverage because no input
+reaches them. A Gram entry cannot saturate, since 32 products of 16-bit
+estimates are at most 2^36 in magnitude, which is 2^22 after the 14-bit shift.
+The weight engine's clamp of its cache index never acts, since an inverse has
+at most 12 positions and the column therefore stops at 11.
+
 15 Protocol models
 ==================
 

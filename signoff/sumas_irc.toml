@@ -73,6 +73,20 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# Code that no input reaches, each with the bound that rules it out
+[[coverage.exclude]]
+module = "irc_solver_gram"
+text   = ["if (rounded[24] != rounded[23])", "round_saturate_14 = rounded[24] ?"]
+reason = "a Gram entry sums 32 products of 16-bit estimates, at most 2^36 in magnitude, which is 2^22 after the 14-bit shift, so the rounded entry never leaves 24 bits"
+
+[[coverage.exclude]]
+module = "irc_solver_weight"
+text   = ["column_1 > 4'd11 ?"]
+reason = "the column counts inverse positions, eight serving layers and at most four neighbor slots, so it stops at 11 and the clamp that guards the cache index never acts"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
