@@ -207,7 +207,7 @@ ci: | $(BUILD_DIR)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
 $(addprefix ci-design-,$(LEVELS)): ci-design-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD_DIR)/signoff/$*.design

@@ -33,3 +33,16 @@ Note 1: the top's design area includes the partitions and the PHY macro.
 Synthesis slacks are from ideal clocks and fan-out wire loads with a 10% late
 derate, before repair. Placement slacks are from ideal clocks and placement
 parasitics. No run has reached clock tree synthesis or routing yet.
+
+2 Verification runs
+===================
+
+Runs of the sign-off's function checks that decided something are listed
+below.
+
+=====  ==========  ==========  ==========================================  ============================
+Run    Date        Levels      Result                                      Record
+=====  ==========  ==========  ==========================================  ============================
+D      2026-12-22  all         coverage 99.9% or more of lines and         2026-12-22_coverage.rst
+                               branches at every level, in CI
+=====  ==========  ==========  ==========================================  ============================

@@ -10,7 +10,7 @@ die-to-die PHY hard macro.
 
 The design is **not signed off**. Every level is synthesized and placed on its
 floorplan; clock trees, routing, GDS and the whole sign-off run come next. The
-open items stand in `signoff/pending` and `tb/pending`.
+open items stand in `signoff/pending`.
 
 ![Top level after placement](doc/images/sumas_irc_placed.png)
 
@@ -47,10 +47,10 @@ core grid.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutant checks of every level, the lane through placement, equivalence of that netlist with the RTL, early constraint checks of every level, the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of every level, the lane through placement, equivalence of that netlist with the RTL, early constraint checks of every level, the floorplan check |
 | `make synth` | synthesizes every level into `build/` |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make bench` | the ten bench runs in both simulators |
+| `make bench` | the top's ten bench runs and the lane's five in both simulators |
 | `make model` | the two protocol models (Rumur, outside CI) |
 | `make fourstate`, `make scan_shift`, `make flat_timing` | the project's own four-state, scan shift and flat timing checks |
 
