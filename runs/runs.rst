@@ -46,3 +46,17 @@ derate, before repair. Placement slacks are from ideal clocks and placement
 parasitics. The slacks of runs D and E are the flow's final report on
 extracted parasitics with propagated clocks, setup at SS and hold at FF, and
 the DRC count is the router's.
+
+2 Verification runs
+===================
+
+Runs of the sign-off's function checks that decided something are listed
+below.
+
+=====  ==========  ==========  ==========================================  ============================
+Run    Date        Levels      Result                                      Record
+=====  ==========  ==========  ==========================================  ============================
+V1     2026-12-22  all         coverage 99.9% or more of lines and         2026-12-22_coverage.rst
+                               branches at every level, in CI
+=====  ==========  ==========  ==========================================  ============================
+
