@@ -25,8 +25,8 @@ set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 # ----------------------------------------------------------------------------
 # The core holds the standard cells at the target utilization, with each
 # flop counted at the size of its scan twin and the growth from the scan
-# netlist to the routed lane (5% in the first routed lane), beside the
-# banks and their halos. It is as near square as the rows allow.
+# netlist to placement (5% in the first routed lane), beside the banks and
+# their halos. It is as near square as the rows allow.
 set target_util   0.54
 set placed_growth 1.05
 set core_margin   0.54

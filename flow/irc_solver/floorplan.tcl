@@ -48,8 +48,8 @@ set column_height [expr {max([ord::dbu_to_microns [$wide_master getHeight]], \
 # Outline
 # ----------------------------------------------------------------------------
 # The core holds the standard cells at the target utilization, each flop
-# counted as its scan twin, with the growth from the scan netlist to the
-# routed solver (4% in the first routed solver).
+# counted as its scan twin, with the growth from the scan netlist to
+# placement (4% in the first routed solver).
 # Where that area would make a block of column height too wide for the
 # aspect limit, the core grows taller, and the columns stand on its south
 # side under a band of logic that spans the whole width along the north
