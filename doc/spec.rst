@@ -825,12 +825,15 @@ the final layouts, and the IR drops of the levels are added up from their
 sign-off runs. The top's IR-drop run uses the partition and PHY loads of
 section 12.
 
-The protocol models have run (section 15.1). The floorplan check has run on
-the placed levels of runs B and C. The scan shift and four-state
-simulations, flat timing with extracted parasitics and the target checks
-have run on the routed levels, where flat timing misses hold by
-8.6 ps at FF and the PHY rail's drop and the lane's utilization miss their
-targets. The results of every run are recorded with the runs.
+The protocol models have run (section 15.1). On the routed levels of run F
+the scan shift simulation passes every chain, the four-state simulation
+finds no control output unknown, flat timing meets setup by 6.5 ps at SS and
+hold by 12.1 ps at FF in both modes, and the floorplan and SLVT checks pass.
+The IR-drop shares meet the 3% core limit (1.4 to 2.1% with the partitions'
+own drops added) and miss the PHY rail's 2% (2.17% on ``VDDPHY`` and 2.40% on
+``VSS``). Flat, the top's port budgets count from the mean clock arrival at
+the top's own registers, as in the top's own timing. The results of every
+run are recorded with the runs.
 
 Two pieces of the solver's RTL are excluded from coverage because no input
 reaches them. A Gram entry cannot saturate, since 32 products of 16-bit

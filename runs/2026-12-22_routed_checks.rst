@@ -3,14 +3,15 @@
 .. Project checks on the routed levels
 .. ============================================================================
 
-===============================================
-Run 2026-12-22: project checks on routed levels
-===============================================
+==========================================================
+Run 2026-12-22 D2: project checks on run D's routed levels
+==========================================================
 
 1 Inputs
 ========
 
-The checks ran on one consistent set of the three routed levels, each with
+The checks ran on the routed levels of run D, with the lane's banks still
+stacked, on one consistent set of the three levels, each with
 its final netlist, final DEF and the partitions' views that the top was built
 with. The final stage writes no SPEF yet, so each level's parasitics were
 extracted from its final database with the kit's extraction rules in a
@@ -63,7 +64,15 @@ The PHY rail reads 9.05% on ``VDDPHY`` and 8.42% on ``VSS`` at the PHY's pins,
 with the rail fed over its four M9 pin shapes. The lane's utilization is that
 of its present floorplan, which is being drawn anew for 54%.
 
-4 Not checked
+4 Follow-up
+===========
+
+Run E moved the lane's banks apart, and run F's sign-off record gives the
+checks again on the final layouts: the flat timing script now counts the
+top's port budgets from the top's own registers, as the top's own timing
+does, and the PHY rail and the top grid were redrawn.
+
+5 Not checked
 =============
 
 The whole ``make signoff`` target was not run, so the checks ran one by one.

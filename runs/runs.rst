@@ -32,6 +32,9 @@ D      2026-12-22  top        GDS           +82.5     0         +15.5      0    
 E      2026-12-22  lane       GDS           +39.5     0         +12.1      0         0      3,029         2026-12-22_lane_banks_apart.rst
 E      2026-12-22  solver     GDS           +6.5      0         +13.4      0         0      12,511        2026-12-22_lane_banks_apart.rst
 E      2026-12-22  top        GDS           +77.8     0         +14.1      0         0      44,350 (1)    2026-12-22_lane_banks_apart.rst
+F      2026-12-22  lane       sign-off      +46.3     0         +12.1      0         0      4,700         2026-12-22_whole_signoff.rst
+F      2026-12-22  solver     sign-off      +12.8     0         +11.6      0         0      19,198        2026-12-22_whole_signoff.rst
+F      2026-12-22  top        sign-off      +47.2     0         +12.6      0         0      64,966        2026-12-22_whole_signoff.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -45,7 +48,9 @@ Synthesis slacks are from ideal clocks and fan-out wire loads with a 10% late
 derate, before repair. Placement slacks are from ideal clocks and placement
 parasitics. The slacks of runs D and E are the flow's final report on
 extracted parasitics with propagated clocks, setup at SS and hold at FF, and
-the DRC count is the router's.
+the DRC count is the router's. Run F gives sign-off's own figures: its
+slacks over every mode and corner, the DRC deck's markers beyond those of
+stock blocks, and the die area.
 
 2 Verification runs
 ===================
@@ -58,5 +63,7 @@ Run    Date        Levels      Result                                      Recor
 =====  ==========  ==========  ==========================================  ============================
 V1     2026-12-22  all         coverage 99.9% or more of lines and         2026-12-22_coverage.rst
                                branches at every level, in CI
+D2     2026-12-22  all         project checks on run D's layouts; flat     2026-12-22_routed_checks.rst
+                               hold and PHY rail missed
 =====  ==========  ==========  ==========================================  ============================
 
