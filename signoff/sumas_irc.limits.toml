@@ -75,3 +75,7 @@ max = 16
 [[goal]]
 figure = "bench_max_join_lead_cycles" # a join or leave offered this long before a boundary applies there
 max = 39321                           # within 40 us at 983.04 MHz (39,321.6 cycles)
+
+[[goal]]
+figure = "die_area_um2"        # frozen outline: partitions at 54%, channels at most 12 um
+max = 64970
