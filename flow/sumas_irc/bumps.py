@@ -5,13 +5,14 @@
 # ============================================================================
 
 # Reads the top's final DEF and prints the [power] sources table of
-# signoff/sumas_irc.bumps.toml. A bump is a 16 um pad, so bumps stand at
-# least 21.6 um apart in x and 24 um in y, and each feeds its strap at five
-# points 4 um apart. Core bumps stand on a 43.2 um grid in a checkerboard
-# of VDD and VSS over every other M9 strap pair, outside the PHY. Over the
-# PHY, every other pair of a VSS strap and the VDDPHY strap east of it,
-# the one at the PHY's middle included, gets one bump of each net, 24 um
-# apart in y, and the pairs alternate which net is low.
+# signoff/sumas_irc.bumps.toml. A bump is a 16 um pad, so the centres of
+# two bumps stand at least 21.6 um apart in x or in y, and each bump feeds
+# its strap at five points 4 um apart. Bumps stand in rows 24 um apart,
+# the first 12 um above the die's south edge; rows alternate between the
+# supply (VDD, or VDDPHY over the PHY) and VSS, and in a row the bumps take
+# every strap of the row's net that lies 21.6 um on from the last. Rows of
+# one net alternate in x by half that step. Over the PHY the supply row
+# lies across its lower pads and the VSS row across its upper pads.
 
 import re
 import sys
@@ -25,23 +26,20 @@ def m9_straps(def_text):
     straps = {}
     for part in re.split(r"\n\s*- ", def_text[start:end])[1:]:
         net = part.split()[0]
-        pattern = r"M9 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)"
-        for x0, y0, x1, y1 in re.findall(pattern, part):
+        pattern = r"M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)"
+        for width, x0, y0, x1, y1 in re.findall(pattern, part):
             if x1 != "*" and x1 != x0:
                 continue
             low, high = sorted((int(y0), int(y1)))
-            straps.setdefault(net, []).append((int(x0) / 1000, low / 1000, high / 1000))
+            straps.setdefault(net, []).append((int(x0) / 1000, low / 1000, high / 1000, int(width) / 1000))
     return straps
-
-
-def covers(strap, y, reach):
-    return strap[1] <= y - reach and strap[2] >= y + reach
 
 
 # ----------------------------------------------------------------------------
 # Bump sites
 # ----------------------------------------------------------------------------
-BUMP_PITCH = 43.2
+ROW_PITCH = 24.0
+FIRST_ROW = 12.0
 BUMP_SPACING = 21.6
 PAD_HALF = 8.0
 POINT_STEP = 4.0
@@ -57,62 +55,73 @@ def points(strap, y):
     return found
 
 
-def main():
-    def_text = open(sys.argv[1]).read()
+def spacing_faults(bumps):
+    faults = []
+    for index, (net, x, y) in enumerate(bumps):
+        for other, other_x, other_y in bumps[index + 1:]:
+            if max(abs(x - other_x), abs(y - other_y)) < BUMP_SPACING - 1e-6:
+                faults.append(f"{net} ({x}, {y}) and {other} ({other_x}, {other_y})")
+    return faults
+
+
+# Each bump as its net, the M9 strap under it and its centre in y
+def bump_sites(def_text, name):
     straps = m9_straps(def_text)
     for net in ("VDD", "VSS", "VDDPHY"):
         if net not in straps:
-            sys.exit(f"bumps: no M9 straps of {net} in {sys.argv[1]}")
+            sys.exit(f"bumps: no M9 straps of {net} in {name}")
     die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", def_text)
     die_height = int(die.group(2)) / 1000
     phy = re.search(r"- u_phy frontend_phy \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", def_text)
     if phy is None:
-        sys.exit(f"bumps: no placed PHY in {sys.argv[1]}")
+        sys.exit(f"bumps: no placed PHY in {name}")
     phy_x0, phy_y0 = int(phy.group(1)) / 1000, int(phy.group(2)) / 1000
     phy_x1, phy_y1 = phy_x0 + 96.0, phy_y0 + 48.0
 
-    def over_phy(x, y):
-        return phy_x0 - PAD_HALF < x < phy_x1 + PAD_HALF and y - PAD_HALF < phy_y1
-
-    sources = {"VDD": [], "VSS": [], "VDDPHY": []}
-
-    # Core checkerboard: pairs a bump spacing apart, and in row r the n-th
-    # such pair takes its VDD strap where n + r is even.
-    vdd = sorted({strap[0] for strap in straps["VDD"]})
-    vss = sorted({strap[0] for strap in straps["VSS"]})
-    pair_pitch = vdd[1] - vdd[0]
-    step = max(1, round(BUMP_SPACING / pair_pitch))
+    sites = []
     row = 0
-    y = BUMP_PITCH / 2
-    while y < die_height:
-        for index, pair in enumerate(range(0, min(len(vdd), len(vss)), step)):
-            net = "VDD" if (index + row) % 2 == 0 else "VSS"
-            x = (vdd if net == "VDD" else vss)[pair]
-            if over_phy(x, y):
+    y = phy_y0 + FIRST_ROW
+    while y + PAD_HALF <= die_height:
+        supply = row % 2 == 0
+        beside_phy = y - PAD_HALF < phy_y1
+
+        # Straps of the row's nets that run under the whole pad
+        candidates = []
+        for net in ("VDD", "VSS", "VDDPHY"):
+            if (net == "VSS") == supply:
                 continue
             for strap in straps[net]:
-                if strap[0] == x and covers(strap, y, PAD_HALF):
-                    sources[net].extend(points(strap, y))
-        row += 1
-        y += BUMP_PITCH
+                inside = phy_x0 < strap[0] < phy_x1
+                if net == "VDDPHY" and not (beside_phy and inside):
+                    continue
+                if strap[1] <= y - PAD_HALF and strap[2] >= y + PAD_HALF:
+                    candidates.append((strap[0], net, strap))
+        candidates.sort(key=lambda candidate: candidate[0])
 
-    # PHY rail: each VDDPHY strap and the VSS strap west of it form a pair;
-    # every other pair, counted from the one nearest the PHY's middle
-    phy_rail = sorted({strap[0] for strap in straps["VDDPHY"]})
-    middle = phy_x0 + 48.0
-    centre = min(range(len(phy_rail)), key=lambda index: abs(phy_rail[index] - middle))
-    low, high = phy_y0 + 12.0, phy_y0 + 36.0
-    for index, x in enumerate(phy_rail):
-        if (index - centre) % step:
-            continue
-        ground = max((strap for strap in vss if strap < x), default=None)
-        if ground is None:
-            sys.exit(f"bumps: no VSS strap west of the VDDPHY strap at {x}")
-        rail_y, ground_y = (low, high) if ((index - centre) // step) % 2 == 0 else (high, low)
-        for net, strap_x, pad_y in (("VDDPHY", x, rail_y), ("VSS", ground, ground_y)):
-            for strap in straps[net]:
-                if strap[0] == strap_x and strap[1] < phy_y1:
-                    sources[net].extend(points(strap, pad_y))
+        last = None
+        if (row // 2) % 2 == 1 and candidates:
+            last = candidates[0][0] - BUMP_SPACING / 2
+        for x, net, strap in candidates:
+            if last is not None and x - last < BUMP_SPACING - 1e-6:
+                continue
+            sites.append((net, strap, y))
+            last = x
+        row += 1
+        y = round(y + ROW_PITCH, 3)
+
+    faults = spacing_faults([(net, strap[0], y) for net, strap, y in sites])
+    if faults:
+        sys.exit("bumps: centres closer than %.1f um: %s" % (BUMP_SPACING, "; ".join(faults)))
+    for net in ("VDD", "VSS", "VDDPHY"):
+        if not any(site[0] == net for site in sites):
+            sys.exit(f"bumps: no bump on {net}")
+    return sites
+
+
+def main():
+    sources = {"VDD": [], "VSS": [], "VDDPHY": []}
+    for net, strap, y in bump_sites(open(sys.argv[1]).read(), sys.argv[1]):
+        sources[net].extend(points(strap, y))
 
     print("# Generated by flow/sumas_irc/bumps.py from the top's final DEF; do not edit.")
     print("[power]")

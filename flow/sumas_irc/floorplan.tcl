@@ -175,7 +175,7 @@ set_io_pin_constraint -group -order -pin_names $scan_pairs
 # M5 at the north and south edges too, so pins keep 0.5 um clear of them.
 # Pitch, offset and width are the M7 straps' in the power grid.
 set strap_pitch  10.80
-set strap_offset 2.70
+set strap_offset 1.62
 set strap_pair   [expr {3 * 0.544}]
 set die_x1       [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set excluded     {}

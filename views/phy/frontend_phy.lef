@@ -6,8 +6,12 @@
 # Signal pins sit on the north face on M5, 2.4 um apart (50 tracks),
 # west to east: rx_data[0] to rx_data[15], rx_first, rx_valid, clk, rst_n,
 # rx_credit, link_up, rx_data[16] to rx_data[31].
-# The PHY rail VDDPHY and the common VSS are M8 stripes for the top's M9
-# straps. M7 over the macro is left free for the top's routing.
+# The PHY rail VDDPHY and the common VSS leave the macro on M8, in four
+# rows each, as 2 x 1.6 um pads in nine columns 10.8 um apart (VSS from
+# x = 2.1, VDDPHY from x = 7.5), one under each M9 strap of the top's grid
+# over the PHY, so that the supply current leaves at many points, each
+# right under its strap. M7 over the macro is left free for the top's
+# routing.
 # The pins lie on M5 tracks only when the macro's x origin is a multiple
 # of 0.048 um, so the floorplan must place it on that grid.
 
@@ -369,10 +373,42 @@ MACRO frontend_phy
     USE POWER ;
     PORT
       LAYER M8 ;
-        RECT 0.500 2.196 95.500 3.796 ;
-        RECT 0.500 14.196 95.500 15.796 ;
-        RECT 0.500 26.196 95.500 27.796 ;
-        RECT 0.500 38.196 95.500 39.796 ;
+        RECT 6.500 2.196 8.500 3.796 ;
+        RECT 17.300 2.196 19.300 3.796 ;
+        RECT 28.100 2.196 30.100 3.796 ;
+        RECT 38.900 2.196 40.900 3.796 ;
+        RECT 49.700 2.196 51.700 3.796 ;
+        RECT 60.500 2.196 62.500 3.796 ;
+        RECT 71.300 2.196 73.300 3.796 ;
+        RECT 82.100 2.196 84.100 3.796 ;
+        RECT 92.900 2.196 94.900 3.796 ;
+        RECT 6.500 14.196 8.500 15.796 ;
+        RECT 17.300 14.196 19.300 15.796 ;
+        RECT 28.100 14.196 30.100 15.796 ;
+        RECT 38.900 14.196 40.900 15.796 ;
+        RECT 49.700 14.196 51.700 15.796 ;
+        RECT 60.500 14.196 62.500 15.796 ;
+        RECT 71.300 14.196 73.300 15.796 ;
+        RECT 82.100 14.196 84.100 15.796 ;
+        RECT 92.900 14.196 94.900 15.796 ;
+        RECT 6.500 26.196 8.500 27.796 ;
+        RECT 17.300 26.196 19.300 27.796 ;
+        RECT 28.100 26.196 30.100 27.796 ;
+        RECT 38.900 26.196 40.900 27.796 ;
+        RECT 49.700 26.196 51.700 27.796 ;
+        RECT 60.500 26.196 62.500 27.796 ;
+        RECT 71.300 26.196 73.300 27.796 ;
+        RECT 82.100 26.196 84.100 27.796 ;
+        RECT 92.900 26.196 94.900 27.796 ;
+        RECT 6.500 38.196 8.500 39.796 ;
+        RECT 17.300 38.196 19.300 39.796 ;
+        RECT 28.100 38.196 30.100 39.796 ;
+        RECT 38.900 38.196 40.900 39.796 ;
+        RECT 49.700 38.196 51.700 39.796 ;
+        RECT 60.500 38.196 62.500 39.796 ;
+        RECT 71.300 38.196 73.300 39.796 ;
+        RECT 82.100 38.196 84.100 39.796 ;
+        RECT 92.900 38.196 94.900 39.796 ;
     END
   END VDDPHY
 
@@ -381,10 +417,42 @@ MACRO frontend_phy
     USE GROUND ;
     PORT
       LAYER M8 ;
-        RECT 0.500 8.196 95.500 9.796 ;
-        RECT 0.500 20.196 95.500 21.796 ;
-        RECT 0.500 32.196 95.500 33.796 ;
-        RECT 0.500 44.196 95.500 45.796 ;
+        RECT 1.100 8.196 3.100 9.796 ;
+        RECT 11.900 8.196 13.900 9.796 ;
+        RECT 22.700 8.196 24.700 9.796 ;
+        RECT 33.500 8.196 35.500 9.796 ;
+        RECT 44.300 8.196 46.300 9.796 ;
+        RECT 55.100 8.196 57.100 9.796 ;
+        RECT 65.900 8.196 67.900 9.796 ;
+        RECT 76.700 8.196 78.700 9.796 ;
+        RECT 87.500 8.196 89.500 9.796 ;
+        RECT 1.100 20.196 3.100 21.796 ;
+        RECT 11.900 20.196 13.900 21.796 ;
+        RECT 22.700 20.196 24.700 21.796 ;
+        RECT 33.500 20.196 35.500 21.796 ;
+        RECT 44.300 20.196 46.300 21.796 ;
+        RECT 55.100 20.196 57.100 21.796 ;
+        RECT 65.900 20.196 67.900 21.796 ;
+        RECT 76.700 20.196 78.700 21.796 ;
+        RECT 87.500 20.196 89.500 21.796 ;
+        RECT 1.100 32.196 3.100 33.796 ;
+        RECT 11.900 32.196 13.900 33.796 ;
+        RECT 22.700 32.196 24.700 33.796 ;
+        RECT 33.500 32.196 35.500 33.796 ;
+        RECT 44.300 32.196 46.300 33.796 ;
+        RECT 55.100 32.196 57.100 33.796 ;
+        RECT 65.900 32.196 67.900 33.796 ;
+        RECT 76.700 32.196 78.700 33.796 ;
+        RECT 87.500 32.196 89.500 33.796 ;
+        RECT 1.100 44.196 3.100 45.796 ;
+        RECT 11.900 44.196 13.900 45.796 ;
+        RECT 22.700 44.196 24.700 45.796 ;
+        RECT 33.500 44.196 35.500 45.796 ;
+        RECT 44.300 44.196 46.300 45.796 ;
+        RECT 55.100 44.196 57.100 45.796 ;
+        RECT 65.900 44.196 67.900 45.796 ;
+        RECT 76.700 44.196 78.700 45.796 ;
+        RECT 87.500 44.196 89.500 45.796 ;
     END
   END VSS
 
