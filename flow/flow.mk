@@ -16,6 +16,7 @@ flow_view_sdc   = $(or $(VIEW_SDC_$(1)),$(call flow_sdc,$(1)))
 # Timing views come from constraints without an outside driver.
 VIEW_SDC_irc_lane   := constraints/irc_lane.views.sdc
 VIEW_SDC_irc_solver := constraints/irc_solver.views.sdc
+VIEW_SDC_sumas_irc  := $(BUILD_DIR)/sumas_irc/sumas_irc.views.sdc
 
 # ----------------------------------------------------------------------------
 # Inputs by level and stage
@@ -32,7 +33,10 @@ MACRO_LEFS_irc_solver := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/
 MACRO_LEFS_sumas_irc  := $(CURDIR)/$(BUILD_DIR)/irc_lane/irc_lane.lef $(CURDIR)/$(BUILD_DIR)/irc_solver/irc_solver.lef \
                          $(CURDIR)/views/phy/frontend_phy.lef
 
-LEVEL_VIEWS_sumas_irc := $(PHY_VIEWS) $(PARTITION_VIEWS)
+# The top's tree allows for each partition's insertion delay, which its
+# slow view's clock report states.
+PARTITION_LATENCY     := $(foreach block,irc_lane irc_solver,$(BUILD_DIR)/$(block)/$(block)_latency_slow.rpt)
+LEVEL_VIEWS_sumas_irc := $(PHY_VIEWS) $(PARTITION_VIEWS) $(PARTITION_LATENCY)
 
 floorplan_inputs = $(BUILD_DIR)/$(1)/synth.v $(call flow_sdc,$(1)) $(FLOW_KIT) \
                    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl \
@@ -40,12 +44,16 @@ floorplan_inputs = $(BUILD_DIR)/$(1)/synth.v $(call flow_sdc,$(1)) $(FLOW_KIT) \
 place_inputs     = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
                    flow/common/scan_stitch.tcl flow/common/run_place.tcl
 cts_inputs       = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/$(1)/cts.tcl flow/common/shift_hold.tcl \
-                   flow/common/clock_pins.tcl flow/common/reports.tcl flow/common/run_cts.tcl
+                   flow/common/clock_pins.tcl flow/common/reports.tcl flow/common/run_cts.tcl \
+                   $(wildcard flow/$(1)/clock_groups.tcl)
 route_inputs     = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/$(1)/route.tcl flow/common/shift_hold.tcl \
-                   flow/common/reports.tcl flow/common/run_route.tcl
+                   flow/common/reports.tcl flow/common/run_route.tcl \
+                   $(wildcard flow/$(1)/global_route.tcl flow/$(1)/clock_groups.tcl) \
+                   $(if $(wildcard flow/$(1)/global_route.tcl),flow/common/clock_pins.tcl)
 final_inputs     = $(call flow_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/common/reports.tcl \
                    flow/common/run_final.tcl
-views_inputs     = $(call flow_view_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/common/run_views.tcl
+views_inputs     = $(call flow_view_sdc,$(1)) $(FLOW_KIT) flow/$(1)/setup.tcl flow/common/run_views.tcl \
+                   flow/common/reports.tcl
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -175,6 +183,14 @@ $(BUILD_DIR)/%_fast.lib: $(BUILD_DIR)/$$(dir $$*)final.odb $(BUILD_DIR)/$$(dir $
 $(BUILD_DIR)/%.lef: $(BUILD_DIR)/%_fast.lib ;
 $(BUILD_DIR)/%_slow.lib: $(BUILD_DIR)/%_fast.lib ;
 $(BUILD_DIR)/%_typical.lib: $(BUILD_DIR)/%_fast.lib ;
+$(BUILD_DIR)/%_latency_slow.rpt: $(BUILD_DIR)/%_fast.lib ;
+
+# The top's views file is written from its functional file without the
+# outside driver, and with scan_en left free, so that its model also carries
+# the arcs of scan_en, which the functional mode holds low.
+$(BUILD_DIR)/sumas_irc/sumas_irc.views.sdc: constraints/sumas_irc.func.sdc
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
 
 # The viewer leaves out cells smaller than a pixel, so the picture is drawn
 # large and the document's copy is scaled down from it.

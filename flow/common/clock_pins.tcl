@@ -56,6 +56,18 @@ proc ungated_tree_nets {block port} {
     return $found
 }
 
+# Clock arrival at a pin at the corner, in ps, midway between early and
+# late, as the registers' mean counts it
+proc clock_pin_arrival {name corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 3 [get_pins $name]
+    }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock pins: no rising clock arrival at $name"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
 # Hangs a group of clock pins, taken off their net, on a buffer of its own
 # at their centre. The buffer is fed from the ungated tree net of the clock
 # port, and through as many chain buffers as it needs, at which the clock
@@ -85,7 +97,7 @@ proc hang_on_tree {block port name pins target last_buffer last_delay chain_buff
             }
         }
         set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-        set arrival  [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + 0.5 * 19.3 * 0.17e-3 * $distance ** 2}]
+        set arrival  [expr {[clock_pin_arrival [$driver getName]/Y [lindex $::kit_corners 0]] + 0.5 * 19.3 * 0.17e-3 * $distance ** 2}]
         set chain    [expr {max(0, int(round(($target - $arrival - $last_delay) / $chain_delay)))}]
         set cost     [expr {abs($arrival + $last_delay + $chain * $chain_delay - $target) + 0.01 * $distance}]
         if {$best eq "" || $cost < $best_cost} {
@@ -114,17 +126,18 @@ proc hang_on_tree {block port name pins target last_buffer last_delay chain_buff
         $name [llength $pins] [expr {$best_chain + 1}] [$best getName] $target]
 }
 
-# Mean clock tree latency of a hardened block, as its Liberty view gives it
-# (max_clock_tree_path, one value for each clock slew, in ps).
-proc block_clock_latency {liberty} {
-    set file [open $liberty]
-    set text [read $file]
+# Insertion delay of a hardened block: the mean clock latency of its
+# registers at the corner, from its own clock report at that corner.
+proc block_register_latency {report clock corner} {
+    set file [open $report]
+    set lines [split [read $file] \n]
     close $file
-    if {![regexp {max_clock_tree_path;.*?values\s*\(\s*"([^"]*)"} $text -> values]} {
-        error "clock pins: $liberty states no clock tree latency"
+    foreach line $lines {
+        if {[lindex $line 0] eq $clock && [lindex $line 1] eq $corner} {
+            return [lindex $line 2]
+        }
     }
-    set numbers [split $values ,]
-    return [expr {[tcl::mathop::+ {*}$numbers] / [llength $numbers]}]
+    error "clock pins: $report states no latency of $clock at $corner"
 }
 
 # ----------------------------------------------------------------------------
@@ -156,68 +169,115 @@ proc hang_srams_on_tree {block entries} {
 # ----------------------------------------------------------------------------
 # Chain trim
 # ----------------------------------------------------------------------------
-# Mean clock arrival at a group of pins, in ps, with the wires of placement
+# Mean clock arrival at a group of pins at the first corner, in ps
 proc pins_mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
         set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+        set total [expr {$total + [clock_pin_arrival $name [lindex $::kit_corners 0]]}]
     }
     return [expr {$total / [llength $pins]}]
 }
 
 # The estimates of hang_on_tree miss by a few ps a buffer, which a long
-# chain adds up, so the group's arrival is measured and chain buffers are
-# taken out, or put in ahead of the chain, until it lies within half a
-# chain buffer of the target.
-proc trim_hung_chain {block name pins target chain_buffer chain_delay} {
+# chain adds up, so the group's arrival is measured with the given wire
+# estimate (-placement or -global_routing) and chain buffers are taken
+# out, or put in ahead of the chain, until it lies within half a chain
+# buffer of the target. Where a step overshoots, the chain stops at
+# whichever side of the target is nearer.
+proc trim_hung_chain {block name pins target chain_buffer chain_delay {estimate -placement}} {
+    set previous ""
     for {set round 0} {$round < 12} {incr round} {
-        estimate_parasitics -placement
+        estimate_parasitics $estimate
         set error [expr {[pins_mean_arrival $pins] - $target}]
         if {abs($error) <= $chain_delay / 2} {
             break
         }
-        # The first stage is the one whose input no other stage drives.
-        set stages [lmap inst [$block getInsts] {
-            expr {[string match ${name}_clock_* [$inst getName]] ? $inst : [continue]}
-        }]
-        foreach stage $stages {
-            set input [[$stage findITerm A] getNet]
-            set fed   0
-            foreach iterm [$input getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getInst] in $stages} {
-                    set fed 1
-                }
-            }
-            if {!$fed} {
-                set first $stage
-                break
-            }
+        set flipped [expr {$previous ne "" && $previous * $error < 0}]
+        if {$flipped && abs($error) <= abs($previous)} {
+            break
+        }
+        if {$flipped && $last_step ne "up"} {
+            # The step before was nearer: it is taken back.
+            step_hung_chain $block $name [expr {$last_step eq "in" ? "out" : "in"}] $chain_buffer $estimate
+            estimate_parasitics $estimate
+            set error [expr {[pins_mean_arrival $pins] - $target}]
+            break
         }
         if {$error > 0} {
-            if {[llength $stages] < 2} {
-                break
-            }
-            set output [[$first findITerm Y] getNet]
-            foreach iterm [$output getITerms] {
-                if {[$iterm getInst] ne $first} {
-                    $iterm disconnect
-                    $iterm connect $input
-                }
-            }
-            odb::dbInst_destroy $first
-            odb::dbNet_destroy $output
+            set last_step [step_hung_chain $block $name out $chain_buffer $estimate]
         } else {
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_buffer] ${name}_clock_a$round]
-            set output [odb::dbNet_create $block ${name}_clock_net_a$round]
-            $output setSigType CLOCK
-            [$first findITerm A] disconnect
-            [$buffer findITerm A] connect $input
-            [$buffer findITerm Y] connect $output
-            [$first findITerm A] connect $output
-            $buffer setLocation {*}[$first getLocation]
-            $buffer setPlacementStatus PLACED
+            set last_step [step_hung_chain $block $name in $chain_buffer $estimate]
         }
+        if {$last_step eq ""} {
+            break
+        }
+        set previous $error
     }
     puts [format "clock pins: %s trimmed to %.1f ps from the target" $name $error]
+}
+
+# One step of a hung chain: "in" puts a chain buffer ahead of its first
+# stage, "out" takes the first stage out, or moves a lone stage up the
+# tree, to the net ahead of the buffer that drives its input. Returns the
+# step taken ("in", "out" or "up"), or "" where none is left. A new
+# buffer's name counts up within the session and names the estimate.
+proc step_hung_chain {block name direction chain_buffer estimate} {
+    # The first stage is the one whose input no other stage drives.
+    set stages [lmap inst [$block getInsts] {
+        expr {[string match ${name}_clock_* [$inst getName]] ? $inst : [continue]}
+    }]
+    foreach stage $stages {
+        set input [[$stage findITerm A] getNet]
+        set fed   0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getInst] in $stages} {
+                set fed 1
+            }
+        }
+        if {!$fed} {
+            set first $stage
+            break
+        }
+    }
+
+    if {$direction eq "in"} {
+        set suffix [expr {$estimate eq "-placement" ? "p" : "g"}][incr ::hung_chain_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_buffer] ${name}_clock_t$suffix]
+        set output [odb::dbNet_create $block ${name}_clock_net_t$suffix]
+        $output setSigType CLOCK
+        [$first findITerm A] disconnect
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        [$first findITerm A] connect $output
+        $buffer setLocation {*}[$first getLocation]
+        $buffer setPlacementStatus PLACED
+        return in
+    }
+
+    if {[llength $stages] > 1} {
+        set output [[$first findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $first} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $output
+        return out
+    }
+
+    set parent ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set parent [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    if {$parent eq "" || $parent eq "NULL"} {
+        return ""
+    }
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $parent
+    return up
 }

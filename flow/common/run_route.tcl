@@ -23,6 +23,9 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 global_route -start_incremental
+if {[file exists $level_dir/global_route.tcl]} {
+    source $level_dir/global_route.tcl
+}
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

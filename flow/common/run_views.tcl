@@ -18,3 +18,8 @@ if {$kit_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view.lef
 }
 write_timing_model -library_name $::env(LEVEL)_$kit_corner ${view}_$kit_corner.lib
+
+# The registers' mean latency behind the clock pin, with no outside driver,
+# is the insertion delay that the top's tree allows for.
+source $::env(FLOW_DIR)/common/reports.tcl
+report_register_latency ${view}_latency_$kit_corner.rpt

@@ -47,18 +47,6 @@ proc title {text} {
     puts [string repeat = 76]
 }
 
-# Worst slack of the paths that the arguments select; "none" without paths.
-proc worst_of {args} {
-    set worst none
-    foreach path [find_timing_paths {*}$args -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "none" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
 proc slack_text {slack} {
     if {$slack eq "none"} {
         return [format "%10s" none]
@@ -101,81 +89,7 @@ if {[llength $faults]} {
     finish
 }
 
-# ----------------------------------------------------------------------------
-# Libraries
-# ----------------------------------------------------------------------------
-# Where the kit has two releases of a library, the first is read, as in the
-# flow's own sessions.
-set corner_code [dict get {slow SS fast FF} $corner]
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach flavour {R L SL} {
-        read_liberty [lindex [lsort [glob $kit_lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner_code}_nldm_2*.lib*]] 0]
-    }
-}
-
-# The SRAMs have a typical view only.
-foreach macro $macros {
-    read_liberty $kit_lib_dir/$macro.lib
-}
-read_liberty $phy_lib
-
-# ----------------------------------------------------------------------------
-# Netlists
-# ----------------------------------------------------------------------------
-read_verilog $netlist(irc_lane)
-read_verilog $netlist(irc_solver)
-read_verilog $netlist(sumas_irc)
-link_design -hier sumas_irc
-
-# ----------------------------------------------------------------------------
-# Links
-# ----------------------------------------------------------------------------
-# Tap and filler cells have no timing view and no connection; any other
-# instance without a view is a fault.
-set unlinked 0
-foreach cell [get_cells -hierarchical *] {
-    if {[get_property $cell is_hierarchical]} {
-        continue
-    }
-    if {[get_lib_cells -quiet */[get_property $cell ref_name]] ne ""} {
-        continue
-    }
-    if {[llength [get_pins -quiet -of_objects $cell]] == 0} {
-        continue
-    }
-    incr unlinked
-    if {$unlinked <= 10} {
-        fault "[get_full_name $cell] ([get_property $cell ref_name]) has no netlist or timing view"
-    }
-}
-if {$unlinked > 10} {
-    fault "[expr {$unlinked - 10}] more instances have no netlist or timing view"
-}
-
-foreach {instance module} [concat $partitions {u_phy frontend_phy}] {
-    set cell [get_cells -quiet $instance]
-    if {$cell eq "" || [get_property $cell ref_name] ne $module} {
-        fault "$instance is not an instance of $module"
-    }
-}
-if {[llength $faults]} {
-    finish
-}
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-if {[catch {read_spef $spef(sumas_irc)} message]} {
-    fault "sumas_irc: $message"
-}
-foreach {instance module} $partitions {
-    if {[catch {read_spef -path $instance $spef($module)} message]} {
-        fault "$instance: $message"
-    }
-}
-if {[llength $faults]} {
-    finish
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -297,7 +211,8 @@ if {$setup eq "none" || $hold eq "none"} {
 }
 
 puts ""
-report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format short
 report_checks -path_delay min -group_path_count 5 -format end
 
 # ----------------------------------------------------------------------------
@@ -324,19 +239,25 @@ report_checks -through $phy_pins -path_delay min -group_path_count 5 -format end
 # ----------------------------------------------------------------------------
 # Each partition instance
 # ----------------------------------------------------------------------------
-# Inside: both ends in the instance. Boundary: through one of its pins.
+# Inside: both ends in the instance. Boundary: through one of its pins,
+# and apart, through its input pins (into it) and its output pins (out).
 title "Worst slack (ps) of each partition instance"
 
-puts [format "%-9s %-10s %10s %10s %10s %10s" instance module "setup in" "hold in" "setup bd" "hold bd"]
+puts [format "%-9s %-10s %10s %10s %10s %10s %10s %10s %10s %10s" instance module "setup in" "hold in" \
+    "setup bd" "hold bd" "setup to" "hold to" "setup from" "hold from"]
 foreach {instance module} $partitions {
     set cells      [get_cells $instance/*]
     set pins       [get_pins $instance/*]
+    set inputs     [get_pins $instance/* -filter "direction == input"]
+    set outputs    [get_pins $instance/* -filter "direction == output"]
     set inside_max [worst_of -from $cells -to $cells -path_delay max]
     set inside_min [worst_of -from $cells -to $cells -path_delay min]
     set edge_max   [worst_of -through $pins -path_delay max]
     set edge_min   [worst_of -through $pins -path_delay min]
-    puts [format "%-9s %-10s %s %s %s %s" $instance $module \
-        [slack_text $inside_max] [slack_text $inside_min] [slack_text $edge_max] [slack_text $edge_min]]
+    puts [format "%-9s %-10s %s %s %s %s %s %s %s %s" $instance $module \
+        [slack_text $inside_max] [slack_text $inside_min] [slack_text $edge_max] [slack_text $edge_min] \
+        [slack_text [worst_of -through $inputs -path_delay max]] [slack_text [worst_of -through $inputs -path_delay min]] \
+        [slack_text [worst_of -through $outputs -path_delay max]] [slack_text [worst_of -through $outputs -path_delay min]]]
     judge "$instance setup" $inside_max
     judge "$instance hold"  $inside_min
     judge "$instance boundary setup" $edge_max
