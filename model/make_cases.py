@@ -37,6 +37,7 @@ SETS = {
     "serv6_j0_l3":    ["@serv6_j0", "leave_3"],
     "serv6_alt0":     ["@serv6", "serv_0_alt"],
     "partial":        ["serv_0", "serv_2"],
+    "partial_j0":     ["@partial", "join_0"],
     "full":           ["@serv6", "join_0", "join_1", "join_2", "join_3"],
     "serv6_j0_l0":    ["@serv6_j0", "leave_0"],
     "serv6_j0_alt0":  ["@serv6_j0", "serv_0_alt"],

@@ -166,6 +166,11 @@ module tb_irc_lane;
 
     bit in_reset = 1'b0;
 
+    // The lane output register takes a result only with layer_valid, so
+    // layer_data keeps the last result until the next pulse.
+    logic [63:0] held_result;
+    bit          result_held = 1'b0;
+
     always @(negedge clk) begin
         if (cycle > WATCHDOG) begin
             fail($sformatf("watchdog: run %s passed %0d cycles", test_name, WATCHDOG));
@@ -177,6 +182,9 @@ module tb_irc_lane;
             end
         end
         in_reset = (rst_n === 1'b0);
+        if (rst_n !== 1'b1) begin
+            result_held = 1'b0;
+        end
 
         if (rst_n === 1'b1) begin
             if ($isunknown({layer_valid, layer_error})) begin
@@ -200,6 +208,11 @@ module tb_irc_lane;
                     void'(expect_checked.pop_front());
                     void'(expect_name.pop_front());
                 end
+                held_result = layer_data;
+                result_held = 1'b1;
+            end else if (result_held && layer_data !== held_result) begin
+                fail($sformatf("layer_data %h between layer_valid pulses, the last result was %h",
+                               layer_data, held_result));
             end
         end
     end

@@ -1119,7 +1119,7 @@ module tb_sumas_irc;
     task automatic run_partial_valid();
         int strobe;
 
-        watchdog_limit = 300000;
+        watchdog_limit = 340000;
         program_slot(SHORT_SLOT, SHORT_LEAD);
         queue_message("serv_0");
         queue_message("serv_2");
@@ -1137,6 +1137,11 @@ module tb_sumas_irc;
         wait_solver_idle();
         register_expect(ADDRESS_STATE, 32'h0000_0051, STATE_NEIGHBORS | STATE_VALID,
                         "neighbor active with two bundles valid");
+
+        // Join bordering bundles 0 and 2, with 1 and 3 not valid
+        strobe = strobe + SHORT_SLOT;
+        strobe_slot(strobe);
+        start_symbol_at(strobe + SYMBOL_LEAD, 0, "partial_j0");
 
         // A rank-one bundle saturates the inverse and the weights, and the
         // leave then trims only the valid bundles
@@ -1382,8 +1387,21 @@ module tb_sumas_irc;
         logic [47:0] response;
         bit          answered;
 
-        watchdog_limit = 170000;
+        watchdog_limit = 190000;
         program_slot(SHORT_SLOT, SHORT_LEAD);
+
+        // Core reset of one cycle while a set of zeros is written. No word
+        // may follow it into bank 0, which is the active bank after it.
+        strobe = cycle + 64;
+        strobe_slot(strobe);
+        wait_until(strobe + SHORT_SLOT - SHORT_LEAD + 64);
+        core_reset_assert();
+        @(negedge clk);
+        core_reset_release();
+        wait_cycles(64);
+        expect_status(0, "status after a core reset of one cycle while a set is written");
+        program_slot(SHORT_SLOT, SHORT_LEAD);
+
         queue_serving(0, 5);
         wait_messages();
         strobe = cycle + 64;
