@@ -26,17 +26,17 @@ irc_solver_FILES      := $(call design_files,$(irc_solver_DESIGN))
 irc_solver_MACROS     := fakeram_256x64 fakeram_256x128
 irc_solver_CLOCKS     := clk
 
-# A partition enters the top by its slow timing view where the flow has
-# written one, else as a black box declared by its top module alone.
+# A partition enters the top's synthesis by its slow timing view, so the
+# top is synthesized once both partitions are built.
 PARTITIONS            := irc_lane irc_solver
-partition_view         = $(wildcard $(BUILD_DIR)/$(1)/$(1)_slow.lib)
+partition_view         = $(BUILD_DIR)/$(1)/$(1)_slow.lib
 
 sumas_irc_TOP         := sumas_irc
 sumas_irc_DESIGN      := design.json
 sumas_irc_FILES       := $(filter rtl/common/% rtl/top/%,$(call design_files,$(sumas_irc_DESIGN))) \
                          rtl/lane/irc_lane.v rtl/solver/irc_solver.v
 sumas_irc_MACROS      :=
-sumas_irc_BLACKBOXES  := $(foreach block,$(PARTITIONS),$(if $(call partition_view,$(block)),,$(block)))
+sumas_irc_BLACKBOXES  :=
 sumas_irc_VIEWS       := views/phy/frontend_phy_slow.lib $(foreach block,$(PARTITIONS),$(call partition_view,$(block)))
 sumas_irc_CLOCKS      := clk ring_clk
 
@@ -49,6 +49,7 @@ include tools/flat_timing.mk
 -include flow/flow.mk
 -include murphi/model.mk
 include scripts/targets/targets.mk
+include scripts/handoff/handoff.mk
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) bench bench-verilator bench-simulator \
         $(foreach level,$(BENCH_LEVELS),bench-verilator-$(level) bench-simulator-$(level)) \
@@ -168,18 +169,29 @@ early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
 
-# Whole runs, partitions first so that the top finds their reports, then the
-# project's own checks that the included makefiles list: scan shift, four-state,
-# flat timing and the targets that sign-off does not measure. Every one runs,
-# and any failure fails the target at the end.
+# Whole runs, the two partitions side by side and the top once both have
+# finished, so that the top's levels check finds their reports complete; then
+# the project's own checks that the included makefiles list: scan shift,
+# four-state, flat timing and the targets that sign-off does not measure.
+# Every one runs, and any failure fails the target at the end. After a change
+# that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
 
-signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml
+# The top's committed views are compared with their builds.
+signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTED)
 	@test -n "$(FLOW_CHECKS)" || { echo "no project checks are listed"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; \
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(THREADS) || failed=$$((failed + 1)); \
+	for level in $(PARTITIONS); do \
+	    { signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff/$$level.log 2>&1; \
+	      echo $$? > $(BUILD_DIR)/signoff/$$level.status; } & \
 	done; \
+	wait; \
+	for level in $(PARTITIONS); do \
+	    tail -1 $(BUILD_DIR)/signoff/$$level.log; \
+	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=$$((failed + 1)); \
+	done; \
+	signoff run signoff/sumas_irc.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
 	for check in $(FLOW_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
@@ -229,5 +241,10 @@ ci-floorplan-check: $(FLOORPLAN_CHECK)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
+# 'views' writes the partitions' abstracts and models for the top. 'handoff'
+# (scripts/handoff/handoff.mk) builds everything that goes to the radio
+# unit. The top's LEF, Liberty and SDC are also committed under
+# views/sumas_irc and compared by sign-off, so after every new layout of any
+# level 'make handoff-views' must write them again and they are committed.
 views: $(FLOW_VIEWS)
 	@test -n "$(FLOW_VIEWS)" || { echo "the flow defines no views yet"; exit 1; }

@@ -127,3 +127,20 @@ reason = "request words held while the request toggle is outstanding and capture
 scheme = "qualified"
 from   = ["u_register_file.response_error", "u_register_file.response_data"]
 reason = "response words held until the next request and read on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The top's abstract, timing models and constraints are committed under
+# views/sumas_irc; 'make handoff-views' writes them again from each layout.
+[[rebuilt]]
+committed = "views/sumas_irc/sumas_irc.lef"
+built     = "build/handoff/lef/sumas_irc.lef"
+
+[[rebuilt]]
+committed = "views/sumas_irc/sumas_irc_*.lib"
+built     = "build/handoff/lib/sumas_irc_*.lib"
+
+[[rebuilt]]
+committed = "views/sumas_irc/sumas_irc.*.sdc"
+built     = "build/handoff/sdc/sumas_irc.*.sdc"

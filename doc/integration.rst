@@ -1,0 +1,371 @@
+.. ============================================================================
+.. integration.rst
+.. Datasheet for placing Sumas-IRC in the radio unit
+.. ============================================================================
+
+===================================
+Sumas-IRC integration datasheet
+===================================
+
+1 Design
+========
+
+Sumas-IRC is a hard block of 306.126 x 212.22 um in the ASAP7 kit. It holds
+four combining lanes, the solver, the top's own logic and the front-end PHY
+hard macro, and it is delivered as one GDS cell with its abstract, timing
+models, constraints, netlists and parasitics. The design is described in the
+Sumas-IRC specification and its ports and registers in the Sumas-IRC
+interface. The design is signed off. Run G gave SIGNOFF PASS at every level,
+and the project's own checks passed (scan shift through every chain, the
+four-state simulation, flat timing across the levels and the targets). The
+items that stay open are listed in section 11.
+
+Every figure below that comes from a report names its run. Run G is a clean
+build of all three levels with its whole sign-off run, and its layout is the
+one of this hand-off. Figures marked "(run G)" are read from that layout's
+reports. ``make handoff`` writes every hand-off file from the final databases
+of all three levels.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle with its origin at the south-west corner. It
+blocks M1 to M8 over its whole area, and on M9 it exposes only its bump
+pins; the rest of its M9 straps are obstructions. Its signal pins lie on the
+boundary, on M4 on the west and east edges and on M5 on the north and south
+edges. The outline is listed below.
+
+================================  ===================================
+Item                              Figure
+================================  ===================================
+Size                              306.126 x 212.22 um
+Signal pins                       M4 (west, east), M5 (north, south)
+Blocked layers                    M1 to M8 over the whole block
+Supply pins                       M9, at the bumps only (section 3)
+Own routing                       signals to M7, supplies on M8 and M9
+================================  ===================================
+
+2.2 Pin map
+-----------
+
+The pins of each port group are listed below by edge, with the span of
+their centres along the edge (run G). The ports themselves are defined in
+the Sumas-IRC interface, section 2.
+
+=====  ======================================================  =====  ======================
+Edge   Pins                                                    Layer  Span along edge (um)
+=====  ======================================================  =====  ======================
+west   ``est_data[127:0]``, ``est_first``, ``est_last``,       M4     y 48.30 to 79.50
+       ``est_valid``, ``est_ready``
+north  ``layer_data[63:0]``, ``layer_first``,                  M5     x 152.08 to 171.08
+       ``layer_valid``, ``layer_ready``
+east   ``clk``, ``rst_n``                                      M4     y 110.41 to 112.91
+east   ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,            M4     y 92.46 to 96.97
+       ``ring_out_*``
+east   ``slot_strobe``, ``symbol_strobe``                      M4     y 88.62 to 99.95
+south  ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``      M5     x 137.39 to 152.27
+=====  ======================================================  =====  ======================
+
+The exact shapes are those of the hand-off LEF.
+
+3 Supplies
+==========
+
+3.1 Rails and bumps
+-------------------
+
+The block has three supplies. ``VDD`` feeds the core at 0.7 V, ``VDDPHY`` is
+the PHY's own 0.7 V rail and is never joined to ``VDD``, and ``VSS`` is
+common. Each bump is a 16 um pad on a 2 um M9 strap, and the abstract gives
+each bump as a pin of its net. The bumps stand in rows 24 um apart from
+y = 12 um to y = 204 um, and the rows alternate between the supply and
+``VSS``. In a row the bumps stand 21.6 um apart, and rows of one net are
+offset by 10.8 um. Over the PHY the row at y = 12 um carries ``VDDPHY`` and
+the row at y = 36 um ``VSS``, five bumps each. The bumps are listed below
+(run G).
+
+==========  =====  ====================================================================
+Net         Bumps  Place
+==========  =====  ====================================================================
+``VDD``     65     rows at y = 60, 108, 156 and 204 um (14 each), and the row at
+                   y = 12 um beside the PHY (8 west of it and 1 east)
+``VSS``     56     rows at y = 36, 84, 132 and 180 um (14 each), five of them over the
+                   PHY at x = 183.54, 205.14, 226.74, 248.34 and 269.94 um (y = 36 um)
+``VDDPHY``  5      over the PHY at x = 188.94, 210.54, 232.14, 253.74 and 275.34 um
+                   (y = 12 um)
+==========  =====  ====================================================================
+
+3.2 Currents and IR drop
+------------------------
+
+The currents below are those of the sustained workload bench run at the
+typical corner, from the sign-off power run of the top (run G). Each lane
+draws 18.08 mW and the solver 37.32 mW in their own runs, and the PHY is
+taken at its 60 mW. The SRAMs are taken at 3 mW for each 256x64 and 5 mW
+for each 256x128 (Sumas-IRC specification, section 12), so these currents
+and drops are estimates.
+
+==========  ==========  ===========  ====================================================
+Net         Power       Current      Static IR drop in the block, bumps ideal (run G)
+==========  ==========  ===========  ====================================================
+``VDD``     111 mW      159 mA       1.33% in the top grid, plus 0.57% in a lane (0.37%
+                                     in the solver)
+``VDDPHY``  60 mW       86 mA        0.12% at the PHY's pins
+``VSS``     171 mW      245 mA       1.26% in the top grid (0.10% at the PHY's pins),
+                                     plus 0.46% in a lane (0.33% in the solver)
+==========  ==========  ===========  ====================================================
+
+The drops of the levels add. Their worst sum is 1.86% on ``VDD`` and 1.72%
+on ``VSS``, both at lane 1, so the block takes up to 1.86% of the core's 3%,
+and the radio unit's package and bumps must keep their own drop within the
+remaining 1.14% on ``VDD`` and 1.28% on ``VSS``. The PHY rail is held to 2%
+with the drop of ``VDDPHY`` and the rise of ``VSS`` at the PHY's pins added.
+The block takes 0.22% of it, which leaves 1.78% to the radio unit.
+
+4 Front-end PHY
+===============
+
+The PHY ``frontend_phy`` is placed inside the block as ``u_phy`` at
+(181.44, 0) um on the south edge, 96 x 48 um, with a 4 um halo free of cells
+and no routing of the block below M7 over it. Its pins face north into the
+block, so none of them is a pin of Sumas-IRC. Its timing and pins are given
+in the Sumas-IRC interface, section 3, and its floorplan in the Sumas-IRC
+specification, section 9.
+
+The hand-off carries the PHY's LEF, its three Liberty views and its
+synthesis stub, which the project wrote from the datasheet figures. In the
+block's GDS the PHY is a reference to an empty cell ``frontend_phy``. Its
+owner delivers:
+
+* the layout of the cell ``frontend_phy``, which replaces the empty cell in
+  the merged GDS, with the pins and blockages of the project's LEF,
+* a confirmation or a new issue of the timing figures that the Liberty views
+  carry (661 ps valid and setup, 30 ps hold, at every corner),
+* the ``VDDPHY`` current at the workload, which the IR run takes as 60 mW,
+* a grid inside the PHY that joins the 36 M8 pads of each rail in the
+  project's LEF, with less than 0.1 ohm between any two pads of a rail,
+  since the bumps of each rail stand over only some of its pads
+  (section 11).
+
+5 Clocks
+========
+
+5.1 Clocks and insertion delays
+-------------------------------
+
+The block has two clocks, ``clk`` at 983.04 MHz (1017.2 ps) and ``ring_clk``
+at 100 MHz, asynchronous to each other (Sumas-IRC specification,
+section 3.1). Both run at 100 MHz in scan shift. The insertion delays that
+the top's timing model gives from each clock pin to the block's registers,
+at an input slew of 20 ps, are listed below (run G).
+
+==============  ==========  ===============  ===============
+Clock           Corner      Earliest (ps)    Latest (ps)
+==============  ==========  ===============  ===============
+``clk``         slow        325.2            406.1
+``clk``         typical     238.2            311.1
+``clk``         fast        188.6            254.6
+``ring_clk``    slow        87.4             94.4
+``ring_clk``    typical     67.1             72.5
+``ring_clk``    fast        54.9             59.6
+==============  ==========  ===============  ===============
+
+5.2 Skew at the ports
+---------------------
+
+The port budgets count from the mean clock arrival at the block's port
+registers, as the Sumas-IRC specification, section 11.1, states. The radio
+unit's registers that face the block's ports must therefore be clocked at
+that mean arrival, and any difference is taken from the budget. The arrival
+at the block's port registers, from flat timing, is listed below (run G).
+
+==============  ======  ===========  ==========  =================
+Clock           Corner  Mean (ps)    Skew (ps)   Registers
+==============  ======  ===========  ==========  =================
+``clk``         SS      348.9        20.1        1,696
+``clk``         FF      201.6        17.1        1,696
+``ring_clk``    SS      96.3         0.9         35
+``ring_clk``    FF      59.2         1.9         35
+==============  ======  ===========  ==========  =================
+
+The hand-off constraints name the register that sign-off's measurement
+picks as nearest that mean on the final layout. Its arrival in sign-off's
+timing of the top is 349.8 ps at SS and 203.5 ps at FF on ``clk``, and
+98.3 ps at SS and 60.9 ps at FF on ``ring_clk`` (run G).
+
+6 Resets
+========
+
+Both resets are active low and asynchronous at the pins. Each enters one
+two-stage synchronizer, and the core reset then reaches every unit through a
+tree of two register stages. The wire from each pin to its synchronizer is
+bounded to 1000 ps with no hold check. The effect of each reset alone is
+given in the Sumas-IRC specification, section 3.2, and summarized below.
+
+================  ==========================================================================
+Reset             Effect alone
+================  ==========================================================================
+``rst_n``         clears the core's control state and the PHY, holds ``est_ready``,
+                  ``layer_valid`` and ``rx_credit`` low, and answers every ring access
+                  with an error response
+``ring_rst_n``    clears the ring node only, holds ``ring_out_valid`` low and drops frames
+                  not yet handed to the core, with no replay of the last access
+================  ==========================================================================
+
+A core reset reaches the units four ``clk`` edges after ``rst_n`` falls. The
+outcome of an access in the first cycle after each reset is given in the
+Sumas-IRC interface, sections 9.5 and 9.8. SRAM contents survive a reset.
+
+7 Scan
+======
+
+The block has 24 scan chains with their own ports on the south edge. Chain
+``4q + c`` is chain c of lane q, chains 16 to 19 are the solver's, 20 to 22
+the top's core chains and 23 the top's ring chain, which is timed on
+``ring_clk`` (Sumas-IRC interface, section 2). The chain lengths traced
+through the hand-off's flat netlist are listed below (run G).
+
+==========  ===================================  ==============================
+Chains      Flops                                Inverted (ending on a QN)
+==========  ===================================  ==============================
+0 to 15     378, 378, 378 and 377 in each lane   chain 4q + 3 of each lane
+16 to 19    1,731, 1,731, 1,731 and 1,729        all four
+20 to 22    683, 683 and 684                     20 and 21
+23          161                                  23
+==========  ===================================  ==============================
+
+The block holds 15,177 scan flops, all on chains. A load takes 1,731 shift
+cycles at 100 MHz (17.3 us). In scan shift every port has a 5 ns budget in
+either direction against the 10 ns period. ``scan_en`` is held low in the
+functional mode. The top's timing model gives ``scan_en`` a setup of
+1,197 ps and a hold of 224 ps at ``clk`` for its fastest edges at SS
+(run G), so ``scan_en`` must settle more than a core period before a
+capture edge at 983.04 MHz, and the tester leaves a dead cycle around each
+change.
+
+8 Port budgets
+==============
+
+The port budgets at the block's pins are the specification's, listed in
+the Sumas-IRC specification, section 11.1, and the partitions' budgets in
+section 11.2. Every outside driver is a ``BUFx2_ASAP7_75t_L`` and every
+outside load 10 fF. The hand-off constraints of each mode carry them as
+numbers from the named reference register, with every exception and its
+reason.
+
+The top's timing model was timed against flat timing of the final netlists
+and extraction, both under the hand-off constraints with each budget moved
+from its reference register to the clock pin by that register's mean
+arrival. The worst slack of each port group is listed below (run G). The
+model agrees within 1.9 ps everywhere, against a tolerance of 5 ps. The
+last column is flat timing under the hand-off constraints as written, where
+an input budget counts from the reference register's late arrival and an
+output gets back the common clock path, so that column differs from the
+model by up to 27 ps. The resets are compared in neither direction, since
+their bound leaves out the clock latency that the model's arcs hold.
+
+==============  =====  ======  ==========  ==========  ================
+Group           Check  Corner  Model (ps)  Flat (ps)   Hand-off SDC (ps)
+==============  =====  ======  ==========  ==========  ================
+estimates in    setup  SS      238.1       238.1       211.8
+estimates in    hold   FF      32.7        32.8        18.4
+estimates out   setup  SS      306.9       307.7       310.5
+estimates out   hold   FF      56.1        56.0        57.2
+layers in       setup  SS      130.3       130.3       104.0
+layers in       hold   FF      33.3        33.4        19.1
+layers out      setup  SS      348.0       348.6       351.4
+layers out      hold   FF      50.0        50.0        51.1
+strobes         setup  SS      341.5       341.6       315.4
+strobes         hold   FF      46.4        46.3        31.9
+ring in         setup  SS      4807.5      4808.2      4799.7
+ring in         hold   FF      18.2        17.9        13.3
+ring out        setup  SS      4658.6      4659.0      4661.3
+ring out        hold   FF      73.7        73.7        74.9
+scan in         setup  SS      226.4       225.7       199.5
+scan in         hold   FF      30.6        30.6        23.2
+scan out        setup  SS      138.5       140.4       119.8
+scan out        hold   FF      102.4       102.7       103.9
+==============  =====  ======  ==========  ==========  ================
+
+Setup at FF and hold at SS are in the same report. The model's delay arcs
+carry no derate of their own, so the constraints' 5% derates apply to them
+as to any cell.
+
+9 Register ring
+===============
+
+Configuration and status are reached over a 16-bit register ring on
+``ring_clk``. A frame is three words (operation, hop count and address, then
+32 bits of data), and the block answers a request whose hop count is zero
+within 8 ``ring_clk`` cycles and forwards the rest. The eight 32-bit
+registers lie in the core domain behind a toggle handshake. Frames, node
+behaviour and the register map are given in the Sumas-IRC interface,
+sections 7 and 8.
+
+10 Hand-off files
+=================
+
+``make handoff`` writes the files below into ``build/handoff/``, with
+``MANIFEST.tsv`` giving each file's size, SHA-256 and the commit it was built
+from. The sizes are those of run G's layout.
+
+=====================================  ============  ==============================================
+File                                   Size (bytes)  Content
+=====================================  ============  ==============================================
+``gds/sumas_irc.gds``                  150,925,850   block with the partitions merged, PHY empty
+``lef/sumas_irc.lef``                  61,551        block abstract with the bump pins
+``lef/irc_lane.lef``                   32,533        lane abstract
+``lef/irc_solver.lef``                 43,947        solver abstract
+``lef/frontend_phy.lef``               10,469        PHY abstract
+``lib/sumas_irc_{slow,typical,fast}``  772,302 to    block timing models
+                                       790,503
+``lib/irc_lane_*``, ``irc_solver_*``   514,132 to    partition timing models
+                                       745,999
+``lib/frontend_phy_*``                 7,585 to      PHY timing views
+                                       7,598
+``netlist/sumas_irc.v``                27,252,106    top netlist with scan, partitions as cells
+``netlist/irc_lane.v``                 3,006,252     lane netlist with scan
+``netlist/irc_solver.v``               13,398,836    solver netlist with scan
+``netlist/sumas_irc_flat.v``           62,753,321    one module, partitions inlined
+``netlist/frontend_phy_stub.v``        478           PHY stub
+``spef/{sumas_irc,irc_lane,...}``      7,342,940 to  final extraction of each level
+                                       34,146,192
+``sdc/sumas_irc.{func,shift}.sdc``     7,451, 6,434  block constraints of each mode
+``sdc/irc_*.{func,shift}.sdc``         3,083 to      partition budgets of each mode
+                                       4,963
+``reports/flat_timing/*.log``          35,122 to     flat timing, both modes, SS and FF
+                                       37,746
+``reports/model_check.log``            3,076         the table of section 8
+``reports/scan_chains.rpt``            959           the chains of section 7
+=====================================  ============  ==============================================
+
+The block's LEF, Liberty and SDC are also committed under
+``views/sumas_irc/``, and sign-off compares them with each new build, so
+``make handoff-views`` must follow every new layout.
+
+11 Open items
+=============
+
+The block is signed off on run G's layout, and the following items stay
+open:
+
+* The PHY's layout is not part of the hand-off (section 4). The top relies
+  on the PHY's own grid to join the pads of each rail, so the PHY's owner
+  must hold the resistance between any two pads of a rail below 0.1 ohm
+  (Sumas-IRC specification, section 12). The PHY's power is taken as
+  60 mW until its owner confirms it (section 3.2).
+* One control mutant of the top survives (mutant 92, 19 of 20 caught).
+  It takes the reset off the slot timer's ``running``, which shows only
+  when no strobe comes for 2^24 cycles after a core reset (17 ms), about
+  150 s of simulation, so no bench run reaches it.
+* Two control mutants of the solver survive (18 of 20 caught), and neither
+  can be seen at any port in any mode. The inverter's ``last_5`` stuck at 1
+  writes each partial sum to the entry that the final sum then overwrites
+  before any read, and the weight engine's ``busy`` stuck at 1 only clocks
+  the engine in idle cycles, in which no register with a valid flag or an
+  enable changes.
+* The model was compared with flat timing in the functional mode only. The
+  resets are left out of that comparison.
