@@ -21,7 +21,10 @@ model showed for the obvious alternatives of two of its rules. N1 to N7 come
 from a review of the changed plan, after the first synthesis and placement
 and the RTL, by reviewers who had no part in the changes. L1 to L4 come from
 a review of the lane floorplan changed at RTL freeze, by a reviewer who had
-no part in the change. The table gives
+no part in the change. P1 to P5 come from a review of the PHY's supply pins
+and the top's grid over the PHY, changed after RTL freeze, by a reviewer who
+had no part in the change. U1 and U2 are surviving mutants that no port can
+show in any mode, with the argument. The table gives
 each failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -53,7 +56,7 @@ R10    the plan's utilization differed from the          serious   standard-cell
 R11    the latency table left out the repeater stage     minor     13 of 16 cycles with equal depth for every lane  bench run workload
 R12    the ``est_`` pins had no horizontal route to the  minor     an estimate port stage in a west strip           floorplan check script, flat timing
        solver                                                                                                       script
-R13    SRAM power was put under the PHY rail             minor     SRAMs load the core grid                         IR-drop run at the top, not yet run
+R13    SRAM power was put under the PHY rail             minor     SRAMs load the core grid                         top IR-drop sign-off, run G
 R14    one lane placement could not give both budgets    minor     longest delays from the farthest placement,      flat timing script
                                                                    shortest from the nearest
 R15    a join's slot write needs a write mask, and the   minor     read, modify and write of 384 cycles a join,     bench run join_lead, bench run
@@ -74,7 +77,7 @@ S1     a north stall across ``slot_strobe`` changed the  serious   the flip stay
                                                                    the lanes fetch again
 S2     after a core reset in mid-message a data beat     serious   ``est_first``, and beats are discarded until it  bench run core_reset, message model
        was taken as a header
-S3     the top grid's IR check had no load for the       serious   each partition's measured power, SRAMs           IR-drop run at the top, not yet run
+S3     the top grid's IR check had no load for the       serious   each partition's measured power, SRAMs           top IR-drop sign-off, run G
        partitions                                                  included, is a load at its supply pins
 S4     after a link loss the next symbol started with    serious   ``sample_restart`` to the lanes                  bench run link_drop
        two wrong weights
@@ -107,8 +110,8 @@ N5     a ring reset could make the core replay the last  minor     none in the d
        access, such as a ``STATUS`` clear after a new              makes the core adopt the node's request toggle   clear, an event, then a ring reset
        event                                                       without an access, and the specification states
                                                                    it
-N6     the top's IR-drop run had no load for the PHY's   minor     the top's run loads the PHY with 60 mW at its    IR-drop run at the top, not yet
-       return current in the common ``VSS``                        supply pins, ``VSS`` included, and the           run
+N6     the top's IR-drop run had no load for the PHY's   minor     the top's run loads the PHY with 60 mW at its    top IR-drop sign-off, run G
+       return current in the common ``VSS``                        supply pins, ``VSS`` included, and the
                                                                    specification states the PHY's share
 N7     the first outline left a 30-um-wide open region   minor     the placed solver stands 4.59 um from the halo,  floorplan check script on the
        between the solver and the PHY halo, neither a              a plain channel, and the top logic stands above  placed top of run C
@@ -127,14 +130,40 @@ L3     lanes snapped one by one to the 2.16 um grid      minor     the lanes sta
        planned channel
 L4     the specification still described the stacked     minor     the specification states the new outline, the    this table and the specification,
        lane and its 43% utilization                                banks and the measured utilization               section 10
+P1     four of the nine VDDPHY straps over the PHY had   serious   M8 straps along every row of PHY pads join the   top IR-drop sign-off, run G; the
+       no bump and no top metal to the others, so 44%              straps of each net in the top's metal; the       per-pad bound of section 12 stays
+       of the PHY's current reached its pads only                  PHY's abstract states a rail's pads as one port  open
+       through the PHY's inside                                    joined inside, and the specification states
+                                                                   what that asks of the PHY's owner
+P2     bumps over the PHY stood 16.2 um apart and core   serious   bumps stand in rows 24 um apart that alternate   bump generator, which fails on two
+       pairs 18.0 um apart, under the 21.6 um that 16              supply and VSS, 21.6 um apart in a row, and the  bumps 16.2 um apart; top IR-drop
+       um pads need                                                generator checks every pair                      sign-off, run G
+P3     a mirrored PHY would put its VSS columns under    minor     the grid script stops on a PHY that is not       grid script of the top floorplan,
+       the VDDPHY straps with no via and no error                  unmirrored and on any pad without its via array  run G
+P4     the grid script said the VDDPHY straps end 1 um   minor     the comment states the clearance                 this table
+       below the VDD straps, where 9.2 um separate them
+P5     the first IR-drop run of the change loaded no     minor     the whole top run loads each partition with its  top IR-drop sign-off, run G
+       partition, so its VSS figure left out the core's            own run's power
+       return current
+U1     a mutant of the solver's inverter that writes     minor     none in the design: each partial sum goes to     argued here; sign-off's control
+       every partial sum of a U or C step (last_5 stuck            the entry that the final sum overwrites before   draw, run G
+       at 1) survives every bench run                              any read, since U and C drain the pipeline
+                                                                   before the next step reads, so no port or
+                                                                   register can show it in any mode
+U2     a mutant that keeps the weight engine's clock     minor     none in the design: the extra edges move only    argued here; sign-off's control
+       gate open when idle (busy stuck at 1) survives              registers that are read under valid flags held   draw, run G
+       every bench run                                             at 0, and the registers with an enable or a
+                                                                   reset keep their values, so no port shows it;
+                                                                   in scan shift the gate is open anyway
 =====  ================================================  ========  ===============================================  ==================================
 
 2 Open items
 ============
 
-The first synthesis (run A) and the placement of every level (runs B and C)
-have run, and the floorplan check passes on the placed levels. The IR-drop
-run at the top and the flat timing script with extracted parasitics had not
-run when this table was written, and neither had the bench cases named for
-N1, N2, N4 and N5. The result of every covering run is recorded with the
-runs.
+The IR-drop run at the top and flat timing on the extracted levels, which
+earlier versions of this table listed as not yet run, are those of the
+whole sign-off of run G. The bench cases named for N1, N2, N4 and N5 run in
+every sign-off run and in continuous integration. Finding P1 leaves one assumption open: the top
+meets the PHY rail's 2% only for a PHY whose own grid joins the pads of a
+rail, which its abstract states and its owner must hold (specification,
+section 12).

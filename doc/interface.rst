@@ -132,7 +132,7 @@ Port                 Dir   Width  Meaning
 ``weight_address``   in    8      bundle * 32 + port
 ``weight_data``      in    64     weight word, packed as below
 ``layer_valid``      out   1      pulse, once a subcarrier after port 31
-``layer_data``       out   64     results, packed as below
+``layer_data``       out   64     results, packed as below, held from one ``layer_valid`` to the next
 ``layer_error``      out   1      pulse, a mispredicted weight or a write into the active bank
 ===================  ====  =====  ===================================================================
 

@@ -117,6 +117,33 @@ clock gate is an ICG cell whose test enable is ``scan_en``. The partitions
 have four scan chains each and the top has three core chains and one ring
 chain, 24 in all.
 
+Each partition has a clock tree of its own behind its ``clk`` pin. The top's
+tree treats that pin as a sink that is due the partition's insertion delay
+ahead of the top registers' mean arrival, so that the registers of both
+levels see the clock together, as the partition budgets of section 11.2
+assume. The insertion delay is the mean latency of the partition's
+registers behind its pin at SS, without an outside driver, which the
+partition's slow timing view reports beside the view itself. The
+partitions' pins hang on the top's tree through chains of buffers, which
+are trimmed on the global routes to within half a buffer (10 ps) of their
+targets. The figures of run G are listed below.
+
+=================  ==================  ==============================  ============================
+Level              Insertion delay     Port registers' mean at SS      Skew to the top's
+=================  ==================  ==============================  ============================
+top                349.8 ps            348.9 ps                        reference
+lane (each of 4)   132.3 ps            355.5 to 364.0 ps               +6.6 to +15.1 ps
+solver             226.3 ps            371.3 ps                        +22.4 ps
+=================  ==================  ==============================  ============================
+
+The top's figure is the mean latency of all its registers from ``clk``, the
+partitions' the mean behind their pins, and the arrivals and skews are
+those of flat timing at SS. The skew is held to the port skew bound of 5%
+of the period (50.9 ps), within which the partition budgets were set. The
+balance is set at SS, and at FF the partitions' registers stand 3.2 to
+32.4 ps after the top's, the solver's latest, since its own tree is longer
+than the top's delay stages ahead of it.
+
 3.2 Resets
 ----------
 
@@ -602,6 +629,25 @@ Partitions route signals up to M6 and the top up to M7. M8 and M9 carry the
 core grid from M9 bumps. ``VDDPHY`` has its own bumps and straps over the PHY
 and is never joined to the core grid.
 
+The M8 and M9 straps are 2 um wide, the widest that the rules allow, at a
+pitch of 10.8 um for each net. Over the PHY the M9 straps alternate between
+``VSS`` and ``VDDPHY``, 5.4 um apart. The PHY brings each rail up as 36 M8
+pads of 2 x 1.6 um, in four rows of nine columns, one column under each
+strap of its net, and each pad has a via array to the strap above it. Its
+abstract states the pads of a rail as one port, joined inside the PHY. The
+top also joins each row of pads of one net with an M8 strap, so that every
+strap over the PHY is reached in the top's own metal. The ``VSS`` straps
+over the PHY continue into the core grid.
+
+Bumps are 16 um pads whose centres stand at least 21.6 um apart in x or in
+y. They stand in rows 24 um apart, the first 12 um above the south edge,
+and the rows alternate between the supply (``VDD``, or ``VDDPHY`` over the
+PHY) and ``VSS``. In a row the bumps take every strap of the row's net that
+lies 21.6 um on from the last, and rows of one net are offset by half that
+step. Over the PHY the ``VDDPHY`` row lies across its two lower pad rows
+and the ``VSS`` row across its two upper ones, five bumps each. Sign-off
+feeds each bump at five points 4 um apart on its strap.
+
 10.6 Utilization
 ----------------
 
@@ -752,8 +798,52 @@ The same run loads ``frontend_phy`` with its 60 mW at its supply pins, on
 the core's return current near the PHY. The PHY's own drop is its
 ``VDDPHY`` drop plus the rise of ``VSS`` at its pins, and the two together
 are held to the PHY rail's 2%. The ``VSS`` rise near the PHY also counts in
-the 2% share of the top grid, for the core cells that stand there. The run
-and the partition power figures are planned and not yet measured.
+the 2% share of the top grid, for the core cells that stand there.
+
+The expected drops follow from the grid of section 10.5. An M8 or M9 strap
+of 2 um at 0.4 ohm a square has 0.2 ohm a micron, and a pad's via array of
+252 cuts at 6.3 ohm has 0.025 ohm. The PHY draws its current at its pads,
+which its abstract joins inside as one port a rail. Each of the five
+``VDDPHY`` bumps then carries about 17 mA, and its feed points lie within
+1 um of the two lower pads of its strap, so about 8.6 mA crosses 1 um of
+strap and a via array to each: about 2 mV, or 0.3%. The PHY's return
+current leaves the same way through the five ``VSS`` bumps over its upper
+pads, and the core's return current adds to it only where the PHY's ``VSS``
+straps join the core grid, 10 um or more above its upper pads: about 2 mV
+again. The PHY rail is expected near 0.6% of its 2%. The core grid has a
+``VDD`` and a ``VSS`` bump in every 21.6 x 48 um, and its drop is set by
+the partitions' loads, about 1.5% at the solver in run F's grid.
+
+A PHY that drew each pad's share on its own, with no path between its pads,
+would see its upper ``VDDPHY`` pads 7 to 19 um of strap from the nearest
+feed point, about 2.6% on that rail alone. The top therefore relies on the
+PHY's own grid to join its pads, and the PHY's owner must hold the
+resistance between any two pads of a rail below 0.1 ohm.
+
+The top's IR-drop run loads each partition with the power of its own
+workload run, SRAMs included, at its supply pins, and the PHY with its
+60 mW on ``VDDPHY`` and ``VSS``. Run G gives the loads and the drops below,
+against the expected figures above. Its IR script names each load, for
+example ``"u_lane_0" "0.01807622229512721"`` and ``"u_solver"
+"0.037318675941779116"`` in watts.
+
+=====================  ==========  ================  ================
+Item                   Load (mW)   Expected          Run G
+=====================  ==========  ================  ================
+lane (each of 4)       18.08
+solver                 37.32
+PHY                    60.01
+``VDD`` drop                       about 1.5%        1.33%
+``VSS`` drop                       about 1.5%        1.26%
+``VDDPHY`` drop                    0.3%              0.12%
+PHY rail, sum                      0.6%              0.22%
+=====================  ==========  ================  ================
+
+The PHY rail's sum is the ``VDDPHY`` drop at the PHY (0.81 mV) and the
+``VSS`` rise at its pins (0.73 mV). Both come to less than half of the
+estimate, which treats each strap as a single line; the analysis meshes a
+strap across its width as well, which probably accounts for most of the
+difference.
 
 13 Sizing
 =========
@@ -791,7 +881,8 @@ straddle          a serving message whose beats straddle the cutoff is applied b
                   slot
 wrong_slot        a join to an active slot replaces it and a leave of an inactive slot is ignored, both
                   with their status bits
-partial_valid     a set with only some bundles valid has zero weights for the rest, and a core reset with
+partial_valid     a set with only some bundles valid has zero weights for the rest, a join that borders only
+                  some bundles (``partial_j0``) is compared on its first symbol, and a core reset with
                   neighbors active clears the mask and the flags
 link_drop         a link loss in mid-symbol, a return in mid-symbol, discards until ``rx_first``, then
                   full-rate symbols with no credit lost, and a sample without a credit
@@ -799,7 +890,8 @@ north_stall       ``layer_ready`` low for 8,000 cycles across ``slot_strobe``, t
                   end and no sample is lost, and a ``slot_strobe`` 1, 2 or 3 cycles before the first sample
                   of a symbol whose credits are out gives that symbol the new set
 core_reset        a core reset alone in mid-traffic and mid-message, a ring access during it, discards
-                  until ``est_first``, and an access on each port in the first cycle after it
+                  until ``est_first``, an access on each port in the first cycle after it, and a one-cycle
+                  core reset during a set write, after which ``STATUS`` reads 0
 ring_reset        a ring reset alone in mid-frame, a crossed write applied, an access in the first cycle
                   after it, and a ``STATUS`` clear, then a status event, then a ring reset, with no clear
                   replayed

@@ -1,44 +1,44 @@
 name,figure,value
-irc_lane,cell_area_um2,1605.07
+irc_lane,cell_area_um2,1605.26
 irc_lane,core_area_um2,4552.6
 irc_lane,die_area_um2,4699.51
 irc_lane,excepted_endpoints,0
 irc_lane,exceptions,2
-irc_lane,hold_slack_ns,0.012113
+irc_lane,hold_slack_ns,0.011567
 irc_lane,period_ns,1.0172
-irc_lane,power_mw,18.0707
-irc_lane,setup_slack_ns,0.046266
+irc_lane,power_mw,18.0762
+irc_lane,setup_slack_ns,0.036645
 irc_lane,synth_cells,9327
 irc_lane,timed_endpoints,6504
-irc_lane,wire_length_um,58378.7
+irc_lane,wire_length_um,59957.5
 irc_solver,bench_join_lead_cycles,39321
 irc_solver,bench_latency_cycles,13
 irc_solver,bench_symbol_cycles,27648
-irc_solver,cell_area_um2,6829.9
+irc_solver,cell_area_um2,6854.68
 irc_solver,core_area_um2,18895.9
 irc_solver,die_area_um2,19198.1
 irc_solver,excepted_endpoints,0
 irc_solver,exceptions,2
-irc_solver,hold_slack_ns,0.011615
+irc_solver,hold_slack_ns,0.010034
 irc_solver,period_ns,1.0172
 irc_solver,power_mw,37.3187
-irc_solver,setup_slack_ns,0.012767
+irc_solver,setup_slack_ns,0.017524
 irc_solver,synth_cells,40692
 irc_solver,timed_endpoints,28878
-irc_solver,wire_length_um,272247
+irc_solver,wire_length_um,271412
 sumas_irc,bench_join_lead_cycles,39321
 sumas_irc,bench_latency_cycles,13
 sumas_irc,bench_symbol_cycles,27648
-sumas_irc,cell_area_um2,1593.03
+sumas_irc,cell_area_um2,1423.1
 sumas_irc,core_area_um2,64966.1
 sumas_irc,die_area_um2,64966.1
 sumas_irc,excepted_endpoints,320
 sumas_irc,exceptions,14
-sumas_irc,hold_slack_ns,0.012582
+sumas_irc,hold_slack_ns,0.01285
 sumas_irc,max_delays_ns,1
 sumas_irc,period_ns,1.0172
-sumas_irc,power_mw,134.146
-sumas_irc,setup_slack_ns,0.04721
-sumas_irc,synth_cells,5504
+sumas_irc,power_mw,171.339
+sumas_irc,setup_slack_ns,0.108241
+sumas_irc,synth_cells,5498
 sumas_irc,timed_endpoints,10406
-sumas_irc,wire_length_um,107951
+sumas_irc,wire_length_um,105872
