@@ -35,6 +35,9 @@ E      2026-12-22  top        GDS           +77.8     0         +14.1      0    
 F      2026-12-22  lane       sign-off      +46.3     0         +12.1      0         0      4,700         2026-12-22_whole_signoff.rst
 F      2026-12-22  solver     sign-off      +12.8     0         +11.6      0         0      19,198        2026-12-22_whole_signoff.rst
 F      2026-12-22  top        sign-off      +47.2     0         +12.6      0         0      64,966        2026-12-22_whole_signoff.rst
+G      2026-12-23  lane       sign-off      +36.6     0         +11.6      0         0      4,700         2026-12-23_clean_build_signoff.rst
+G      2026-12-23  solver     sign-off      +17.5     0         +10.0      0         0      19,198        2026-12-23_clean_build_signoff.rst
+G      2026-12-23  top        sign-off      +108.2    0         +12.9      0         0      64,966        2026-12-23_clean_build_signoff.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -50,7 +53,8 @@ parasitics. The slacks of runs D and E are the flow's final report on
 extracted parasitics with propagated clocks, setup at SS and hold at FF, and
 the DRC count is the router's. Run F gives sign-off's own figures: its
 slacks over every mode and corner, the DRC deck's markers beyond those of
-stock blocks, and the die area.
+stock blocks, and the die area. Run G is the sign-off of every level from
+one clean build, with the PHY's new supply pins and the balanced clock.
 
 2 Verification runs
 ===================

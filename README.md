@@ -8,38 +8,53 @@ is implemented in the ASAP7 kit at 983.04 MHz as a top level with four
 combining lane partitions, one solver partition, 13 SRAMs and the front-end
 die-to-die PHY hard macro.
 
-The design is **not signed off**. The RTL is frozen with the outline of run E
-(specification, section 10). Every level runs from RTL to GDS in the flow, and
-the last whole sign-off runs give SIGNOFF PASS for the lane and the solver; the
-top level passes every check but the static IR drop of the PHY rail, which is
-2.40% on `VSS` at the PHY against the limit of 2%. The open items stand in
-`signoff/pending`.
+**Release 1.0**, with the figures of run G, built at commit afea096. Every
+level is signed off: the whole sign-off runs of the lane, the solver and the
+top from one clean build (run G) give SIGNOFF PASS, and so do the release runs
+at every level, with nothing in `signoff/pending`. The project's own checks
+pass on the same layout: scan shift through every chain of every level, the
+four-state runs, flat timing across the levels and the targets that sign-off
+does not measure. The RTL is frozen with the outline of run E (specification,
+section 10), and `make handoff` builds every file that chip integration
+receives (integration datasheet, `doc/integration.rst`).
+
+Closed in this release: the PHY rail's static IR drop (2.40% in run F, now
+0.22% for `VDDPHY` and `VSS` together), the skew between the partitions'
+registers and the top's (75 to 98 ps early in run F, now within 22.4 ps at
+SS), the lane's and the solver's surviving mutants of the main draw, and the
+hand-off views. Open: the top meets the PHY rail's 2% for a PHY whose own grid
+joins the pads of each rail, which its owner must hold (specification, section
+12); one control mutant of the top (a 17 ms timer case) survives, within the
+bar; the solver's setup margin is 17.5 ps, set by the depth of its
+multipliers. The records are in `runs/`.
 
 ![Top level after routing](doc/images/sumas_irc_routed.png)
 
 ## Targets and results
 
 The targets are the specification's. Each result names the run that gave it
-(`runs/` keeps the records; run F holds the whole sign-off runs).
+(`runs/` keeps the records; run G holds the whole sign-off runs of the release).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +46.3 ps lane, +12.8 ps solver, +47.2 ps top | run F |
-| Hold at FF and SS | 0 ps | sign-off WNS +12.1 ps lane, +11.6 ps solver, +12.6 ps top | run F |
-| Flat timing across the levels and the PHY | 0 ps | setup +6.5 ps at SS, hold +12.1 ps at FF, both modes | run F, `make flat_timing` |
+| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +36.6 ps lane, +17.5 ps solver, +108.2 ps top | run G |
+| Hold at FF and SS | 0 ps | sign-off WNS +11.6 ps lane, +10.0 ps solver, +12.9 ps top | run G |
+| Flat timing across the levels and the PHY | 0 ps | setup +8.3 ps at SS, hold +12.4 ps at FF, both modes | run G, `make flat_timing` |
+| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.6 to +22.4 ps after the top's at SS, +3.2 to +32.4 ps at FF | run G, `make flat_timing` |
 | Throughput | 27,648 cycles a symbol | 27,648 | bench run workload |
 | PHY pins to north port latency | 16 cycles | 13 | bench run workload |
 | Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | bench run join_lead |
 | Accuracy against floating-point MMSE-IRC | -60 dB output error | worst output error -71.4 dB, SINR loss 0.001 dB | `python3 model/compare_float.py tests/cases` |
-| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9% | run V1, in CI |
-| SLVT share | 25% of cells | 0% | run F, `make targets` |
-| Partition utilization | 54% | lane 54.3%, solver 54.1% placed (56.7%, 55.8% routed) | run E |
-| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run E |
-| Plain channels | 12 um | 10.61 um | run E |
-| PHY halo and keep-out | 4 um, no routing below M7 | clean | run F, `make targets` |
-| Static IR drop, core | 3% (top 2%, partitions 1%) | top 2% or less on `VDD`, lane 0.55%, solver 0.45% | run F |
-| Static IR drop, PHY rail | 2% | 2.40% on `VSS` at the PHY (open) | run F |
-| Cells | 114,000 (plan) | lane 9,327, solver 40,692, top 5,504 (synthesis); 98,900 routed with the four lanes | run F |
+| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9% | run G |
+| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 100%, 95% | run G |
+| SLVT share | 25% of cells | 0% of 97,295 cells | run G, `make targets` |
+| Partition utilization | 54% | lane 56.7%, solver 56.0% routed (54.3%, 54.1% placed in run E) | run G, `make targets` |
+| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run G |
+| Plain channels | 12 um | 10.61 um | run G |
+| PHY halo and keep-out | 4 um, no routing below M7 | clean | run G, `make targets` |
+| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.86% at most added | run G |
+| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run G |
+| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,692, top 5,498 (synthesis), 83,498 with the four lanes; 97,295 placed with scan, tree and repair buffers | run G |
 
 ## Layout
 
@@ -54,14 +69,16 @@ core grid.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks of every level, the lane through placement, equivalence of that netlist with the RTL, early constraint checks of every level, the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of every level, the lane through placement, equivalence of that netlist with the RTL, early constraint checks of every level (the top's after the partitions are laid out, since its synthesis reads their views), the floorplan check |
 | `make gds-LEVEL`, `make views` | one level through clock tree, routing, fill and GDS; the partitions' LEF and Liberty views, one corner a session |
-| `make synth` | synthesizes every level into `build/` |
+| `make synth` | synthesizes every level into `build/`; the top's synthesis reads the partitions' slow views, so it lays out the partitions first |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
 | `make bench` | the top's ten bench runs and the lane's five in both simulators |
 | `make model` | the two protocol models (Rumur, outside CI) |
-| `make signoff` | the whole sign-off run of every level, then the project's own checks below |
+| `make signoff` | the whole sign-off runs, the partitions side by side and then the top, then the project's own checks below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `make fourstate`, `make scan_shift`, `make flat_timing`, `make targets` | the project's own four-state, scan shift, flat timing and target checks, on the final netlists and layouts |
+| `make handoff` | the hand-off views in `build/handoff/` from the final layouts of every level: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest |
+| `make handoff-views` | writes the top's LEF, Liberty and SDC again into `views/sumas_irc/`, which sign-off compares with the build; needed after every new layout |
 
 `build/` is a local folder (a link to a cache folder on the development
 machine). The sign-off command `signoff` is a tool that the project needs; its
@@ -72,6 +89,7 @@ step each runs are listed in `tools/README.rst`.
 
 - `doc/spec.rst`: the Sumas-IRC specification, with the floorplan and clocking.
 - `doc/interface.rst`: the Sumas-IRC interface (ports, messages, registers).
+- `doc/integration.rst`: the Sumas-IRC integration datasheet (outline, pins, supplies, clocks, hand-off files).
 - `doc/model.rst`: the Sumas-IRC reference model (fixed-point formats, accuracy).
 - `doc/design_review.rst`: the review table.
 - `constraints/README.rst`: the constraint files.
