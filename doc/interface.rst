@@ -326,7 +326,7 @@ Request                                                        Operation  Data
 read of a register                                             2          the read data
 write of a read-write or W1C register                          2          the written data
 write of a read-only register (``ID``, ``STATE``,              3          0, and the write
-``CREDITLESS``, ``SYMBOL_COUNT``)                                         has no effect
+``CREDITLESS``, ``SYMBOL_COUNT``, ``LINK_LOSSES``)                        has no effect
 unknown address                                                3          0
 request taken by the core side while the core is in reset      3          0
 =============================================================  =========  ===================
@@ -365,6 +365,8 @@ Address  Name              Access  Reset            Meaning
 0x06     ``CREDITLESS``    RO      0                samples accepted without a credit, [15:0], saturating at 65,535
 0x07     ``SYMBOL_COUNT``  RO      0                ``symbol_strobe`` pulses since the last ``slot_strobe``, [15:0],
                                                     saturating at 65,535
+0x08     ``LINK_LOSSES``   RO      0                falls of ``link_up`` since the last core reset, [15:0],
+                                                    saturating at 65,535 (added in Release 1.1), section 9.9
 =======  ================  ======  ===============  ==============================================================
 
 Bits [31:24] of ``SLOT_PERIOD``, ``CUTOFF_LEAD`` and ``SCHUR_FLOOR`` read
@@ -559,3 +561,32 @@ and accepted from the second cycle. The first ``rx_credit`` can be returned in
 that first cycle. A ``slot_strobe`` in that cycle is the first boundary after
 the reset. After the ring reset ends, the outcome for a frame in the first
 cycle is given in section 9.5.
+
+9.9 Link losses (added in Release 1.1)
+--------------------------------------
+
+The core captures ``link_up`` once a cycle. A fall is a cycle whose capture
+is low while the capture of the cycle before was high, so the core sees a
+fall one ``clk`` cycle after the pin goes low, and a low pulse shorter than a
+cycle can be missed. ``LINK_LOSSES`` counts every fall, and its new value
+holds from the cycle after the fall. Its outcomes where events meet are
+listed below.
+
+===============================================================  ==================================================
+Case                                                             Outcome
+===============================================================  ==================================================
+a fall within a symbol                                           counted once, and the link loss of section 9.6
+                                                                 follows
+a fall between symbols                                           counted once, and ``STATUS`` bit 8 is not set
+a read that crosses into the core in the cycle of a fall         returns the count without that fall, and the
+                                                                 next read includes it
+a fall at 65,535                                                 not counted, and the count stays at 65,535
+a fall while the core is in reset                                not counted, and the count reads 0 after reset
+a fall in the first cycle after a core reset ends                counted, so a later read returns 1
+a ring reset alone                                               the count is kept
+a write to ``LINK_LOSSES``                                       answered with operation 3 and no effect
+===============================================================  ==================================================
+
+A link that is low while a core reset ends gives no fall until it has
+returned, since the capture goes on during reset.
+

@@ -325,6 +325,13 @@ drains. A pending flip is applied at the link loss, since the symbol has ended
 there. After a core reset the ingress also discards samples until
 ``rx_first``.
 
+Since Release 1.1 the register file also counts every fall of the captured
+``link_up`` in ``LINK_LOSSES``, within a symbol or between symbols, so the
+radio unit can tell one loss from many. The count saturates at 65,535 and is
+cleared only by a core reset. The register that holds the previous capture
+has no reset and follows the link during reset too, so a fall in the first
+cycle after a core reset is counted (Sumas-IRC interface, section 9.9).
+
 6 Memories and word maps
 ========================
 
