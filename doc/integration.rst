@@ -257,15 +257,18 @@ numbers from the named reference register, with every exception and its
 reason.
 
 The top's timing model was timed against flat timing of the final netlists
-and extraction, both under the hand-off constraints with each budget moved
-from its reference register to the clock pin by that register's mean
-arrival. The worst slack of each port group is listed below (run G). The
-model agrees within 1.9 ps everywhere, against a tolerance of 5 ps. The
-last column is flat timing under the hand-off constraints as written, where
-an input budget counts from the reference register's late arrival and an
-output gets back the common clock path, so that column differs from the
-model by up to 27 ps. The resets are compared in neither direction, since
-their bound leaves out the clock latency that the model's arcs hold.
+and extraction in both modes, each under its hand-off constraints with each
+budget moved from its reference register to the clock pin by that
+register's mean arrival. The worst slack of each port group in the
+functional mode is listed below (run G). The model agrees within 1.9 ps
+everywhere, against a tolerance of 5 ps. The last column is flat timing
+under the hand-off constraints as written, where an input budget counts
+from the reference register's late arrival and an output gets back the
+common clock path, so that column differs from the model by up to 27 ps.
+The resets are compared in neither direction, since their bound leaves out
+the clock latency that the model's arcs hold. Both modes hold ``scan_en``
+constant, so the check finds no path from it in either mode, and its arcs
+in the model (section 7) are not compared.
 
 ==============  =====  ======  ==========  ==========  ================
 Group           Check  Corner  Model (ps)  Flat (ps)   Hand-off SDC (ps)
@@ -290,6 +293,38 @@ scan out        setup  SS      138.5       140.4       119.8
 scan out        hold   FF      102.4       102.7       103.9
 ==============  =====  ======  ==========  ==========  ================
 
+The scan shift figures below come from the same check on run G's layout,
+in a run that also repeated the functional figures above exactly. Every
+port has a 5 ns budget against the 10 ns period, so a core port group gains
+4,389.8 ps of setup slack where its functional budget is 407 ps and
+4,440.8 ps where it is 458 ps, and the register ring's setup slack stays as
+it is. The hold slacks equal the functional ones, since the minimum budgets
+are the same and the worst hold paths do not change with ``scan_en``. The
+model agrees within 1.9 ps in this mode too.
+
+==============  =====  ======  ==========  ==========  ================
+Group           Check  Corner  Model (ps)  Flat (ps)   Hand-off SDC (ps)
+==============  =====  ======  ==========  ==========  ================
+estimates in    setup  SS      4678.9      4678.9      4652.6
+estimates in    hold   FF      32.7        32.8        18.4
+estimates out   setup  SS      4747.7      4748.5      4751.3
+estimates out   hold   FF      56.1        56.0        57.2
+layers in       setup  SS      4520.1      4520.1      4493.8
+layers in       hold   FF      33.3        33.4        19.1
+layers out      setup  SS      4737.8      4738.4      4741.2
+layers out      hold   FF      50.0        50.0        51.1
+strobes         setup  SS      4731.3      4731.4      4705.2
+strobes         hold   FF      46.4        46.3        31.9
+ring in         setup  SS      4807.5      4808.2      4799.7
+ring in         hold   FF      18.2        17.9        13.3
+ring out        setup  SS      4658.6      4659.0      4661.3
+ring out        hold   FF      73.7        73.7        74.9
+scan in         setup  SS      4616.2      4615.5      4589.3
+scan in         hold   FF      30.6        30.6        23.2
+scan out        setup  SS      4528.3      4530.2      4509.6
+scan out        hold   FF      102.4       102.7       103.9
+==============  =====  ======  ==========  ==========  ================
+
 Setup at FF and hold at SS are in the same report. The model's delay arcs
 carry no derate of their own, so the constraints' 5% derates apply to them
 as to any cell.
@@ -307,6 +342,9 @@ sections 7 and 8.
 
 10 Hand-off files
 =================
+
+10.1 Files
+----------
 
 ``make handoff`` writes the files below into ``build/handoff/``, with
 ``MANIFEST.tsv`` giving each file's size, SHA-256 and the commit it was built
@@ -338,13 +376,54 @@ File                                   Size (bytes)  Content
                                        4,963
 ``reports/flat_timing/*.log``          35,122 to     flat timing, both modes, SS and FF
                                        37,746
-``reports/model_check.log``            3,076         the table of section 8
+``reports/model_check.log``            7,248         the tables of section 8
 ``reports/scan_chains.rpt``            959           the chains of section 7
 =====================================  ============  ==============================================
 
 The block's LEF, Liberty and SDC are also committed under
 ``views/sumas_irc/``, and sign-off compares them with each new build, so
 ``make handoff-views`` must follow every new layout.
+
+10.2 Abstracts
+--------------
+
+Each abstract is a block with its origin at the south-west corner. The
+contents of the four abstracts are listed below, read from the LEF files
+that ``make handoff`` wrote on run G's layout. The implant layers are the
+threshold-voltage layers LVTN, LVTP, RVTN and RVTP.
+
+================  ==============  ===========================  ===============================  ==============================
+Abstract          Size (um)       Signal pins                  Supply pins                      Obstructions
+================  ==============  ===========================  ===============================  ==============================
+``sumas_irc``     306.126 x       288, on M4 at the west       ``VDD`` 65, ``VSS`` 56 and       M1 to M8 and the implant
+                  212.22          (132) and east (40) edges    ``VDDPHY`` 5, on M9, each the    layers, one rectangle a layer
+                                  and on M5 at the north (67)  2 x 16 um piece of strap under   over the block, reaching
+                                  and south (49) edges         one bump                         0.027 um past its south and
+                                                                                                north edges, and on M9 the
+                                                                                                2 um straps outside the supply
+                                                                                                pins (209 rectangles)
+``irc_lane``      68.526 x 68.58  196, on M5 at the south      ``VDD`` and ``VSS`` on M6, 16    M1 to M6 and the implant
+                                  (130) and north (66) edges   stripes each across the block    layers, one rectangle a layer
+                                                               (x = 0.54 to 67.986 um)          over exactly the block
+``irc_solver``    163.458 x       263, on M6 at the west       ``VDD`` and ``VSS`` on M6, 27    M1 to M6 and the implant
+                  117.45          (132) and east (45) edges    stripes each across the block    layers, one rectangle a layer
+                                  and on M5 at the north (77)  (x = 0.54 to 162.918 um)         over exactly the block
+                                  and south (9) edges
+``frontend_phy``  96 x 48         38, on M5 at the north       ``VDDPHY`` and ``VSS`` on M8,    M1 to M6, one rectangle a
+                                  edge, 2.4 um apart           36 pads of 2 x 1.6 um each, in   layer over exactly the macro
+                                                               nine columns 10.8 um apart and
+                                                               four rows 12 um apart
+================  ==============  ===========================  ===============================  ==============================
+
+The top gives each bump as a port of its own, and the partitions and the PHY
+give all the shapes of a supply net as one port. The partitions' supply
+stripes are 0.288 um wide and 4.32 um apart for each net, with every ``VSS``
+stripe 0.384 um below a ``VDD`` stripe, and the top's M7 straps land on
+them. The two rails of the PHY take alternate pad rows 6 um apart,
+``VDDPHY`` from y = 3.0 um and ``VSS`` from y = 9.0 um (pad centres). A
+signal pin is 0.024 x 0.084 um on M5 and 0.084 x 0.024 um on M4,
+0.069 x 0.032 um on the solver's M6 and 0.024 x 0.48 um on the PHY. No
+abstract obstructs a layer above those listed.
 
 11 Open items
 =============
@@ -367,5 +446,6 @@ open:
   before any read, and the weight engine's ``busy`` stuck at 1 only clocks
   the engine in idle cycles, in which no register with a valid flag or an
   enable changes.
-* The model was compared with flat timing in the functional mode only. The
-  resets are left out of that comparison.
+* The model is compared with flat timing in both modes, but the resets are
+  left out of that comparison, and ``scan_en``, which both modes hold
+  constant, has no path in it (section 8).

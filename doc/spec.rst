@@ -547,9 +547,9 @@ so the 661 ps arc reads 727 ps in the timing reports of run B. The signal
 pins lie on M5 at a 2.4 um pitch, from west to east ``rx_data[0]`` to
 ``rx_data[15]``, ``rx_first``, ``rx_valid``, ``clk``, ``rst_n``,
 ``rx_credit``, ``link_up`` and ``rx_data[16]`` to ``rx_data[31]``. The PHY's
-x origin is a multiple of 0.048 um. Its supplies are four ``VDDPHY`` and four
-``VSS`` stripes on M8, 1.6 um wide and 6 um apart. The PHY has no layout of
-its own and stays a black box in the GDS.
+x origin is a multiple of 0.048 um. Its supplies leave on M8 as 36 pads a
+rail (section 10.5). The PHY has no layout of its own and stays a black box
+in the GDS.
 
 10 Floorplan
 ============
@@ -924,15 +924,17 @@ the final layouts, and the IR drops of the levels are added up from their
 sign-off runs. The top's IR-drop run uses the partition and PHY loads of
 section 12.
 
-The protocol models have run (section 15.1). On the routed levels of run F
-the scan shift simulation passes every chain, the four-state simulation
-finds no control output unknown, flat timing meets setup by 6.5 ps at SS and
-hold by 12.1 ps at FF in both modes, and the floorplan and SLVT checks pass.
-The IR-drop shares meet the 3% core limit (1.4 to 2.1% with the partitions'
-own drops added) and miss the PHY rail's 2% (2.17% on ``VDDPHY`` and 2.40% on
-``VSS``). Flat, the top's port budgets count from the mean clock arrival at
-the top's own registers, as in the top's own timing. The results of every
-run are recorded with the runs.
+The protocol models have run (section 15.1). On the final layouts of run G,
+from which the release is built, the scan shift simulation passes every
+chain of every level, the four-state simulation finds no control output
+unknown, and flat timing meets setup by 8.3 ps at SS and hold by 12.4 ps at
+FF in both modes. The floorplan check passes on the final layout of every
+level, and none of the 97,295 placed cells is SLVT. The IR-drop shares meet
+the 3% core limit (at most 1.86% with the partitions' own drops added) and
+the PHY rail's 2%, at 0.22% for the drop of ``VDDPHY`` and the rise of
+``VSS`` at the PHY's pins together. Flat, the top's port budgets count from
+the mean clock arrival at the top's own registers, as in the top's own
+timing. The results of every run are recorded with the runs.
 
 Two pieces of the solver's RTL are excluded from coverage because no input
 reaches them. A Gram entry cannot saturate, since 32 products of 16-bit

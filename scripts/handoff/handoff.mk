@@ -13,8 +13,9 @@ HANDOFF_MODES      := func shift
 HANDOFF_CORNERS    := slow typical fast
 HANDOFF_TOLERANCE  ?= 5
 
-# The top's model is checked against flat timing at the corners that
-# sign-off times; a changed model for a check of the check is passed here.
+# The top's model is checked against flat timing in both modes at the
+# corners that sign-off times; a changed model for a check of the check is
+# passed here.
 HANDOFF_CHECK_CORNERS  := slow fast
 HANDOFF_CHECK_LIB_slow ?= $(HANDOFF_DIR)/lib/sumas_irc_slow.lib
 HANDOFF_CHECK_LIB_fast ?= $(HANDOFF_DIR)/lib/sumas_irc_fast.lib
@@ -136,12 +137,15 @@ $(HANDOFF_FLAT_REPORTS) &: $(HANDOFF_FLAT_INPUTS) $(FLAT_TIMING_SCRIPT) scripts/
 # ----------------------------------------------------------------------------
 # Model against flat timing
 # ----------------------------------------------------------------------------
-# At each corner a flat session under the hand-off constraints measures the
-# reference registers and writes plain budgets, then a flat session and a
-# model session time each port group against them. Any difference beyond
-# the tolerance fails.
+# In each mode and at each corner a flat session under the hand-off
+# constraints measures the reference registers and writes plain budgets,
+# then a flat session and a model session time each port group against
+# them. Any difference beyond the tolerance fails.
+HANDOFF_CHECK_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/sumas_irc.$(mode).sdc)
+
 check_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) \
-            CHECK_SDC=$(HANDOFF_DIR)/sdc/sumas_irc.func.sdc CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+            $(foreach mode,$(HANDOFF_MODES),CHECK_SDC_$(mode)=$(HANDOFF_DIR)/sdc/sumas_irc.$(mode).sdc) \
+            CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
             $(foreach corner,$(HANDOFF_CHECK_CORNERS),CHECK_PHY_LIB_$(corner)=$(FLAT_PHY_LIB_$(corner)) \
                 CHECK_MODEL_LIB_$(corner)=$(HANDOFF_CHECK_LIB_$(corner))) \
             CHECK_FLAT_DESIGN=scripts/flat_timing/flat_design.tcl \
@@ -149,7 +153,7 @@ check_env = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) \
                 CHECK_SPEF_$(level)=$(BUILD_DIR)/$(level)/final.spef)
 
 HANDOFF_FILES += $(HANDOFF_DIR)/reports/model_check.log
-$(HANDOFF_DIR)/reports/model_check.log: $(HANDOFF_DIR)/sdc/sumas_irc.func.sdc \
+$(HANDOFF_DIR)/reports/model_check.log: $(HANDOFF_CHECK_SDCS) \
                                         $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_LIB_$(corner))) \
                                         $(HANDOFF_FLAT_INPUTS) $(HANDOFF_SCRIPTS)/model_check.tcl scripts/flat_timing/flat_design.tcl
 	@rm -f $@
@@ -157,29 +161,42 @@ $(HANDOFF_DIR)/reports/model_check.log: $(HANDOFF_DIR)/sdc/sumas_irc.func.sdc \
 	@mkdir -p $(@D)
 	cp $(HANDOFF_CHECK_DIR)/model_check.log $@
 
+# One chain of sessions a mode and corner, all four at once on one thread
+# each. Old logs are removed first, so that a session that never ran fails.
+HANDOFF_CHECK_LOGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+                          $(foreach session,reference flat model,$(HANDOFF_CHECK_DIR)/$(session).$(mode).$(corner).log)))
+
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@for corner in $(HANDOFF_CHECK_CORNERS); do \
-	    ( for session in reference flat model; do \
-	          env $(check_env) CHECK_CORNER=$$corner CHECK_SESSION=$$session \
-	              $(ROUTER) -exit $(HANDOFF_SCRIPTS)/model_check.tcl \
-	              > $(HANDOFF_CHECK_DIR)/$$session.$$corner.log 2>&1 || exit 1; \
-	      done ) & \
-	done; \
-	wait
-	@failed=0; \
-	for corner in $(HANDOFF_CHECK_CORNERS); do \
-	    for session in reference flat model; do \
-	        log=$(HANDOFF_CHECK_DIR)/$$session.$$corner.log; \
-	        grep -qx "MODEL CHECK $$session $$corner PASS" $$log 2>/dev/null \
-	            || { failed=$$((failed + 1)); grep -h "^fault: " $$log 2>/dev/null; echo "model check $$session $$corner: FAIL ($$log)"; }; \
+	@rm -f $(HANDOFF_CHECK_LOGS)
+	@for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CHECK_CORNERS); do \
+	        ( for session in reference flat model; do \
+	              env $(check_env) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SESSION=$$session \
+	                  $(ROUTER) -exit $(HANDOFF_SCRIPTS)/model_check.tcl \
+	                  > $(HANDOFF_CHECK_DIR)/$$session.$$mode.$$corner.log 2>&1 || exit 1; \
+	          done ) & \
 	    done; \
 	done; \
-	for corner in $(HANDOFF_CHECK_CORNERS); do \
-	    sed -n '/^group /,/^tolerance: /p' $(HANDOFF_CHECK_DIR)/model.$$corner.log | grep -v '^\['; \
+	wait
+	@failed=0; sessions=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CHECK_CORNERS); do \
+	        for session in reference flat model; do \
+	            log=$(HANDOFF_CHECK_DIR)/$$session.$$mode.$$corner.log; sessions=$$((sessions + 1)); \
+	            grep -qx "MODEL CHECK $$session $$mode $$corner PASS" $$log 2>/dev/null \
+	                || { failed=$$((failed + 1)); grep -h "^fault: " $$log 2>/dev/null; \
+	                     echo "model check $$session $$mode $$corner: FAIL ($$log)"; }; \
+	        done; \
+	    done; \
+	done; \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CHECK_CORNERS); do \
+	        sed -n '/^group /,/^tolerance: /p' $(HANDOFF_CHECK_DIR)/model.$$mode.$$corner.log 2>/dev/null | grep -v '^\['; \
+	    done; \
 	done > $(HANDOFF_CHECK_DIR)/model_check.log; \
 	cat $(HANDOFF_CHECK_DIR)/model_check.log; \
-	echo "model check: $$failed of $(words $(HANDOFF_CHECK_CORNERS) $(HANDOFF_CHECK_CORNERS) $(HANDOFF_CHECK_CORNERS)) sessions failed"; \
+	echo "model check: $$failed of $$sessions sessions failed"; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------

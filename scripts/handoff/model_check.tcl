@@ -4,8 +4,9 @@
 # ============================================================================
 
 set session     $::env(CHECK_SESSION)
+set mode        $::env(CHECK_MODE)
 set corner      $::env(CHECK_CORNER)
-set sdc         $::env(CHECK_SDC)
+set sdc         $::env(CHECK_SDC_$mode)
 set folder      $::env(CHECK_DIR)
 set tolerance   $::env(CHECK_TOLERANCE)
 set kit_lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -16,7 +17,8 @@ set faults      {}
 
 set_thread_count 1
 
-# Port groups of the top, as the interface lists them by edge
+# Port groups of the top, as the interface lists them by edge. Both modes
+# hold scan_en by case analysis, so its group has no path in either.
 set groups {
     "estimates in"  {est_valid est_data* est_first est_last}
     "estimates out" {est_ready}
@@ -25,7 +27,8 @@ set groups {
     "strobes"       {slot_strobe symbol_strobe}
     "ring in"       {ring_in_valid ring_in_data*}
     "ring out"      {ring_out_valid ring_out_data*}
-    "scan in"       {scan_en scan_in*}
+    "scan enable"   {scan_en}
+    "scan in"       {scan_in*}
     "scan out"      {scan_out*}
     "resets"        {rst_n ring_rst_n}
 }
@@ -43,10 +46,10 @@ proc fault {text} {
 
 proc finish {} {
     if {[llength $::faults]} {
-        puts "MODEL CHECK $::session $::corner FAIL ([llength $::faults] faults)"
+        puts "MODEL CHECK $::session $::mode $::corner FAIL ([llength $::faults] faults)"
         exit 1
     }
-    puts "MODEL CHECK $::session $::corner PASS"
+    puts "MODEL CHECK $::session $::mode $::corner PASS"
     exit 0
 }
 
@@ -109,7 +112,7 @@ proc read_slacks {file_name} {
     return $slacks
 }
 
-set plain_sdc $folder/plain.$corner.sdc
+set plain_sdc $folder/plain.$mode.$corner.sdc
 
 # ============================================================================
 # Flat: every level's final netlist and parasitics
@@ -128,7 +131,7 @@ if {$session in {reference flat}} {
         set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
         set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
     }
-    write_slacks $folder/$session.$corner.tsv
+    write_slacks $folder/$session.$mode.$corner.tsv
     if {$session eq "flat"} {
         finish
     }
@@ -209,7 +212,7 @@ dict for {name width} $widths {
     lappend declarations "  [dict get $directions $name] ${range}$name;"
     lappend connections ".$name\($name\)"
 }
-set wrapper $folder/wrapper.$corner.v
+set wrapper $folder/wrapper.$mode.$corner.v
 set out [open $wrapper w]
 puts $out "module model_wrapper ([join [dict keys $widths] {, }]);"
 puts $out [join $declarations "\n"]
@@ -233,10 +236,10 @@ proc cell {value} {
     return [format "%9.1f" $value]
 }
 
-set flat      [read_slacks $folder/flat.$corner.tsv]
-set reference [read_slacks $folder/reference.$corner.tsv]
+set flat      [read_slacks $folder/flat.$mode.$corner.tsv]
+set reference [read_slacks $folder/reference.$mode.$corner.tsv]
 puts ""
-puts [format "%-14s %-5s %-6s %9s %9s %9s %9s" group check corner model flat difference reference]
+puts [format "%-14s %-5s %-5s %-6s %9s %9s %9s %9s" group check mode corner model flat difference reference]
 dict for {group patterns} $groups {
     dict for {check slack} [group_slacks $patterns] {
         set flat_slack [dict get $flat $group $check]
@@ -247,10 +250,10 @@ dict for {group patterns} $groups {
         } else {
             set difference [format "%.1f" [expr {$slack - $flat_slack}]]
         }
-        puts [format "%-14s %-5s %-6s %s %s %9s %s" $group $check $corner [cell $slack] [cell $flat_slack] \
+        puts [format "%-14s %-5s %-5s %-6s %s %s %9s %s" $group $check $mode $corner [cell $slack] [cell $flat_slack] \
             $difference [cell [dict get $reference $group $check]]]
         if {$difference eq "missing" || ([string is double -strict $difference] && abs($difference) > $tolerance)} {
-            fault "$group $check: the model gives [string trim [cell $slack]] ps, flat timing [string trim [cell $flat_slack]] ps"
+            fault "$group $check $mode: the model gives [string trim [cell $slack]] ps, flat timing [string trim [cell $flat_slack]] ps"
         }
     }
 }
