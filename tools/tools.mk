@@ -65,6 +65,29 @@ $(BUILD_DIR)/$(1)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $($(1)_FILE
 	@cat $$(@D)/synth_flavours.rpt
 endef
 
+# A level synthesized again from other sources, as an ECO's patched copy,
+# with the same script and settings. $(1) level, $(2) output folder, $(3)
+# sources, $(4) a prerequisite that stands for the sources being ready.
+define synthesis_copy_rule
+$(2)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $(4) $($(1)_VIEWS) | $(BUILD_DIR)
+	@mkdir -p $$(@D)
+	@echo "synthesis of $(1) in $(2)"
+	@SYNTH_TOP=$($(1)_TOP) \
+	 SYNTH_OUT=$$(@D) \
+	 SYNTH_THREADS=$(TOOL_THREADS) \
+	 SYNTH_EFFORT=$(SYNTHESIS_EFFORT) \
+	 SYNTH_LATE_DERATE=$(SYNTHESIS_DERATE) \
+	 SYNTH_LIBS="$(KIT_SLOW_LIBS)" \
+	 SYNTH_MACRO_LIBS="$(foreach macro,$($(1)_MACROS),$(call KIT_MACRO_LIB,$(macro))) $($(1)_VIEWS)" \
+	 SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	 SYNTH_FILES="$(3)" \
+	 SYNTH_SDC=constraints/$(1).func.sdc \
+	 SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	 $(SYNTHESIS_TOOL) tools/synth.tcl > $$(@D)/synth.log 2>&1 \
+	 || { tail -40 $$(@D)/synth.log; exit 1; }
+	@cat $$(@D)/synth_flavours.rpt
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist against the RTL
 # ----------------------------------------------------------------------------
