@@ -50,6 +50,8 @@ include tools/flat_timing.mk
 -include murphi/model.mk
 include scripts/targets/targets.mk
 include scripts/handoff/handoff.mk
+include eco/link_losses/eco.mk
+include flow/eco.mk
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) bench bench-verilator bench-simulator \
         $(foreach level,$(BENCH_LEVELS),bench-verilator-$(level) bench-simulator-$(level)) \

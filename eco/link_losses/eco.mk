@@ -1,0 +1,9 @@
+# ============================================================================
+# eco.mk
+# LINK_LOSSES register of Release 1.1
+# ============================================================================
+
+ECO_NAME     := link_losses
+ECO_RELEASE  := 1.1
+ECO_PATCHES  := eco/link_losses/rtl.patch
+ECO_SIGNOFF  := sumas_irc_link_losses

@@ -1,0 +1,601 @@
+# ============================================================================
+# run_eco.tcl
+# Functional ECO on a routed and filled database
+# ============================================================================
+
+set level_dir $::env(FLOW_DIR)/$::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set eco_name  $::env(ECO_NAME)
+
+# The constraints are read on the built tree.
+set ::clock_tree_built 1
+source $level_dir/setup.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+router_extraction_rules $kit_dir/rcx_patterns.rules
+source $level_dir/route.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+# Every start cell is held in place; fillers stay free, so that only those
+# under a new cell give way.
+proc is_filler {inst} {
+    return [string match FILLER* [[$inst getMaster] getName]]
+}
+
+set start_status  [dict create]
+set start_place   [dict create]
+set start_fillers [dict create]
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} {
+        dict set start_fillers [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        continue
+    }
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+    dict set start_place  [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+
+# The router follows every edit from here on. It takes the fillers out,
+# and they are put back once the routes are done.
+follow_edits
+
+# ----------------------------------------------------------------------------
+# Netlist difference
+# ----------------------------------------------------------------------------
+set new_cells    {}
+set new_flops    {}
+set touched_nets {}
+set freed_nets   {}
+
+proc existing_net {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            set net [$block findNet $name]
+        }
+        port {
+            set net [[$block findBTerm $name] getNet]
+        }
+        pin {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: no cell $name in the layout"
+            }
+            set net [[$inst findITerm $pin] getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net for $reference"
+    }
+    return $net
+}
+
+# A new flop is made as its scan twin at once.
+proc eco_add_cell {name master_name} {
+    set block [ord::get_db_block]
+    set twin  [scan_twin $master_name]
+    if {$twin ne ""} {
+        set master_name $twin
+        lappend ::new_flops $name
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no cell $master_name"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: $name is already in the layout"
+    }
+    odb::dbInst_create $block $master $name
+    lappend ::new_cells $name
+}
+
+proc eco_add_net {name driver pin} {
+    set block [ord::get_db_block]
+    set net   [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name exists"
+    }
+    [[$block findInst $driver] findITerm $pin] connect $net
+    lappend ::touched_nets [$net getName]
+}
+
+proc eco_connect {name pin reference} {
+    set net [existing_net $reference]
+    [[[ord::get_db_block] findInst $name] findITerm $pin] connect $net
+    lappend ::touched_nets [$net getName]
+}
+
+proc eco_cut_over {name pin reference} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $name/$pin"
+    }
+    set old [$iterm getNet]
+    set net [existing_net $reference]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        lappend ::freed_nets $old
+        lappend ::touched_nets [$old getName]
+    }
+    $iterm connect $net
+    lappend ::touched_nets [$net getName]
+}
+
+proc eco_cut_over_port {port reference} {
+    error "eco: output port $port changed, which this stage does not patch"
+}
+
+source $::env(ECO_PATCH)
+
+# ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+# A gate or buffer whose output drives nothing any more goes, and so on
+# back through its inputs. Registers, clock gates, macros and port nets stay.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_dead {net} {
+    if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set removed_cells {}
+set new_boxes     {}
+set queue         [lmap net $freed_nets {$net getName}]
+while {[llength $queue] > 0} {
+    set name  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net   [$block findNet $name]
+    if {$net eq "NULL" || ![is_dead $net]} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [[$iterm getNet] getName]
+        }
+    }
+    lappend removed_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "eco: [llength $new_cells] cells added, [llength $removed_cells] removed"
+
+# ----------------------------------------------------------------------------
+# Places beside the logic that the new cells join
+# ----------------------------------------------------------------------------
+# Each new cell starts at the mean place of the placed cells on its signal
+# nets; cells that join only new cells follow in later passes.
+set clock_nets [dict create]
+foreach clock_pin [get_pins -hierarchical */CLK] {
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    if {$net ne "NULL"} {
+        dict set clock_nets [$net getName] 1
+    }
+}
+
+proc signal_neighbours {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $::clock_nets [$net getName]]
+            || [$iterm getMTerm] eq [[$inst getMaster] findMTerm SE]} {
+            continue
+        }
+        if {[llength [$net getITerms]] > 40} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend found [$other getInst]
+            }
+        }
+    }
+    return $found
+}
+
+set target [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach name $new_cells {
+        set inst [$block findInst $name]
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach other [signal_neighbours $inst] {
+            set other_name [$other getName]
+            if {[dict exists $target $other_name]} {
+                lassign [dict get $target $other_name] x y
+            } elseif {[dict exists $start_status $other_name]} {
+                lassign [$other getLocation] x y
+            } else {
+                continue
+            }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {$count > 0} {
+            dict set target $name [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+        }
+    }
+}
+foreach name $new_cells {
+    if {![dict exists $target $name]} {
+        error "eco: no placed neighbour for $name"
+    }
+    set inst [$block findInst $name]
+    $inst setLocation {*}[dict get $target $name]
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Clock and scan enable of the new flops
+# ----------------------------------------------------------------------------
+# A new flop takes the clock leaf net and the scan enable net of the
+# nearest start flop that the core clock reaches through buffers alone.
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst   [$driver getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]] || [$master isSequential] || [$master isBlock]} {
+            return ""
+        }
+        set inputs [lmap iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else continue
+        }]
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+set clock_port $::env(ECO_CLOCK)
+set leaf_flops {}
+set root_of    [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $root_of [$net getName]]} {
+        dict set root_of [$net getName] [ungated_root $net]
+    }
+    if {[dict get $root_of [$net getName]] eq $clock_port} {
+        lappend leaf_flops $inst
+    }
+}
+if {[llength $leaf_flops] == 0} {
+    error "eco: no start flop on $clock_port through buffers alone"
+}
+
+proc distance {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+proc nearest {candidates x y} {
+    set best ""
+    foreach inst $candidates {
+        set gap [distance $inst $x $y]
+        if {$best eq "" || $gap < $best_gap} {
+            set best     $inst
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# A leaf takes at most a few new flops, so that its latency barely moves.
+set leaf_share   4
+set clock_leaves [dict create]
+foreach name $new_flops {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set open_flops {}
+    foreach candidate $leaf_flops {
+        set leaf [[[$candidate findITerm CLK] getNet] getName]
+        if {![dict exists $clock_leaves $leaf] || [llength [dict get $clock_leaves $leaf]] < $leaf_share} {
+            lappend open_flops $candidate
+        }
+    }
+    set neighbour [nearest $open_flops $x $y]
+    set clock_net [[$neighbour findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+    dict lappend clock_leaves [$clock_net getName] $name
+    lappend touched_nets [$clock_net getName]
+}
+dict for {net flops} $clock_leaves {
+    puts "eco: clock leaf $net takes [llength $flops] new flops"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chain
+# ----------------------------------------------------------------------------
+# The new flops join the nearest chain of the core clock after a start
+# flop whose scan output feeds exactly one scan input. A synchronizer's
+# first stage keeps its second stage next to it.
+proc scan_successor {inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+}
+
+set sum_x 0.0
+set sum_y 0.0
+foreach name $new_flops {
+    lassign [[$block findInst $name] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set centre_x [expr {round($sum_x / max(1, [llength $new_flops]))}]
+set centre_y [expr {round($sum_y / max(1, [llength $new_flops]))}]
+
+set hosts {}
+foreach inst $leaf_flops {
+    if {![regexp {\.stage1(\$|$)} [$inst getName]] && [scan_successor $inst] ne ""} {
+        lappend hosts $inst
+    }
+}
+set host      [nearest $hosts $centre_x $centre_y]
+set successor [scan_successor $host]
+
+set order     {}
+set remaining [lmap name $new_flops {$block findInst $name}]
+set last      $host
+while {[llength $remaining] > 0} {
+    lassign [$last getLocation] x y
+    set next      [nearest $remaining $x $y]
+    set remaining [lsearch -all -inline -not -exact $remaining $next]
+    lappend order $next
+    set last $next
+}
+
+$successor disconnect
+set net [[$host findITerm QN] getNet]
+lappend touched_nets [$net getName]
+foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $net
+    }
+    lappend touched_nets [$net getName]
+}
+$successor connect $net
+puts "eco: scan chain takes [llength $order] new flops after [$host getName], before [[$successor getInst] getName]"
+global_connect
+
+# ----------------------------------------------------------------------------
+# Legal places and global routes
+# ----------------------------------------------------------------------------
+# Start cells are locked while the router places the new ones, and get
+# their own status back after it.
+set removed [dict create]
+foreach name $removed_cells {
+    dict set removed $name 1
+}
+dict for {name status} $start_status {
+    if {![dict exists $removed $name]} {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
+}
+set global_result [follow_edits]
+puts "eco: global routes $global_result"
+dict for {name status} $start_status {
+    if {![dict exists $removed $name]} {
+        [$block findInst $name] setPlacementStatus $status
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routes and repair of the touched paths
+# ----------------------------------------------------------------------------
+set detailed_result [follow_edits -detailed -route_args [list -output_drc $build_dir/eco_drc.rpt]]
+puts "eco: detailed routes $detailed_result"
+if {[dict get $detailed_result violations] > 0} {
+    router_finish_route
+}
+
+# ----------------------------------------------------------------------------
+# Start cells in place
+# ----------------------------------------------------------------------------
+set moved {}
+dict for {name place} $start_place {
+    if {[dict exists $removed $name]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {[concat [$inst getLocation] [$inst getOrient]] ne $place} {
+        lappend moved $name
+    }
+}
+if {[llength $moved] > 0} {
+    error "eco: [llength $moved] start cells moved, first [lindex $moved 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Touched paths
+# ----------------------------------------------------------------------------
+# Paths through the new cells and into the cut-over pins, at each corner
+set touched_pins {}
+foreach name $new_cells {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        lappend touched_pins $pin
+    }
+}
+set cut_pins {}
+foreach line [split [read [open $::env(ECO_PATCH)]] \n] {
+    if {[lindex $line 0] eq "eco_cut_over"} {
+        lappend cut_pins [get_pins "[lindex $line 1]/[lindex $line 2]"]
+    }
+}
+
+proc touched_slack {corner kind} {
+    set worst ""
+    foreach group [list [list -through $::touched_pins] [list -to $::cut_pins]] {
+        set paths [find_timing_paths {*}$group -path_delay $kind -corner $corner -group_path_count 1]
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+set misses 0
+foreach corner $kit_corners {
+    set setup [touched_slack $corner max]
+    set hold  [touched_slack $corner min]
+    puts [format "eco: touched paths %-5s setup %7.1f ps  hold %6.1f ps" $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+        incr misses
+    }
+}
+report_checks -through $touched_pins -path_delay max -group_path_count 5 -format full -digits 1 > $build_dir/eco_touched_setup.rpt
+report_checks -through $touched_pins -path_delay min -group_path_count 5 -format full -digits 1 > $build_dir/eco_touched_hold.rpt
+
+# Only the touched paths are repaired: every other cell is kept as it is.
+if {$misses > 0} {
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells [$inst getName]] < 0 && ![is_filler $inst]} {
+            lappend kept [$inst getName]
+        }
+    }
+    set_dont_touch [get_cells $kept]
+    repair_timing -setup
+    repair_timing -hold -hold_margin 5
+    unset_dont_touch [get_cells $kept]
+    set repair_result [follow_edits -detailed -route_args [list -output_drc $build_dir/eco_drc.rpt]]
+    puts "eco: after repair $repair_result"
+}
+
+# ----------------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------------
+# The router took the fillers out. Each start filler comes back under its
+# own name and in its own place unless a new cell stands there, and the
+# holes that are left, beside new cells and where removed ones stood, get
+# fillers of their own.
+foreach name $new_cells {
+    lappend new_boxes [box_of [$block findInst $name]]
+}
+
+proc overlaps {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other u0 v0 u1 v1
+        if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set fillers_removed {}
+dict for {name place} $start_fillers {
+    lassign $place master_name x y orient
+    set master [$db findMaster $master_name]
+    set box    [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+    if {[overlaps $box $new_boxes]} {
+        lappend fillers_removed $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+set fillers_before [llength [lsearch -all [lmap inst [$block getInsts] {is_filler $inst}] 1]]
+filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+set fillers_added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {is_filler $inst}] 1]] - $fillers_before}]
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/final.v
+
+set report [open $build_dir/eco_changes.rpt w]
+puts $report "# ECO $eco_name on $::env(START_DB)"
+puts $report [format "%-24s %6d" "cells added" [llength $new_cells]]
+puts $report [format "%-24s %6d" "flops added" [llength $new_flops]]
+puts $report [format "%-24s %6d" "cells removed" [llength $removed_cells]]
+puts $report [format "%-24s %6d" "start cells moved" [llength $moved]]
+puts $report [format "%-24s %6d" "fillers removed" [llength $fillers_removed]]
+puts $report [format "%-24s %6d" "fillers added" $fillers_added]
+puts $report [format "%-24s %6d" "nets touched" [llength [lsort -unique $touched_nets]]]
+puts $report "scan chain host [$host getName] successor [[$successor getInst] getName]"
+dict for {net flops} $clock_leaves {
+    puts $report "clock leaf $net [llength $flops]"
+}
+foreach name $new_cells {
+    puts $report "added $name [[[$block findInst $name] getMaster] getName]"
+}
+foreach name $removed_cells {
+    puts $report "removed $name"
+}
+foreach name $fillers_removed {
+    puts $report "removed filler $name"
+}
+close $report
+
+router_extract
+write_spef $build_dir/final.spef
+report_stage eco
+router_check_routes $build_dir/eco_final_drc.rpt

@@ -1,0 +1,30 @@
+# ============================================================================
+# sumas_irc_link_losses.toml
+# Sign-off of the LINK_LOSSES ECO of the top
+# ============================================================================
+
+include = ["signoff/sumas_irc.limits.toml", "signoff/sumas_irc.bumps.toml", "signoff/sumas_irc.common.toml",
+           "signoff/sumas_irc_link_losses.frozen.toml"]
+design  = "build/eco/src/design.json"
+
+# The top's rows hold about 650,000 fillers, so every tool gets three
+# times its time-out.
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+# The synthesis of the patched copy is the reference of the ECO's netlist.
+[files]
+synth = "build/eco/sumas_irc/synth.v"
+def   = "build/eco/sumas_irc/final.def"
+gds   = "build/eco/sumas_irc/final.gds"
+
+# ----------------------------------------------------------------------------
+# ECO figures
+# ----------------------------------------------------------------------------
+# Bounds from the difference of the two synthesis netlists, derived in the
+# run record of the ECO
+[[goal]]
+figure = "cells_moved"
+max    = 0
