@@ -42,36 +42,13 @@ export FLOW_HOME PLATFORM_DIR
 SYNTHESIS_EFFORT  ?= medium
 SYNTHESIS_DERATE  ?= 1.10
 
-# $(1) level; the level's TOP, FILES, MACROS, BLACKBOXES and VIEWS come from
-# the Makefile.
-define synthesis_rule
-$(BUILD_DIR)/$(1)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $($(1)_FILES) $($(1)_VIEWS) | $(BUILD_DIR)
-	@mkdir -p $$(@D)
-	@echo "synthesis of $(1)"
-	@SYNTH_TOP=$($(1)_TOP) \
-	 SYNTH_OUT=$$(@D) \
-	 SYNTH_THREADS=$(TOOL_THREADS) \
-	 SYNTH_EFFORT=$(SYNTHESIS_EFFORT) \
-	 SYNTH_LATE_DERATE=$(SYNTHESIS_DERATE) \
-	 SYNTH_LIBS="$(KIT_SLOW_LIBS)" \
-	 SYNTH_MACRO_LIBS="$(foreach macro,$($(1)_MACROS),$(call KIT_MACRO_LIB,$(macro))) $($(1)_VIEWS)" \
-	 SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
-	 SYNTH_FILES="$($(1)_FILES)" \
-	 SYNTH_SDC=constraints/$(1).func.sdc \
-	 SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-	 $(SYNTHESIS_TOOL) tools/synth.tcl > $$(@D)/synth.log 2>&1 \
-	 || { tail -40 $$(@D)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $$(@D)/synth.log || true
-	@cat $$(@D)/synth_flavours.rpt
-endef
-
-# A level synthesized again from other sources, as an ECO's patched copy,
-# with the same script and settings. $(1) level, $(2) output folder, $(3)
-# sources, $(4) a prerequisite that stands for the sources being ready.
-define synthesis_copy_rule
+# $(1) level, $(2) output folder, $(3) sources, $(4) prerequisites that
+# stand for the sources; the level's TOP, MACROS, BLACKBOXES and VIEWS come
+# from the Makefile.
+define synthesis_rule_in
 $(2)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $(4) $($(1)_VIEWS) | $(BUILD_DIR)
 	@mkdir -p $$(@D)
-	@echo "synthesis of $(1) in $(2)"
+	@echo "synthesis of $(1)"
 	@SYNTH_TOP=$($(1)_TOP) \
 	 SYNTH_OUT=$$(@D) \
 	 SYNTH_THREADS=$(TOOL_THREADS) \
@@ -85,8 +62,16 @@ $(2)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $(4) $($(1)_VIEWS) | $(B
 	 SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	 $(SYNTHESIS_TOOL) tools/synth.tcl > $$(@D)/synth.log 2>&1 \
 	 || { tail -40 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/synth.log || true
 	@cat $$(@D)/synth_flavours.rpt
 endef
+
+# A level from its own sources
+synthesis_rule = $(call synthesis_rule_in,$(1),$(BUILD_DIR)/$(1),$($(1)_FILES),$($(1)_FILES))
+
+# A level synthesized again from other sources, as an ECO's patched copy,
+# with the same script and settings. $(4) stands for the sources being ready.
+synthesis_copy_rule = $(call synthesis_rule_in,$(1),$(2),$(3),$(4))
 
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist against the RTL
