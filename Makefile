@@ -26,6 +26,8 @@ irc_solver_FILES      := $(call design_files,$(irc_solver_DESIGN))
 irc_solver_MACROS     := fakeram_256x64 fakeram_256x128
 irc_solver_CLOCKS     := clk
 
+irc_slot_timer_DESIGN := designs/irc_slot_timer.json
+
 # A partition enters the top's synthesis by its slow timing view, so the
 # top is synthesized once both partitions are built.
 PARTITIONS            := irc_lane irc_solver
@@ -79,11 +81,11 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD_DIR)/%/synth.v
 # ----------------------------------------------------------------------------
 # Testbenches
 # ----------------------------------------------------------------------------
-# The top's bench and the lane's own bench, each named by its level's design
-# description, run in both simulators.
+# The top's bench and the benches of the lane and the slot timer, each named
+# by its design description, run in both simulators.
 bench_top        = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(1))
 
-BENCH_LEVELS     := sumas_irc irc_lane
+BENCH_LEVELS     := sumas_irc irc_lane irc_slot_timer
 BENCH_CELLS      := tb/models/ICGx1_ASAP7_75t_R.v
 BENCH_PERIOD_NS  := 1.0172
 BENCH_DIR        := $(BUILD_DIR)/bench

@@ -909,6 +909,51 @@ first_set         the first boundary after reset activates nothing, zeros until 
 The figures are held to the specification's limits: ``symbol_cycles`` at most
 27,648, ``latency_cycles`` at most 16 and ``join_lead_cycles`` at most 39,321.
 
+The slot timer has a testbench of its own, since a timer that kept its count
+through a core reset would raise a cutoff only after a full turn of its
+24-bit count (2^24 cycles, 17 ms), beyond the top-level runs. It drives the
+unit's ports at full width and compares every output in every cycle with a
+model of sections 7.3 and 7.4 and of the Sumas-IRC interface, sections 5, 9.7
+and 9.8. The solver's ``set_done`` and the ingress's flip are modelled as
+those sections state them. A strobe is seen at the outputs two cycles after
+its own cycle, through the strobe register and the output registers. Its runs
+are listed below.
+
+========  ========================================================================================
+Run       What it shows
+========  ========================================================================================
+cutoff    ``set_cutoff`` rises ``SLOT_PERIOD - CUTOFF_LEAD`` cycles after the strobe at the reset
+          values, at differences of 0 to 7, 9, 64, 1,000 and 2^20 + 3 and with the largest fields,
+          and 4 cycles after it where the lead exceeds the period. A change in mid-count or in
+          the cycle after the strobe applies from the next strobe, values present in the strobe's
+          own cycle are read at it, and a strobe before the cutoff restarts the count
+flip      a flip is made pending when ``set_done`` is high in the strobe's cycle and not when it
+          rises one cycle later, ``set_cutoff`` stays low while a flip is pending and rises after
+          the flip, and the set-incomplete pulse follows a slot whose cutoff was raised without a
+          set or while a flip was pending, but not a strobe before the cutoff
+symbols   ``SYMBOL_COUNT`` counts symbol strobes, restarts at 1 when both strobes share a cycle,
+          saturates at 65,535 and counts a symbol strobe in the first cycle after a reset
+reset     a strobe in the first cycle after a reset is the first boundary, a strobe during reset
+          is none, and resets of 1 to 3 cycles in mid-count, with the cutoff raised or with a flip
+          pending leave the timer idle until the next strobe, which sets no bit
+idle      after a reset in mid-count no cutoff rises for 2^24 + 64 cycles, and the longest count,
+          16,777,215 cycles, ends in its exact cycle
+settings  settings that change in the strobe's own cycle, from a difference of 2,000 to 2 and
+          from 0 to 1,000
+random    strobes, settings, handshakes and resets at random for 600,000 cycles
+========  ========================================================================================
+
+The runs settings and random fail on the RTL of Release 1.0. The unit
+registers the difference of the two settings one cycle before it compares
+that difference with 4, so when the settings change in the strobe's own
+cycle the count is loaded from the new values and its end flag from the old
+ones. A change from a difference of 2,000 to 2 then raises the cutoff
+2^24 + 2 cycles after the strobe instead of 4, and one from 0 to 1,000
+raises it after 4 cycles instead of 1,000. The interface
+does not state the outcome for a strobe in the two cycles before
+``set_cutoff`` would rise, so the testbench prints the set-incomplete pulse
+there without judging it. The RTL gives the pulse in both cycles.
+
 14.2 Other checks
 -----------------
 

@@ -114,3 +114,14 @@ reason = "request words held while the request toggle is outstanding and capture
 scheme = "qualified"
 from   = ["u_register_file.response_error", "u_register_file.response_data"]
 reason = "response words held until the next request and read on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The slot timer's running flag without its reset survives the top's bench,
+# since the stray cutoff comes only after a full turn of the 24-bit count.
+# The slot timer's own bench watches that turn in its idle run.
+[[fault]]
+patch   = "tests/cases/faults/slot_timer_running_reset.patch"
+command = "make bench-verilator-irc_slot_timer BENCH_RUNS_irc_slot_timer=idle"
+says    = "tb_irc_slot_timer idle: FAIL"
