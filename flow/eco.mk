@@ -66,9 +66,15 @@ $(ECO_BUILD)/eco.inputs: $(ECO_STAGE_INPUTS) flow-always
 	@sha256sum $(filter-out flow-always,$^) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# Touched paths are repaired where they miss these margins, in ps, at the
+# global routes; the hold margin is the released flow's.
+ECO_SETUP_MARGIN ?= 20
+ECO_HOLD_MARGIN  ?= 10
+
 $(ECO_BUILD)/final.odb: $(ECO_START)/final.odb $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/eco.inputs
 	env $(call flow_env,$(ECO_LEVEL)) BUILD_DIR=$(CURDIR)/$(ECO_BUILD) CORNERS="$(FLOW_TIMING_CORNERS)" \
 	    START_DB=$(CURDIR)/$(ECO_START)/final.odb ECO_NAME=$(ECO_NAME) ECO_CLOCK=clk \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_PATCH=$(CURDIR)/$(ECO_BUILD)/patch.tcl \
 	    $(ROUTER) -exit flow/common/run_eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
 	    || (tail -20 $(ECO_BUILD)/eco.log; exit 1)
@@ -98,3 +104,26 @@ $(ECO_FROZEN): $(ECO_BUILD)/eco_changes.rpt flow/common/eco_frozen.py
 .PHONY: eco eco-picture signoff-eco
 
 eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_FROZEN)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The viewer marks cells only in its window mode, which runs here without a
+# screen.
+$(ECO_BUILD)/eco.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/eco_changes.rpt flow/common/eco_picture.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LEFS="$(MACRO_LEFS_$(ECO_LEVEL))" PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ \
+	    PICTURE_DETAIL_PNG=$(CURDIR)/$(ECO_BUILD)/eco_detail.png ECO_CHANGES=$(CURDIR)/$(ECO_BUILD)/eco_changes.rpt \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -gui -no_init flow/common/eco_picture.tcl \
+	    > $(ECO_BUILD)/picture.log 2>&1 || (tail -20 $(ECO_BUILD)/picture.log; exit 1)
+	@test -s $(ECO_BUILD)/eco_detail.png || { echo "no detail picture"; exit 1; }
+
+$(ECO_BUILD)/eco_detail.png: $(ECO_BUILD)/eco.png ;
+
+doc/images/$(ECO_LEVEL)_eco_$(ECO_NAME).png: $(ECO_BUILD)/eco.png
+	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
+
+doc/images/$(ECO_LEVEL)_eco_$(ECO_NAME)_detail.png: $(ECO_BUILD)/eco_detail.png
+	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
+
+eco-picture: doc/images/$(ECO_LEVEL)_eco_$(ECO_NAME).png doc/images/$(ECO_LEVEL)_eco_$(ECO_NAME)_detail.png

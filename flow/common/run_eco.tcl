@@ -75,8 +75,11 @@ proc existing_net {reference} {
 }
 
 # A new flop is made as its scan twin at once.
+# Names keep the database's escapes of bus brackets, as the released
+# cells have them.
 proc eco_add_cell {name master_name} {
     set block [ord::get_db_block]
+    set name  [string map {[ \\[ ] \\]} $name]
     set twin  [scan_twin $master_name]
     if {$twin ne ""} {
         set master_name $twin
@@ -421,8 +424,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Legal places and global routes
 # ----------------------------------------------------------------------------
-# Start cells are locked while the router places the new ones, and get
-# their own status back after it.
+# Start cells are locked while the router places the new ones.
 set removed [dict create]
 foreach name $removed_cells {
     dict set removed $name 1
@@ -434,37 +436,6 @@ dict for {name status} $start_status {
 }
 set global_result [follow_edits]
 puts "eco: global routes $global_result"
-dict for {name status} $start_status {
-    if {![dict exists $removed $name]} {
-        [$block findInst $name] setPlacementStatus $status
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Detailed routes and repair of the touched paths
-# ----------------------------------------------------------------------------
-set detailed_result [follow_edits -detailed -route_args [list -output_drc $build_dir/eco_drc.rpt]]
-puts "eco: detailed routes $detailed_result"
-if {[dict get $detailed_result violations] > 0} {
-    router_finish_route
-}
-
-# ----------------------------------------------------------------------------
-# Start cells in place
-# ----------------------------------------------------------------------------
-set moved {}
-dict for {name place} $start_place {
-    if {[dict exists $removed $name]} {
-        continue
-    }
-    set inst [$block findInst $name]
-    if {[concat [$inst getLocation] [$inst getOrient]] ne $place} {
-        lappend moved $name
-    }
-}
-if {[llength $moved] > 0} {
-    error "eco: [llength $moved] start cells moved, first [lindex $moved 0]"
-}
 
 # ----------------------------------------------------------------------------
 # Touched paths
@@ -486,8 +457,7 @@ foreach line [split [read [open $::env(ECO_PATCH)]] \n] {
 proc touched_slack {corner kind} {
     set worst ""
     foreach group [list [list -through $::touched_pins] [list -to $::cut_pins]] {
-        set paths [find_timing_paths {*}$group -path_delay $kind -corner $corner -group_path_count 1]
-        foreach path $paths {
+        foreach path [find_timing_paths {*}$group -path_delay $kind -corner $corner -group_path_count 1] {
             set slack [get_property $path slack]
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
@@ -497,32 +467,78 @@ proc touched_slack {corner kind} {
     return $worst
 }
 
-set misses 0
-foreach corner $kit_corners {
-    set setup [touched_slack $corner max]
-    set hold  [touched_slack $corner min]
-    puts [format "eco: touched paths %-5s setup %7.1f ps  hold %6.1f ps" $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} {
-        incr misses
-    }
-}
-report_checks -through $touched_pins -path_delay max -group_path_count 5 -format full -digits 1 > $build_dir/eco_touched_setup.rpt
-report_checks -through $touched_pins -path_delay min -group_path_count 5 -format full -digits 1 > $build_dir/eco_touched_hold.rpt
-
-# Only the touched paths are repaired: every other cell is kept as it is.
-if {$misses > 0} {
-    set kept {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_cells [$inst getName]] < 0 && ![is_filler $inst]} {
-            lappend kept [$inst getName]
+# Returns the number of corners at which a touched path misses its margin.
+proc touched_misses {stage setup_margin hold_margin} {
+    set misses 0
+    foreach corner $::kit_corners {
+        set setup [touched_slack $corner max]
+        set hold  [touched_slack $corner min]
+        puts [format "eco: %s touched paths %-5s setup %7.1f ps  hold %6.1f ps" $stage $corner $setup $hold]
+        if {$setup < $setup_margin || $hold < $hold_margin} {
+            incr misses
         }
     }
-    set_dont_touch [get_cells $kept]
-    repair_timing -setup
-    repair_timing -hold -hold_margin 5
-    unset_dont_touch [get_cells $kept]
-    set repair_result [follow_edits -detailed -route_args [list -output_drc $build_dir/eco_drc.rpt]]
-    puts "eco: after repair $repair_result"
+    return $misses
+}
+
+# Only the touched paths are repaired, at the global routes: every other
+# cell is kept as it is, and the router places and routes what repair adds.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set repaired     0
+if {[touched_misses global_route $setup_margin $hold_margin] > 0} {
+    set kept [lmap cell [get_cells *] {
+        if {[lsearch -exact $new_cells [get_full_name $cell]] >= 0} continue else {set cell}
+    }]
+    set_dont_touch $kept
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_touch $kept
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_status [$inst getName]] && ![is_filler $inst]
+            && [lsearch -exact $new_cells [$inst getName]] < 0} {
+            lappend new_cells [$inst getName]
+            incr repaired
+        }
+    }
+    set global_result [follow_edits]
+    puts "eco: repair added $repaired cells; global routes $global_result"
+    if {[touched_misses repaired $setup_margin $hold_margin] > 0} {
+        error "eco: touched paths still miss after repair"
+    }
+}
+global_route -end_incremental
+
+dict for {name status} $start_status {
+    if {![dict exists $removed $name]} {
+        [$block findInst $name] setPlacementStatus $status
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Start cells in place
+# ----------------------------------------------------------------------------
+set moved {}
+dict for {name place} $start_place {
+    if {[dict exists $removed $name]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {[concat [$inst getLocation] [$inst getOrient]] ne $place} {
+        lappend moved $name
+    }
+}
+if {[llength $moved] > 0} {
+    error "eco: [llength $moved] start cells moved, first [lindex $moved 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routes
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+router_finish_route
+if {[check_wiring] > 0} {
+    error "eco: the wiring has opens or dead ends"
 }
 
 # ----------------------------------------------------------------------------
@@ -575,6 +591,7 @@ set report [open $build_dir/eco_changes.rpt w]
 puts $report "# ECO $eco_name on $::env(START_DB)"
 puts $report [format "%-24s %6d" "cells added" [llength $new_cells]]
 puts $report [format "%-24s %6d" "flops added" [llength $new_flops]]
+puts $report [format "%-24s %6d" "cells added by repair" $repaired]
 puts $report [format "%-24s %6d" "cells removed" [llength $removed_cells]]
 puts $report [format "%-24s %6d" "start cells moved" [llength $moved]]
 puts $report [format "%-24s %6d" "fillers removed" [llength $fillers_removed]]
@@ -598,4 +615,9 @@ close $report
 router_extract
 write_spef $build_dir/final.spef
 report_stage eco
+if {[touched_misses extracted 0 0] > 0} {
+    error "eco: a touched path misses on the extracted wires"
+}
+report_checks -through $touched_pins -path_delay max -group_path_count 5 -format full -digits 1 > $build_dir/eco_touched_setup.rpt
+report_checks -through $touched_pins -path_delay min -group_path_count 5 -format full -digits 1 > $build_dir/eco_touched_hold.rpt
 router_check_routes $build_dir/eco_final_drc.rpt
