@@ -174,15 +174,18 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
 
 # Whole runs, the two partitions side by side and the top once both have
-# finished, so that the top's levels check finds their reports complete; then
-# the project's own checks that the included makefiles list: scan shift,
-# four-state, flat timing and the targets that sign-off does not measure.
-# Every one runs, and any failure fails the target at the end. After a change
-# that moves the main figures, SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# finished, so that the top's levels check finds their reports complete;
+# then the ECO's run on its own layout of the top, and the project's own
+# checks that the included makefiles list: scan shift, four-state, flat
+# timing and the targets that sign-off does not measure, of the released
+# levels and of the ECO. Every one runs, and any failure fails the target at
+# the end. After a change that moves the main figures, SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
+ECO_INPUTS     := $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_FROZEN) $(ECO_SRC)/design.json
 
 # The top's committed views are compared with their builds.
-signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTED)
+signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTED) $(ECO_INPUTS)
 	@test -n "$(FLOW_CHECKS)" || { echo "no project checks are listed"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; \
@@ -196,11 +199,12 @@ signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTE
 	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
 	signoff run signoff/sumas_irc.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	for check in $(FLOW_CHECKS); do \
+	signoff run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	for check in $(FLOW_CHECKS) $(ECO_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
 	done; \
-	echo "signoff: $$failed of $(words $(LEVELS) $(FLOW_CHECKS)) runs and checks failed"; \
+	echo "signoff: $$failed of $(words $(LEVELS) $(ECO_SIGNOFF) $(FLOW_CHECKS) $(ECO_CHECKS)) runs and checks failed"; \
 	[ $$failed -eq 0 ]
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -209,7 +213,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) \
+CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) ci-design-eco \
             ci-place-irc_lane ci-equivalence-irc_lane \
             $(foreach level,$(LEVELS),ci-early-$(level)) \
             ci-floorplan-check
@@ -231,6 +235,10 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
 $(addprefix ci-design-,$(LEVELS)): ci-design-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD_DIR)/signoff/$*.design
+
+# The ECO's configuration judges the patched copy of the RTL and bench.
+ci-design-eco: $(ECO_SRC)/design.json
+	signoff run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(ECO_SIGNOFF).design
 
 ci-place-irc_lane: $(LANE_PLACED_NETLIST)
 

@@ -23,8 +23,22 @@ gds   = "build/eco/sumas_irc/final.gds"
 # ----------------------------------------------------------------------------
 # ECO figures
 # ----------------------------------------------------------------------------
-# Bounds from the difference of the two synthesis netlists, derived in the
-# run record of the ECO
+# Bounds from the difference of the two synthesis netlists (patch.rpt of
+# the ECO stage), derived in the ECO's run record: the new registers and
+# every gate behind a changed pin as if none were shared; every cell of the
+# layout behind a changed pin; the nets of both cones and two a new flop.
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 215
+
+[[goal]]
+figure = "cells_removed"
+max    = 175
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 724

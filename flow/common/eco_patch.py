@@ -321,6 +321,24 @@ def prove_equal(pairs, netlists, functions, work):
 # ----------------------------------------------------------------------------
 # Difference
 # ----------------------------------------------------------------------------
+def cone(netlist, nets):
+    """Gates and nets behind some nets, back to registers, macros and ports."""
+    gates = set()
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in netlist.driver:
+            continue
+        seen.add(net)
+        name, _ = netlist.driver[net]
+        if name == "port" or is_boundary(netlist.instances[name][0]):
+            continue
+        gates.add(name)
+        stack.extend(input_net for _, input_net in netlist.inputs[name])
+    return gates, seen
+
+
 def sinks(netlist):
     """Input pins of registers, clock gates and macros, and output ports."""
     found = {}
@@ -509,6 +527,13 @@ def main():
     # ------------------------------------------------------------------------
     # Report
     # ------------------------------------------------------------------------
+    # Bounds of the change: every gate behind a changed pin, in the patched
+    # netlist and in the layout, as if nothing were shared.
+    patched_gates, patched_nets = cone(patched, [net for _, _, net in cut_over])
+    layout_sinks = [layout.instances[name][1][pin] for name, pin, _ in cut_over
+                    if name in layout.instances and pin in layout.instances[name][1]]
+    layout_gates, layout_nets = cone(layout, layout_sinks)
+
     masters = Counter(function_of(master) for _, master in new_gates.values())
     reused = sum(1 for value in source.values() if value[0] == "existing")
     with open(arguments.report, "w") as handle:
@@ -523,6 +548,10 @@ def main():
         handle.write(f"released nets reused    {reused}\n")
         handle.write(f"matches refuted         {len(refuted)}\n")
         handle.write(f"new nets                {len(nets)}\n")
+        handle.write(f"patched cone gates      {len(patched_gates)}\n")
+        handle.write(f"patched cone nets       {len(patched_nets)}\n")
+        handle.write(f"layout cone cells       {len(layout_gates)}\n")
+        handle.write(f"layout cone nets        {len(layout_nets)}\n")
         handle.write("new gates by function   " + " ".join(f"{name}:{count}" for name, count in sorted(masters.items())) + "\n")
         for name in new_registers:
             handle.write(f"register                {name}\n")
