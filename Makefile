@@ -49,9 +49,9 @@ include tools/flat_timing.mk
 -include flow/flow.mk
 -include murphi/model.mk
 include scripts/targets/targets.mk
-include scripts/handoff/handoff.mk
 include eco/link_losses/eco.mk
 include flow/eco.mk
+include scripts/handoff/handoff.mk
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) bench bench-verilator bench-simulator \
         $(foreach level,$(BENCH_LEVELS),bench-verilator-$(level) bench-simulator-$(level)) \
@@ -203,6 +203,65 @@ signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTE
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Project checks on the ECO layout
+# ----------------------------------------------------------------------------
+# The released checks run again on the ECO's top with the released
+# partitions and PHY, each through its own rule with the ECO's files and an
+# output folder under the ECO's build folder.
+ECO_CHECKS_DIR     ?= $(ECO_DIR)/checks
+ECO_CHECK_NETLIST  ?= $(ECO_BUILD)/final.v
+ECO_CHECK_SPEF     ?= $(ECO_BUILD)/final.spef
+ECO_CHECK_LAYOUT   ?= $(ECO_BUILD)/final.def
+ECO_CHECK_NETLISTS  = $(ECO_CHECK_NETLIST) $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/final.v)
+ECO_CHECK_RTL       = $(ECO_SRC)/tb/tb_phy_pkg.sv $(ECO_SRC)/tb/frontend_phy_model.sv \
+                      $(call design_files,$(ECO_SRC)/design.json)
+ECO_CHECK_SIM       = SIM_CHECKS_DIR=$(ECO_CHECKS_DIR) SIM_NETLISTS_sumas_irc="$(ECO_CHECK_NETLISTS)"
+
+ECO_CHECKS := eco-scan_shift eco-fourstate eco-fourstate-final eco-flat_timing \
+              eco-targets-layout eco-targets-slvt eco-targets-ir
+
+.PHONY: eco-checks $(ECO_CHECKS)
+
+eco-checks: $(ECO_CHECK_NETLIST) $(ECO_CHECK_SPEF) $(ECO_CHECK_LAYOUT) $(ECO_SRC)/design.json
+	@failed=0; \
+	for check in $(ECO_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
+	done; \
+	echo "eco-checks: $$failed of $(words $(ECO_CHECKS)) checks failed"; \
+	[ $$failed -eq 0 ]
+
+# Chain lengths are traced from the ECO's netlist, which hosts the new
+# register's flops on one of the top's own chains.
+eco-scan_shift:
+	@$(MAKE) --no-print-directory scan_shift-sumas_irc $(ECO_CHECK_SIM)
+
+eco-fourstate:
+	@test -f $(ECO_SRC)/design.json || { echo "fourstate eco: FAIL (no $(ECO_SRC)/design.json)"; exit 1; }
+	@$(MAKE) --no-print-directory fourstate-sumas_irc $(ECO_CHECK_SIM) \
+	    FOURSTATE_FILES_sumas_irc="$(ECO_CHECK_RTL)"
+
+eco-fourstate-final:
+	@$(MAKE) --no-print-directory fourstate-final-sumas_irc $(ECO_CHECK_SIM)
+
+eco-flat_timing:
+	@$(MAKE) --no-print-directory flat_timing FLAT_TIMING_DIR=$(ECO_DIR)/flat_timing \
+	    FLAT_NETLIST_sumas_irc=$(ECO_CHECK_NETLIST) FLAT_SPEF_sumas_irc=$(ECO_CHECK_SPEF)
+
+# The floorplan check reads the ECO's synthesis for its clock gate count.
+eco-targets-layout:
+	@$(MAKE) --no-print-directory targets-layout-sumas_irc TARGETS_BUILD=$(ECO_DIR) TARGETS_LOGS=$(ECO_DIR)/targets
+
+eco-targets-slvt:
+	@$(MAKE) --no-print-directory targets-slvt TARGETS_LAYOUTS=sumas_irc=$(ECO_CHECK_LAYOUT)
+
+# The drop shares need the ECO's own whole sign-off run beside the
+# partitions' runs, so this fails until that run has been made.
+eco-targets-ir:
+	@$(MAKE) --no-print-directory targets-ir TARGETS_LAYOUTS=sumas_irc=$(ECO_CHECK_LAYOUT) \
+	    TARGETS_RUNS=sumas_irc=$(BUILD_DIR)/signoff/$(ECO_SIGNOFF)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -449,3 +449,144 @@ open:
 * The model is compared with flat timing in both modes, but the resets are
   left out of that comparison, and ``scan_en``, which both modes hold
   constant, has no path in it (section 8).
+
+12 Release 1.1
+==============
+
+Release 1.1 adds the register ``LINK_LOSSES`` to the top as a functional ECO
+on the Release 1.0 layout. The lanes, the solver and the PHY are those of
+Release 1.0, and the outline, pins, bumps and supplies of sections 2 and 3
+do not change. ``make handoff`` writes the Release 1.1 hand-off into
+``build/handoff_1.1/`` beside Release 1.0's in ``build/handoff/``, with the
+same file names (section 10.1), and ``make handoff-1.0`` or
+``make handoff-1.1`` writes one of them.
+
+The figures of this section come from one build folder that held the
+Release 1.0 layouts of all three levels, whose earlier hand-off manifest
+names commit 81e2ff8 with local changes. In it ``make eco`` laid out the
+ECO on the released top, ``make eco-checks`` ran the project's checks on the
+ECO's layout, and ``make handoff`` wrote both hand-offs, Release 1.0's again
+from the unchanged layouts. No level was laid out again. The Release 1.0
+hand-off written in that run has the same SHA-256 for every file as the one
+written before it.
+
+On the ECO's layout the scan shift simulation through all 24 chains, the
+four-state simulation of the patched RTL and of the ECO's netlist, flat
+timing in both modes and the top's floorplan and SLVT targets passed. The
+IR-drop shares were not measured, since they need whole sign-off runs, and
+none was made in that build folder, neither of Release 1.0 nor of the ECO.
+
+12.1 Register map
+-----------------
+
+The register that Release 1.1 adds is listed below. Its outcomes where a
+fall of ``link_up`` meets a read, a reset or saturation are given in the
+Sumas-IRC interface, section 9.9.
+
+=======  ===============  ======  =====  =============================================
+Address  Name             Access  Reset  Meaning
+=======  ===============  ======  =====  =============================================
+0x08     ``LINK_LOSSES``  RO      0      falls of ``link_up`` since the last core
+                                         reset, [15:0], saturating at 65,535
+=======  ===============  ======  =====  =============================================
+
+Release 1.0 has no register at 0x08, so it answers a read or a write of
+that address with operation 3 and data 0. Release 1.1 answers a read with
+operation 2 and the count, and a write with operation 3 and no effect, as
+for the other read-only registers. The other registers and the ring's frames
+and response time are unchanged.
+
+12.2 Scan chains
+----------------
+
+The ECO's 17 new flops, the 16 bits of ``LINK_LOSSES`` and the previous
+cycle's capture of ``link_up``, are placed on chain 22, one of the top's core
+chains, between two flops of the slot timer. The chain lengths traced
+through the flat netlists of the two hand-offs are listed below.
+
+=========  ==============  ==============  ============================
+Chains     Release 1.0     Release 1.1     Inverted (ending on a QN)
+=========  ==============  ==============  ============================
+0 to 21    see section 7   see section 7   see section 7
+22         684             701             in Release 1.1 only
+23         161             161             in both
+All        15,177          15,194
+=========  ==============  ==============  ============================
+
+Chain 22 now holds an odd number of flops, so its output is inverted
+against its input, which it was not in Release 1.0. The tester's patterns
+for that chain must follow the Release 1.1 chain report. The longest chain is still 1,731 flops, so a load
+still takes 1,731 shift cycles.
+
+12.3 Timing model
+-----------------
+
+The top's Liberty models of the two releases have the same arcs, and none
+was added or removed. The largest change of any table value of any arc in
+each port group, at the earlier model's table points, is listed below for
+SS and FF. It was measured by ``make handoff-difference``.
+
+==============  ===========  ===========  =================================================
+Group           SS (ps)      FF (ps)      Arc of the SS change
+==============  ===========  ===========  =================================================
+estimates in    0.01         0.01         ``est_data[102]`` hold at ``clk``
+estimates out   0.01         0.01         ``est_ready`` from ``clk``
+layers in       0.36         0.22         ``layer_ready`` hold at ``clk``
+layers out      0.34         0.45         ``layer_first`` from ``clk``
+strobes         7.80         3.83         ``symbol_strobe`` setup at ``clk``
+ring in         0.02         0.01         ``ring_in_data[0]`` hold at ``ring_clk``
+ring out        0.02         0.01         ``ring_out_data[0]`` from ``ring_clk``
+scan enable     57.96        24.91        ``scan_en`` setup at ``ring_clk``
+scan in         0.53         0.38         ``scan_in[22]`` hold at ``clk``
+scan out        28.19        13.22        ``scan_out[21]`` from ``clk``
+resets          0.67         0.44         ``rst_n`` setup at ``clk``
+clocks          31.68        0.58         minimum period of ``clk``
+==============  ===========  ===========  =================================================
+
+The minimum period of ``clk`` at SS grows from 906.5 ps to 938.2 ps, which
+is still within the 1,017.2 ps period. The insertion delays of section 5.1
+move by less than 1 ps, at most 0.91 ps for the earliest arrival of ``clk``
+at SS. The model check of section 8 passes
+in both modes on the Release 1.1 hand-off, with all 12 sessions passing and
+the model within 1.9 ps of flat timing everywhere, as in Release 1.0, against
+a tolerance of 5 ps.
+
+The budgets of the hand-off constraints are unchanged, but the reference
+registers nearest the mean clock arrival have moved on the ECO's layout.
+Release 1.1 names ``u_collector.entries[3].word[144]$_DFF_P_/CLK`` on
+``clk`` and ``u_ring_node.request_data[19]$_DFFE_PP_/CLK`` on ``ring_clk``,
+where Release 1.0 names ``u_collector.entries[0].word[149]$_DFF_P_/CLK``
+and ``u_ring_node.request_data[23]$_DFFE_PP_/CLK``.
+
+12.4 Hand-off files
+-------------------
+
+The two manifests list the same 37 files. The files whose SHA-256 differs
+between them are listed below with their sizes.
+
+=========================================  ===============  ===============
+File                                       1.0 (bytes)      1.1 (bytes)
+=========================================  ===============  ===============
+``gds/sumas_irc.gds``                      150,925,850      151,190,188
+``lef/sumas_irc.lef``                      61,551           61,555
+``lib/sumas_irc_slow.lib``                 780,736          780,677
+``lib/sumas_irc_typical.lib``              772,302          772,346
+``lib/sumas_irc_fast.lib``                 790,503          790,609
+``netlist/sumas_irc.v``                    27,252,106       27,260,741
+``netlist/sumas_irc_flat.v``               62,753,321       62,761,956
+``spef/sumas_irc.spef``                    7,342,940        7,470,867
+``sdc/sumas_irc.func.sdc``                 7,451            7,455
+``sdc/sumas_irc.shift.sdc``                6,434            6,438
+``reports/flat_timing/func.slow.log``      37,746           37,806
+``reports/flat_timing/func.fast.log``      36,056           36,111
+``reports/flat_timing/shift.slow.log``     35,122           35,179
+``reports/flat_timing/shift.fast.log``     35,641           35,696
+``reports/model_check.log``                7,248            7,248
+``reports/scan_chains.rpt``                959              959
+=========================================  ===============  ===============
+
+The top's LEF differs only in its header, which names the layout that it was
+written from, and the constraints differ in that header and in the reference
+registers of section 12.3. The other 21 files are identical in both
+releases: the LEF, Liberty, netlist and SPEF of both partitions, the
+partitions' constraints, and the PHY's LEF, Liberty and stub.

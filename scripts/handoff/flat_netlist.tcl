@@ -3,9 +3,10 @@
 # Top netlist with the partitions' netlists inlined
 # ============================================================================
 
-# The hierarchy is flattened by linking the three final netlists without
-# -hier, which makes one block whose instance names keep the partition
-# instance as a prefix (u_lane_0/...). The SRAMs and the PHY stay cells.
+# The hierarchy is flattened by linking the three final netlists, the
+# partitions' first, without -hier, which makes one block whose instance
+# names keep the partition instance as a prefix (u_lane_0/...). The SRAMs
+# and the PHY stay cells.
 source $::env(FLOW_DIR)/common/kit.tcl
 
 read_lef $kit_tech_lef
@@ -20,8 +21,8 @@ foreach lib [concat $kit_libs \
     read_liberty $lib
 }
 
-foreach level {irc_lane irc_solver sumas_irc} {
-    read_verilog $::env(BUILD_ROOT)/$level/final.v
+foreach netlist $::env(HANDOFF_NETLISTS) {
+    read_verilog $netlist
 }
 link_design sumas_irc
 

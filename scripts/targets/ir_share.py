@@ -117,7 +117,23 @@ def main():
     parser.add_argument("--reports", default="build/signoff",
                         help="folder with LEVEL/report.json of each level's whole sign-off run")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=PATH",
+                        help="read this DEF for the level instead of its final layout in the build folder")
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="take the level's sign-off run from this folder instead of REPORTS/LEVEL")
     arguments = parser.parse_args()
+
+    def pairs(option, entries):
+        chosen = {}
+        for entry in entries:
+            level, _, path = entry.partition("=")
+            if level not in layout.LEVELS or not path:
+                parser.error(f"{option} {entry}: give LEVEL=PATH with LEVEL one of {', '.join(layout.LEVELS)}")
+            chosen[level] = path
+        return chosen
+
+    layouts = pairs("--layout", arguments.layout)
+    folders = pairs("--report", arguments.report)
 
     passed = 0
     failed = 0
@@ -142,7 +158,7 @@ def main():
     runs = {}
     for level in layout.LEVELS:
         try:
-            runs[level] = Run(level, pathlib.Path(arguments.reports) / level)
+            runs[level] = Run(level, folders.get(level) or pathlib.Path(arguments.reports) / level)
             verdict(True, f"report/{level}", f"{runs[level].path}, verdict {runs[level].report.get('verdict')}")
         except Missing as error:
             verdict(False, f"report/{level}", str(error))
@@ -154,7 +170,7 @@ def main():
 
     # Partition copies at the top
     try:
-        top_layout = layout.find_layout(arguments.build, layout.TOP)
+        top_layout = layouts.get(layout.TOP) or layout.find_layout(arguments.build, layout.TOP)
         _, _, top_macros = layout.census(top_layout)
     except (layout.LayoutError, OSError, ValueError) as error:
         top_macros = {}

@@ -10,9 +10,15 @@ TARGETS_REPORTS  ?= $(BUILD_DIR)/signoff
 TARGETS_LOGS     ?= $(BUILD_DIR)/targets
 TARGETS_LEVELS   := irc_lane irc_solver sumas_irc
 
-TARGETS_SLVT     = $(TARGETS_PYTHON) $(TARGETS_DIR)/slvt_share.py --build $(TARGETS_BUILD)
+# A level's layout or sign-off run from elsewhere, as LEVEL=PATH words
+TARGETS_LAYOUTS  ?=
+TARGETS_RUNS     ?=
+
+TARGETS_SLVT     = $(TARGETS_PYTHON) $(TARGETS_DIR)/slvt_share.py --build $(TARGETS_BUILD) \
+                   $(addprefix --layout ,$(TARGETS_LAYOUTS))
 TARGETS_IR       = $(TARGETS_PYTHON) $(TARGETS_DIR)/ir_share.py --build $(TARGETS_BUILD) \
-                   --reports $(TARGETS_REPORTS)
+                   --reports $(TARGETS_REPORTS) $(addprefix --layout ,$(TARGETS_LAYOUTS)) \
+                   $(addprefix --report ,$(TARGETS_RUNS))
 
 .PHONY: targets targets-slvt targets-ir targets-layout $(addprefix targets-layout-,$(TARGETS_LEVELS))
 

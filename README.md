@@ -77,7 +77,8 @@ core grid.
 | `make model` | the two protocol models (Rumur, outside CI) |
 | `make signoff` | the whole sign-off runs, the partitions side by side and then the top, then the project's own checks below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `make fourstate`, `make scan_shift`, `make flat_timing`, `make targets` | the project's own four-state, scan shift, flat timing and target checks, on the final netlists and layouts |
-| `make handoff` | the hand-off views in `build/handoff/` from the final layouts of every level: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest |
+| `make handoff` | the hand-off views of Release 1.0 in `build/handoff/` from the final layouts of every level, and of Release 1.1 in `build/handoff_1.1/` from the ECO's top with the same partitions and PHY: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; `make handoff-1.0` and `make handoff-1.1` write one of them, `make handoff-difference` compares the two top models |
+| `make eco`, `make eco-checks` | the LINK_LOSSES ECO on the released top's layout in `build/eco/`; the project's scan shift, four-state, flat timing and target checks on the ECO's top with the released partitions and PHY |
 | `make handoff-views` | writes the top's LEF, Liberty and SDC again into `views/sumas_irc/`, which sign-off compares with the build; needed after every new layout |
 
 `build/` is a local folder (a link to a cache folder on the development
