@@ -374,8 +374,10 @@ as zero and ignore writes. Bits above the named field of every other
 register read as zero. The slot timer reads ``SLOT_PERIOD`` and
 ``CUTOFF_LEAD`` at each ``slot_strobe``, so a write applies from the next
 slot. The solver reads
-``SCHUR_FLOOR`` at the start of each message's apply. A read returns the
-value in the core cycle in which the request crosses into the core.
+``SCHUR_FLOOR`` at the start of each message's apply. A request crosses into
+the core in the cycle in which the core sees its request toggle change, and
+the core serves it in the next cycle. A read returns the register values of
+the cycle in which it is served (stated to the cycle since Release 1.1).
 
 8.2 Status bits
 ---------------
@@ -411,7 +413,7 @@ Bits      Field
 [9:4]     bundle valid flags
 [12]      active bank
 [13]      a weight set is active
-[14]      ``link_up``
+[14]      ``link_up`` as the core captures it (section 9.9)
 [15]      the solver is busy
 [16]      a bank flip is pending
 ========  ============================================
@@ -553,7 +555,8 @@ after it when that difference is below 4. A ``slot_strobe`` and a
 -----------------------------
 
 A core reset reaches the top's units four ``clk`` edges after ``rst_n`` falls
-at the pin, two in the synchronizer and two in the reset tree. ``est_ready``,
+at the pin, two in the synchronizer and two in the reset tree, and it ends
+for them four edges after ``rst_n`` rises. ``est_ready``,
 ``layer_valid`` and ``rx_credit`` are low from the next cycle until the reset
 ends. In the first cycle after the core reset ends, ``est_ready`` and
 ``layer_valid`` are still low, and a beat offered then is held by its source
@@ -578,8 +581,8 @@ Case                                                             Outcome
 a fall within a symbol                                           counted once, and the link loss of section 9.6
                                                                  follows
 a fall between symbols                                           counted once, and ``STATUS`` bit 8 is not set
-a read that crosses into the core in the cycle of a fall         returns the count without that fall, and the
-                                                                 next read includes it
+a read served in the cycle of a fall                             returns the count without that fall, and a
+                                                                 read served one cycle later includes it
 a fall at 65,535                                                 not counted, and the count stays at 65,535
 a fall while the core is in reset                                not counted, and the count reads 0 after reset
 a fall in the first cycle after a core reset ends                counted, so a later read returns 1

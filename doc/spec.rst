@@ -904,6 +904,12 @@ ring_reset        a ring reset alone in mid-frame, a crossed write applied, an a
                   replayed
 first_set         the first boundary after reset activates nothing, zeros until the first set, a strobe
                   without a complete set, and register accesses against status updates
+link_losses       ``LINK_LOSSES`` after falls between symbols (``STATUS`` bit 8 clear) and in mid-symbol
+                  (bit 8 set), refused writes, a ring reset alone in mid-symbol with a read in its first
+                  cycle after, a read served in the cycle of a fall, saturation at 65,535, a core reset
+                  alone in mid-symbol with a fall during it, falls in the last cycle of a core reset and
+                  in the first two after it, a read in the first cycle after it, and a link low across
+                  its end (added in Release 1.1)
 ================  ========================================================================================
 
 The figures are held to the specification's limits: ``symbol_cycles`` at most

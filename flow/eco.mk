@@ -105,6 +105,10 @@ $(ECO_FROZEN): $(ECO_BUILD)/eco_changes.rpt flow/common/eco_frozen.py
 
 eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_FROZEN)
 
+# The ECO's sign-off alone; its levels check needs the partitions' own runs.
+signoff-eco: eco
+	signoff run signoff/$(ECO_SIGNOFF).toml -j $(THREADS)
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
