@@ -24,7 +24,10 @@ a review of the lane floorplan changed at RTL freeze, by a reviewer who had
 no part in the change. P1 to P5 come from a review of the PHY's supply pins
 and the top's grid over the PHY, changed after RTL freeze, by a reviewer who
 had no part in the change. U1 and U2 are surviving mutants that no port can
-show in any mode, with the argument. The table gives
+show in any mode, with the argument. Q1 to Q4 come from a review of Release
+1.0. Q5 to Q7 were found by the testbenches written for Release 1.1 from the
+specification and the interface, the slot timer's own bench and the run
+link_losses. The table gives
 each failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -155,6 +158,26 @@ U2     a mutant that keeps the weight engine's clock     minor     none in the d
        every bench run                                             at 0, and the registers with an enable or a
                                                                    reset keep their values, so no port shows it;
                                                                    in scan shift the gate is open anyway
+Q1     the top's surviving control mutant, the slot      minor     a testbench of the slot timer alone, at full     sign-off's fault check, which
+       timer's running flag without its reset, shows               width, whose idle run watches a whole turn of    plants the mutant and sees the
+       only after 2^24 cycles, beyond the top's bench              the count after a reset in mid-count             idle run fail, run H
+Q2     the specification's other checks still gave run   minor     they give run G's                                this table and the specification
+       F's results as current
+Q3     the check of the top's timing model against flat  minor     it covers both modes at SS and FF; scan_en,      make handoff, both releases, run H
+       timing covered the functional mode only                     held by case analysis in both, stays untimed
+Q4     a closing note said that the partitions'          minor     the integration datasheet lists what each        integration datasheet, section
+       abstracts carry no supply pins, while the lane's            abstract holds, read from the built files        10.2
+       has VDD and VSS on M6
+Q5     settings that change one cycle before the slot    serious   none in Release 1.1, whose RTL of the slot       slot timer bench, runs settings
+       timer takes a strobe load its count from the new            timer is the released one; listed as a miss      and random, which fail;
+       values and its end flag from the old ones, so a                                                              signoff/pending
+       cutoff can come 2^24 cycles late
+Q6     the interface's cycle in which a request crosses  minor     the interface names the cycle that takes a       bench run link_losses, which
+       into the core was one cycle apart between the               request and the cycle that serves it             checks both statements
+       register map and the reset outcomes
+Q7     the released bench's ring access in the first     minor     none in the released bench, which is frozen;     bench run link_losses
+       cycle after a core reset crosses tens of cycles             the ECO's run adds a read served in the first
+       after the reset ends                                        cycle after a core reset
 =====  ================================================  ========  ===============================================  ==================================
 
 2 Open items
@@ -166,4 +189,6 @@ whole sign-off of run G. The bench cases named for N1, N2, N4 and N5 run in
 every sign-off run and in continuous integration. Finding P1 leaves one assumption open: the top
 meets the PHY rail's 2% only for a PHY whose own grid joins the pads of a
 rail, which its abstract states and its owner must hold (specification,
-section 12).
+section 12). Finding Q5 stays open: the
+slot timer of both releases loads its count and its end flag from different
+settings when they change one cycle before it takes a strobe.

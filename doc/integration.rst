@@ -461,20 +461,17 @@ do not change. ``make handoff`` writes the Release 1.1 hand-off into
 same file names (section 10.1), and ``make handoff-1.0`` or
 ``make handoff-1.1`` writes one of them.
 
-The figures of this section come from one build folder that held the
-Release 1.0 layouts of all three levels, whose earlier hand-off manifest
-names commit 81e2ff8 with local changes. In it ``make eco`` laid out the
-ECO on the released top, ``make eco-checks`` ran the project's checks on the
-ECO's layout, and ``make handoff`` wrote both hand-offs, Release 1.0's again
-from the unchanged layouts. No level was laid out again. The Release 1.0
-hand-off written in that run has the same SHA-256 for every file as the one
-written before it.
+The figures of this section come from run H: one ``make signoff`` in a
+clean checkout of commit fcae67a with an empty build folder, which rebuilt
+the Release 1.0 layouts and the ECO, followed by ``make handoff`` and
+``make handoff-difference`` in the same build folder. Release 1.0's
+hand-off from that build has the same files as run G's, the GDS aside,
+whose header holds the date of writing.
 
 On the ECO's layout the scan shift simulation through all 24 chains, the
 four-state simulation of the patched RTL and of the ECO's netlist, flat
-timing in both modes and the top's floorplan and SLVT targets passed. The
-IR-drop shares were not measured, since they need whole sign-off runs, and
-none was made in that build folder, neither of Release 1.0 nor of the ECO.
+timing in both modes, the top's floorplan and SLVT targets and the IR-drop
+shares passed, and sign-off's whole run of the ECO gave SIGNOFF PASS.
 
 12.1 Register map
 -----------------
@@ -529,7 +526,7 @@ SS and FF. It was measured by ``make handoff-difference``.
 ==============  ===========  ===========  =================================================
 Group           SS (ps)      FF (ps)      Arc of the SS change
 ==============  ===========  ===========  =================================================
-estimates in    0.01         0.01         ``est_data[102]`` hold at ``clk``
+estimates in    0.01         0.01         ``est_data[0]`` hold at ``clk``
 estimates out   0.01         0.01         ``est_ready`` from ``clk``
 layers in       0.36         0.22         ``layer_ready`` hold at ``clk``
 layers out      0.34         0.45         ``layer_first`` from ``clk``

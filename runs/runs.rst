@@ -38,6 +38,13 @@ F      2026-12-22  top        sign-off      +47.2     0         +12.6      0    
 G      2026-12-23  lane       sign-off      +36.6     0         +11.6      0         0      4,700         2026-12-23_clean_build_signoff.rst
 G      2026-12-23  solver     sign-off      +17.5     0         +10.0      0         0      19,198        2026-12-23_clean_build_signoff.rst
 G      2026-12-23  top        sign-off      +108.2    0         +12.9      0         0      64,966        2026-12-23_clean_build_signoff.rst
+ECO1   2026-12-23  top ECO    sign-off      +99.5     0         +8.3       0         0      64,966        2026-12-23_eco_link_losses.rst
+ECO2   2026-12-23  top ECO    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-23_eco_link_losses.rst
+ECO3   2026-12-23  top ECO    routed        +114.8    0         +19.4      0         0                    2026-12-23_eco_link_losses.rst
+H      2026-12-23  lane       sign-off      +36.6     0         +11.6      0         0      4,700         2026-12-23_release_1_1.rst
+H      2026-12-23  solver     sign-off      +17.5     0         +10.0      0         0      19,198        2026-12-23_release_1_1.rst
+H      2026-12-23  top        sign-off      +108.2    0         +12.9      0         0      64,966        2026-12-23_release_1_1.rst
+H      2026-12-23  top ECO    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-23_release_1_1.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -55,6 +62,11 @@ the DRC count is the router's. Run F gives sign-off's own figures: its
 slacks over every mode and corner, the DRC deck's markers beyond those of
 stock blocks, and the die area. Run G is the sign-off of every level from
 one clean build, with the PHY's new supply pins and the balanced clock.
+Runs ECO1 to ECO3 are the LINK_LOSSES ECO on the Release 1.0 top: ECO1 and
+ECO2 are sign-off's runs of the ECO's configuration in a working build
+(ECO1 failed, see its record), and ECO3 is the ECO stage's own extracted
+report of a trial with forced repair margins, whose layout was not used. Run H is the
+sign-off of Release 1.0 and of the ECO from one clean build.
 
 2 Verification runs
 ===================

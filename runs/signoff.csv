@@ -42,3 +42,19 @@ sumas_irc,setup_slack_ns,0.108241
 sumas_irc,synth_cells,5498
 sumas_irc,timed_endpoints,10406
 sumas_irc,wire_length_um,105872
+sumas_irc_link_losses,bench_join_lead_cycles,39321
+sumas_irc_link_losses,bench_latency_cycles,13
+sumas_irc_link_losses,bench_symbol_cycles,27648
+sumas_irc_link_losses,cell_area_um2,1436.22
+sumas_irc_link_losses,core_area_um2,64966.1
+sumas_irc_link_losses,die_area_um2,64966.1
+sumas_irc_link_losses,excepted_endpoints,320
+sumas_irc_link_losses,exceptions,14
+sumas_irc_link_losses,hold_slack_ns,0.011228
+sumas_irc_link_losses,max_delays_ns,1
+sumas_irc_link_losses,period_ns,1.0172
+sumas_irc_link_losses,power_mw,171.367
+sumas_irc_link_losses,setup_slack_ns,0.09968
+sumas_irc_link_losses,synth_cells,5577
+sumas_irc_link_losses,timed_endpoints,10474
+sumas_irc_link_losses,wire_length_um,107421

@@ -8,6 +8,39 @@ is implemented in the ASAP7 kit at 983.04 MHz as a top level with four
 combining lane partitions, one solver partition, 13 SRAMs and the front-end
 die-to-die PHY hard macro.
 
+**Release 1.1**, with the figures of run H, built at commit fcae67a, adds
+the register `LINK_LOSSES` (0x08), the number of link losses since the last
+core reset, as a functional ECO on the Release 1.0 layout of the top. The
+lanes, the solver and the PHY are those of 1.0. Run H is one `make signoff`
+from a clean checkout with an empty build folder: it rebuilt Release 1.0,
+signed off its three levels and then the ECO, and gave SIGNOFF PASS for the
+lane, the solver, the 1.0 top and the ECO, with the project's checks passing
+on both tops (0 of 15 runs and checks failed). The release runs on the
+same build (`--release`) give SIGNOFF PASS for all four configurations,
+the ECO's included. The ECO added
+169 cells and removed 79, moved no start cell and rerouted 471 nets, within
+bounds of 215, 175, 0 and 724 derived from the synthesized difference. The
+ECO's top has setup +99.7 ps and hold +11.2 ps (1.0: +108.2 and +12.9 ps)
+and the IR drops of 1.0. `make handoff` builds the 1.1 hand-off beside 1.0's,
+and the integration datasheet gives what changed for chip integration
+(section 12).
+
+Closed in 1.1: the top's surviving control mutant now has a test that
+catches it, the slot timer's own testbench, and sign-off plants the mutant
+and sees that bench fail (the control score stays 19/20, since sign-off
+mutates only the flattened top); the specification states run G's checks;
+the model check covers scan shift too; the integration datasheet lists what
+each abstract holds. Open in 1.1: the slot timer loads its count and its end
+flag from different settings when they change one cycle before it takes a
+strobe, a fault of the released RTL that its own testbench found (review
+finding Q5, listed in `signoff/pending`, not fixed since the RTL is frozen);
+`scan_en` is held in both modes and not timed by the model check; the 1.1
+top's LEF, Liberty and SDC are built but not committed under `views/`. The
+records are `runs/2026-12-23_eco_link_losses.rst` and
+`runs/2026-12-23_release_1_1.rst`.
+
+![Top level after the ECO, new cells marked](doc/images/sumas_irc_eco_link_losses.png)
+
 **Release 1.0**, with the figures of run G, built at commit afea096. Every
 level is signed off: the whole sign-off runs of the lane, the solver and the
 top from one clean build (run G) give SIGNOFF PASS, and so do the release runs
@@ -27,8 +60,6 @@ joins the pads of each rail, which its owner must hold (specification, section
 12); one control mutant of the top (a 17 ms timer case) survives, within the
 bar; the solver's setup margin is 17.5 ps, set by the depth of its
 multipliers. The records are in `runs/`.
-
-![Top level after routing](doc/images/sumas_irc_routed.png)
 
 ## Targets and results
 
@@ -73,9 +104,9 @@ core grid.
 | `make gds-LEVEL`, `make views` | one level through clock tree, routing, fill and GDS; the partitions' LEF and Liberty views, one corner a session |
 | `make synth` | synthesizes every level into `build/`; the top's synthesis reads the partitions' slow views, so it lays out the partitions first |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make bench` | the top's ten bench runs and the lane's five in both simulators |
+| `make bench` | the top's ten bench runs, the lane's five and the slot timer's seven in both simulators; the slot timer's runs settings and random fail on the released RTL (`signoff/pending`), so the target fails |
 | `make model` | the two protocol models (Rumur, outside CI) |
-| `make signoff` | the whole sign-off runs, the partitions side by side and then the top, then the project's own checks below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
+| `make signoff` | the whole sign-off runs, the partitions side by side, then the top, then the ECO on the top (`signoff/sumas_irc_link_losses.toml`), then the project's own checks below on both tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `make fourstate`, `make scan_shift`, `make flat_timing`, `make targets` | the project's own four-state, scan shift, flat timing and target checks, on the final netlists and layouts |
 | `make handoff` | the hand-off views of Release 1.0 in `build/handoff/` from the final layouts of every level, and of Release 1.1 in `build/handoff_1.1/` from the ECO's top with the same partitions and PHY: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; `make handoff-1.0` and `make handoff-1.1` write one of them, `make handoff-difference` compares the two top models |
 | `make eco`, `make eco-checks` | the LINK_LOSSES ECO on the released top's layout in `build/eco/`; the project's scan shift, four-state, flat timing and target checks on the ECO's top with the released partitions and PHY |
