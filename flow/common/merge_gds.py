@@ -3,7 +3,10 @@
 # Final DEF streamed to GDS with the cells' layouts
 # ============================================================================
 
+import os
 import re
+import struct
+import time
 
 import pya
 
@@ -76,5 +79,35 @@ for index in layout.layer_indexes():
         drawn = layout.layer(info.layer, 0)
         top_cell.shapes(drawn).insert(top_cell.shapes(index))
 
-layout.write(out)
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+# KLayout dates the GDS with the current time, or with zeros, which are no
+# valid date. The file is written with zeros, and the library and every cell
+# are then dated SOURCE_DATE_EPOCH (1970-01-01 00:00:00 UTC unless set), so
+# that a rebuilt GDS matches byte for byte. The output is renamed into place
+# only when complete.
+epoch = int(os.environ.get("SOURCE_DATE_EPOCH", "0"))
+date  = struct.pack(">12h", *(time.gmtime(epoch)[:6] * 2))
+
+partial = out + ".partial"
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(partial, options)
+
+# BGNLIB and BGNSTR records
+with open(partial, "r+b") as stream:
+    data = stream.read()
+    position = 0
+    while data[position + 2] != 0x04:
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4:
+            raise RuntimeError("merge_gds: bad record at byte %d of %s" % (position, partial))
+        if data[position + 2] in (0x01, 0x05):
+            stream.seek(position + 4)
+            stream.write(date)
+        position += length
+os.replace(partial, out)
+
 print("merge_gds: wrote %s with %d cells" % (out, layout.cells()))
