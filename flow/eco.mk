@@ -1,133 +1,180 @@
 # ============================================================================
 # eco.mk
-# Functional ECO of the top on its released layout
+# Functional ECOs of the top on its released layouts
 # ============================================================================
 
-# The change itself (its name, patches and sign-off configuration) is set
-# in its own folder under eco/; this file is the stage that any such change
-# runs through. The released RTL, scripts and database stay as they are.
+# Each change (its name, release, patches, sign-off configuration and the
+# change it follows) is set in its own folder under eco/, and the folders
+# are included in release order ahead of this file. Every change runs
+# through the same stage, in a build folder of its own. The first starts
+# from the released 1.0 database; a later one from the final database of
+# the change that it follows, and its netlist difference is taken between
+# the two patched copies' syntheses. The released RTL, scripts and
+# databases stay as they are.
 
-ECO_LEVEL     ?= sumas_irc
-ECO_DIR       := $(BUILD_DIR)/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_BUILD     := $(ECO_DIR)/$(ECO_LEVEL)
-ECO_START     := $(BUILD_DIR)/$(ECO_LEVEL)
-
-# ----------------------------------------------------------------------------
-# Patched copy
-# ----------------------------------------------------------------------------
-# The copy holds the RTL, the testbench and the design description with the
-# change's patches applied; its design description names the copy's files.
-ECO_COPY_SOURCES := $(sort $(wildcard rtl/*/*.v tb/*.sv tb/models/*.v)) design.json \
-                    $(ECO_PATCHES) flow/common/eco_design.py
-
-$(ECO_DIR)/copy.inputs: $(ECO_COPY_SOURCES) flow-always
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out flow-always,$^) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(ECO_SRC)/design.json: $(ECO_DIR)/copy.inputs
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	python3 -B flow/common/eco_design.py --copy $(ECO_SRC) $(ECO_SRC)/design.json
-
-ECO_FILES := $(addprefix $(ECO_SRC)/,$(sumas_irc_FILES))
-
-# ----------------------------------------------------------------------------
-# Synthesis of the patched copy
-# ----------------------------------------------------------------------------
-$(eval $(call synthesis_copy_rule,$(ECO_LEVEL),$(ECO_BUILD),$(ECO_FILES),$(ECO_SRC)/design.json))
-
-# ----------------------------------------------------------------------------
-# Netlist difference
-# ----------------------------------------------------------------------------
-ECO_LEFS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS_$(ECO_LEVEL))
-ECO_PORTS ?= scan_out\[\d+\]
-
-$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(ECO_START)/synth.v $(ECO_START)/final.v flow/common/eco_patch.py
-	python3 -B flow/common/eco_patch.py --released $(ECO_START)/synth.v --patched $(ECO_BUILD)/synth.v \
-	    --layout $(ECO_START)/final.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(KIT_ALL_SLOW_LIBS)) \
-	    --prefix eco_$(ECO_NAME) --skip-port '$(ECO_PORTS)' --tcl $@ --report $(ECO_BUILD)/patch.rpt
-	@cat $(ECO_BUILD)/patch.rpt | sed -n '2,12p'
-
-# ----------------------------------------------------------------------------
-# ECO stage
-# ----------------------------------------------------------------------------
-# The stage starts from the released final database, which make rebuilds
-# with the released scripts, and writes the ECO's own final views.
-ECO_STAGE_INPUTS := $(call route_inputs,$(ECO_LEVEL)) flow/common/run_eco.tcl
-
-$(ECO_BUILD)/eco.inputs: $(ECO_STAGE_INPUTS) flow-always
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out flow-always,$^) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+ECO_LEVEL ?= sumas_irc
+ECO_ROOT  := $(BUILD_DIR)/eco
 
 # Touched paths are repaired where they miss these margins, in ps, at the
 # global routes; the hold margin is the released flow's.
 ECO_SETUP_MARGIN ?= 20
 ECO_HOLD_MARGIN  ?= 10
 
-$(ECO_BUILD)/final.odb: $(ECO_START)/final.odb $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/eco.inputs
-	env $(call flow_env,$(ECO_LEVEL)) BUILD_DIR=$(CURDIR)/$(ECO_BUILD) CORNERS="$(FLOW_TIMING_CORNERS)" \
-	    START_DB=$(CURDIR)/$(ECO_START)/final.odb ECO_NAME=$(ECO_NAME) ECO_CLOCK=clk \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_PATCH=$(CURDIR)/$(ECO_BUILD)/patch.tcl \
-	    $(ROUTER) -exit flow/common/run_eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
-	    || (tail -20 $(ECO_BUILD)/eco.log; exit 1)
-	@grep '^eco: ' $(ECO_BUILD)/eco.log
+ECO_LEFS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS_$(ECO_LEVEL))
+ECO_PORTS ?= scan_out\[\d+\]
 
-$(ECO_BUILD)/eco_changes.rpt: $(ECO_BUILD)/final.odb ;
+ECO_COPY_SOURCES := $(sort $(wildcard rtl/*/*.v tb/*.sv tb/models/*.v designs/*.json)) design.json \
+                    flow/common/eco_design.py
+ECO_STAGE_INPUTS := $(call route_inputs,$(ECO_LEVEL)) flow/common/run_eco.tcl
 
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/common/merge_gds.py $(GDS_PARTS_$(ECO_LEVEL))
+.PHONY: eco eco-picture signoff-eco
+
+# $(1) change
+define eco_rules
+ECO_DIR_$(1)     := $(ECO_ROOT)/$(1)
+ECO_SRC_$(1)     := $(ECO_ROOT)/$(1)/src
+ECO_BUILD_$(1)   := $(ECO_ROOT)/$(1)/$(ECO_LEVEL)
+ECO_CHAIN_$(1)   := $(if $(ECO_PREVIOUS_$(1)),$(ECO_CHAIN_$(ECO_PREVIOUS_$(1)))) $(ECO_PATCHES_$(1))
+ECO_START_$(1)   := $(if $(ECO_PREVIOUS_$(1)),$(ECO_ROOT)/$(ECO_PREVIOUS_$(1))/$(ECO_LEVEL),$(BUILD_DIR)/$(ECO_LEVEL))
+ECO_FROZEN_$(1)  := signoff/$(ECO_SIGNOFF_$(1)).frozen.toml
+ECO_FILES_$(1)   := $(addprefix $(ECO_ROOT)/$(1)/src/,$(sumas_irc_FILES))
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# The copy holds the RTL, the testbenches and the design descriptions with
+# every patch of the chain applied in order; its design descriptions name
+# the copy's files.
+$(ECO_ROOT)/$(1)/copy.inputs: $(ECO_COPY_SOURCES) $$(ECO_CHAIN_$(1)) flow-always
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out flow-always,$$^) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(ECO_ROOT)/$(1)/src/design.json: $(ECO_ROOT)/$(1)/copy.inputs
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp -r rtl tb designs design.json $$(@D)/
+	for patch in $$(ECO_CHAIN_$(1)); do \
+	    patch -p1 -s -d $$(@D) < $$$$patch || exit 1; \
+	done
+	for design in $$(@D)/design.json $$(@D)/designs/*.json; do \
+	    python3 -B flow/common/eco_design.py --copy $$(@D) $$$$design || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ----------------------------------------------------------------------------
+# Synthesis is redone when the copy's RTL changes, not its testbench.
+$(ECO_ROOT)/$(1)/rtl.inputs: $(ECO_ROOT)/$(1)/src/design.json flow-always
+	@sha256sum $$(ECO_FILES_$(1)) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$$(eval $$(call synthesis_copy_rule,$(ECO_LEVEL),$(ECO_ROOT)/$(1)/$(ECO_LEVEL),$$(ECO_FILES_$(1)),$(ECO_ROOT)/$(1)/rtl.inputs))
+
+# ----------------------------------------------------------------------------
+# Netlist difference
+# ----------------------------------------------------------------------------
+# After the first change, the start layout no longer follows its synthesis
+# gate by gate, so the nets that the new cones reuse are found in the
+# start layout's own netlist.
+ECO_RELEASED_$(1) := $(if $(ECO_PREVIOUS_$(1)),$(ECO_ROOT)/$(ECO_PREVIOUS_$(1))/$(ECO_LEVEL),$(BUILD_DIR)/$(ECO_LEVEL))/synth.v
+
+$(ECO_ROOT)/$(1)/$(ECO_LEVEL)/patch.tcl: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/synth.v $$(ECO_RELEASED_$(1)) \
+                                         $$(ECO_START_$(1))/final.v flow/common/eco_patch.py
+	python3 -B flow/common/eco_patch.py --released $$(ECO_RELEASED_$(1)) --patched $$< \
+	    --layout $$(ECO_START_$(1))/final.v $$(addprefix --lef ,$$(ECO_LEFS)) $$(addprefix --liberty ,$$(KIT_ALL_SLOW_LIBS)) \
+	    --prefix eco_$(1) --skip-port '$$(ECO_PORTS)' $(if $(ECO_PREVIOUS_$(1)),--reuse layout) \
+	    --tcl $$@ --report $$(@D)/patch.rpt
+	@sed -n '2,12p' $$(@D)/patch.rpt
+
+# ----------------------------------------------------------------------------
+# ECO stage
+# ----------------------------------------------------------------------------
+# The stage starts from the database that the chain gives, which make
+# rebuilds with the released scripts, and writes the change's own views.
+$(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco.inputs: $(ECO_STAGE_INPUTS) flow-always
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out flow-always,$$^) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(ECO_ROOT)/$(1)/$(ECO_LEVEL)/final.odb: $$(ECO_START_$(1))/final.odb $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/patch.tcl \
+                                         $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco.inputs
+	env $$(call flow_env,$(ECO_LEVEL)) BUILD_DIR=$(CURDIR)/$$(@D) CORNERS="$$(FLOW_TIMING_CORNERS)" \
+	    START_DB=$(CURDIR)/$$(ECO_START_$(1))/final.odb ECO_NAME=$(1) ECO_CLOCK=clk \
+	    ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
+	    ECO_PATCH=$(CURDIR)/$$(@D)/patch.tcl \
+	    $$(ROUTER) -exit flow/common/run_eco.tcl > $$(@D)/eco.log 2>&1 \
+	    || (tail -20 $$(@D)/eco.log; exit 1)
+	@grep '^eco: ' $$(@D)/eco.log
+
+$(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_changes.rpt: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/final.odb ;
+
+$(ECO_ROOT)/$(1)/$(ECO_LEVEL)/final.gds: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/final.def flow/common/merge_gds.py \
+                                         $$(GDS_PARTS_$(ECO_LEVEL))
 	klayout -b -r flow/common/merge_gds.py \
-	    -rd design_def=$(CURDIR)/$< -rd out=$(CURDIR)/$@ -rd top=$(ECO_LEVEL) \
-	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='fakeram_.*|frontend_phy' \
-	    -rd lefs="$(call GDS_LEFS,$(ECO_LEVEL))" \
-	    -rd gds="$(KIT_GDS) $(addprefix $(CURDIR)/,$(GDS_PARTS_$(ECO_LEVEL)))" \
-	    > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; exit 1)
+	    -rd design_def=$(CURDIR)/$$< -rd out=$(CURDIR)/$$@ -rd top=$(ECO_LEVEL) \
+	    -rd lyt=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='fakeram_.*|frontend_phy' \
+	    -rd lefs="$$(call GDS_LEFS,$(ECO_LEVEL))" \
+	    -rd gds="$$(KIT_GDS) $$(addprefix $(CURDIR)/,$$(GDS_PARTS_$(ECO_LEVEL)))" \
+	    > $$(@D)/gds.log 2>&1 || (tail -20 $$(@D)/gds.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Sign-off configuration
 # ----------------------------------------------------------------------------
-# The frozen table names the cells that the ECO removed; it is written
-# again after every ECO run and committed.
-ECO_FROZEN := signoff/$(ECO_SIGNOFF).frozen.toml
+# The frozen table names the cells that the change removed from its start
+# layout; it is written again after every run of the stage and committed.
+$$(ECO_FROZEN_$(1)): $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_changes.rpt flow/common/eco_frozen.py
+	python3 -B flow/common/eco_frozen.py --start $$(ECO_START_$(1))/final.def --changes $$< \
+	    --name $$(notdir $$@) > $$@.new && mv $$@.new $$@
 
-$(ECO_FROZEN): $(ECO_BUILD)/eco_changes.rpt flow/common/eco_frozen.py
-	python3 -B flow/common/eco_frozen.py --start $(ECO_START)/final.def --changes $< \
-	    --name $(notdir $@) > $@.new && mv $@.new $@
+ECO_OUTPUTS_$(1) := $(addprefix $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/,final.def final.gds final.v final.spef) \
+                    $$(ECO_FROZEN_$(1))
 
-.PHONY: eco eco-picture signoff-eco
+.PHONY: eco-$(1) signoff-eco-$(1) eco-picture-$(1)
 
-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_FROZEN)
+eco-$(1): $$(ECO_OUTPUTS_$(1))
 
-# The ECO's sign-off alone; its levels check needs the partitions' own runs.
-signoff-eco: eco
-	signoff run signoff/$(ECO_SIGNOFF).toml -j $(THREADS)
+# The change's sign-off alone; its levels check needs the partitions' own
+# runs.
+signoff-eco-$(1): eco-$(1)
+	signoff run signoff/$(ECO_SIGNOFF_$(1)).toml -j $$(THREADS)
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 # The viewer marks cells only in its window mode, which runs here without a
 # screen.
-$(ECO_BUILD)/eco.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/eco_changes.rpt flow/common/eco_picture.tcl
-	env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    MACRO_LEFS="$(MACRO_LEFS_$(ECO_LEVEL))" PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ \
-	    PICTURE_DETAIL_PNG=$(CURDIR)/$(ECO_BUILD)/eco_detail.png ECO_CHANGES=$(CURDIR)/$(ECO_BUILD)/eco_changes.rpt \
-	    PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -gui -no_init flow/common/eco_picture.tcl \
-	    > $(ECO_BUILD)/picture.log 2>&1 || (tail -20 $(ECO_BUILD)/picture.log; exit 1)
-	@test -s $(ECO_BUILD)/eco_detail.png || { echo "no detail picture"; exit 1; }
+$(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco.png: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/final.def \
+                                       $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_changes.rpt flow/common/eco_picture.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_DIR=$$(FLOW_DIR) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	    MACRO_LEFS="$$(MACRO_LEFS_$(ECO_LEVEL))" PICTURE_DEF=$(CURDIR)/$$< PICTURE_PNG=$(CURDIR)/$$@ \
+	    PICTURE_DETAIL_PNG=$(CURDIR)/$$(@D)/eco_detail.png ECO_CHANGES=$(CURDIR)/$$(@D)/eco_changes.rpt \
+	    PICTURE_WIDTH=$$(PICTURE_WIDTH) openroad -gui -no_init flow/common/eco_picture.tcl \
+	    > $$(@D)/picture.log 2>&1 || (tail -20 $$(@D)/picture.log; exit 1)
+	@test -s $$(@D)/eco_detail.png || { echo "no detail picture"; exit 1; }
 
-$(ECO_BUILD)/eco_detail.png: $(ECO_BUILD)/eco.png ;
+$(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_detail.png: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco.png ;
 
-doc/images/$(ECO_LEVEL)_eco_$(ECO_NAME).png: $(ECO_BUILD)/eco.png
-	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
+doc/images/$(ECO_LEVEL)_eco_$(1).png: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco.png
+	convert $$< -resize $$(DOC_PICTURE)x -colors 64 $$@
 
-doc/images/$(ECO_LEVEL)_eco_$(ECO_NAME)_detail.png: $(ECO_BUILD)/eco_detail.png
-	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
+doc/images/$(ECO_LEVEL)_eco_$(1)_detail.png: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_detail.png
+	convert $$< -resize $$(DOC_PICTURE)x -colors 64 $$@
 
-eco-picture: doc/images/$(ECO_LEVEL)_eco_$(ECO_NAME).png doc/images/$(ECO_LEVEL)_eco_$(ECO_NAME)_detail.png
+eco-picture-$(1): doc/images/$(ECO_LEVEL)_eco_$(1).png doc/images/$(ECO_LEVEL)_eco_$(1)_detail.png
+endef
+
+$(foreach change,$(ECOS),$(eval $(call eco_rules,$(change))))
+
+# ----------------------------------------------------------------------------
+# Newest release
+# ----------------------------------------------------------------------------
+# The newest change stands for the chain: building it builds every one
+# before it.
+ECO_NEWEST := $(lastword $(ECOS))
+
+eco: $(foreach change,$(ECOS),eco-$(change))
+
+eco-picture: $(foreach change,$(ECOS),eco-picture-$(change))
+
+signoff-eco: signoff-eco-$(ECO_NEWEST)

@@ -5,7 +5,7 @@
 
 include = ["signoff/sumas_irc.limits.toml", "signoff/sumas_irc.bumps.toml", "signoff/sumas_irc.common.toml",
            "signoff/sumas_irc_link_losses.frozen.toml"]
-design  = "build/eco/src/design.json"
+design  = "build/eco/link_losses/src/design.json"
 
 # The top's rows hold about 650,000 fillers, so every tool gets three
 # times its time-out.
@@ -16,9 +16,9 @@ patience = 3
 # ----------------------------------------------------------------------------
 # The synthesis of the patched copy is the reference of the ECO's netlist.
 [files]
-synth = "build/eco/sumas_irc/synth.v"
-def   = "build/eco/sumas_irc/final.def"
-gds   = "build/eco/sumas_irc/final.gds"
+synth = "build/eco/link_losses/sumas_irc/synth.v"
+def   = "build/eco/link_losses/sumas_irc/final.def"
+gds   = "build/eco/link_losses/sumas_irc/final.gds"
 
 # ----------------------------------------------------------------------------
 # ECO figures

@@ -3,7 +3,8 @@
 # Slot timer settings fix of Release 1.2
 # ============================================================================
 
-ECO_NAME     := slot_settings
-ECO_RELEASE  := 1.2
-ECO_PATCHES  := eco/slot_settings/rtl.patch eco/slot_settings/tb.patch
-ECO_SIGNOFF  := sumas_irc_slot_settings
+ECOS                       += slot_settings
+ECO_RELEASE_slot_settings  := 1.2
+ECO_PREVIOUS_slot_settings := link_losses
+ECO_PATCHES_slot_settings  := eco/slot_settings/rtl.patch eco/slot_settings/tb.patch
+ECO_SIGNOFF_slot_settings  := sumas_irc_slot_settings

@@ -22,6 +22,7 @@ def main():
     arguments = parser.parse_args()
 
     removed = []
+    registers = []
     fillers = 0
     moved = None
     with open(arguments.changes) as handle:
@@ -31,6 +32,8 @@ def main():
                 fillers += 1
             elif line.startswith("removed "):
                 removed.append(words[1])
+            elif line.startswith("scan chain loses "):
+                registers.append(words[3])
             elif line.startswith("start cells moved"):
                 moved = int(words[-1])
     if moved is None:
@@ -54,7 +57,12 @@ def main():
     for name in names:
         print(f'    "{name}",')
     print("]")
-    print(f'reason = "the {len(removed)} named gates and buffers drove only the logic that the ECO replaced and '
+    if registers:
+        what = (f"the {len(removed)} named cells ({len(registers)} of them registers that the patched RTL no "
+                f"longer has, taken off their scan chains)")
+    else:
+        what = f"the {len(removed)} named gates and buffers"
+    print(f'reason = "{what} drove only the logic that the ECO replaced and '
           f'were removed; {fillers} fillers gave way to the new cells, and the holes beside them were filled again"')
 
 

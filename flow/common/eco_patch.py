@@ -12,7 +12,9 @@
 # register, clock gate, macro or output port whose function changed is cut
 # over to a new cone, which reuses every net of the released layout with
 # the same function and copies only the gates that have none. Clock pins of
-# new registers are left to the ECO stage, which hangs them on the tree.
+# new registers are left to the ECO stage, which hangs them on the tree, and
+# a register that the patched copy no longer has is named for the stage to
+# take out of its scan chain.
 
 import argparse
 import ast
@@ -363,6 +365,8 @@ def main():
     parser.add_argument("--skip-port", action="append", default=[],
                         help="output ports that the layout rewires (scan outputs)")
     parser.add_argument("--clock-pin", action="append", default=["CLK"])
+    parser.add_argument("--reuse", choices=("released", "layout"), default="released",
+                        help="netlist whose nets the new cones may reuse")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -379,19 +383,31 @@ def main():
     patched_value = simulation.of_netlist(patched)
 
     # A released net can serve where the layout still has its driver, with
-    # the same function; the layout may have resized it.
+    # the same function; the layout may have resized it. A layout that is
+    # itself an ECO's no longer follows its synthesis gate by gate, so there
+    # the layout's own nets serve.
     serving = {}
-    for net, value in released_value.items():
-        name, pin = released.driver[net]
-        if name != "port":
-            if name not in layout.instances:
+    if arguments.reuse == "released":
+        source_netlist = released
+        for net, value in released_value.items():
+            name, pin = released.driver[net]
+            if name != "port":
+                if name not in layout.instances:
+                    continue
+                master = released.instances[name][0]
+                if not is_boundary(master) and function_of(layout.instances[name][0]) != function_of(master):
+                    continue
+                if is_tie(master):
+                    continue
+            serving.setdefault(value, []).append(net)
+    else:
+        source_netlist = layout
+        for net, value in simulation.of_netlist(layout).items():
+            name, _ = layout.driver[net]
+            if name != "port" and is_tie(layout.instances[name][0]):
                 continue
-            master = released.instances[name][0]
-            if not is_boundary(master) and function_of(layout.instances[name][0]) != function_of(master):
-                continue
-            if is_tie(master):
-                continue
-        serving.setdefault(value, []).append(net)
+            serving.setdefault(value, []).append(net)
+    source_netlists = (source_netlist, patched)
 
     # ------------------------------------------------------------------------
     # Sinks whose function changed, and registers that are new
@@ -414,6 +430,12 @@ def main():
         master = patched.instances[name][0]
         if not master.startswith("DFF"):
             sys.exit(f"eco_patch: new instance {name} is not a plain flop")
+
+    removed_registers = sorted(name for name, (master, _) in released.instances.items()
+                               if master.startswith("DFF") and name not in patched.instances)
+    for name in removed_registers:
+        if name not in layout.instances:
+            sys.exit(f"eco_patch: removed register {name} is not in the layout")
 
     cut_over = []
     to_prove = []
@@ -456,7 +478,7 @@ def main():
             match = next((candidate for candidate in serving.get(value, [])
                           if (net, candidate) not in refuted), None)
             if match is not None:
-                name, pin = released.driver[match]
+                name, pin = source_netlist.driver[match]
                 source[net] = ("existing", name, pin)
                 matches.append((net, match))
                 return
@@ -478,9 +500,9 @@ def main():
         for _, _, net in cut_over:
             resolve(net)
         to_check = [(net, match) for net, match in matches
-                    if leaf_of(patched, net) is None or leaf_of(patched, net) != leaf_of(released, match)]
+                    if leaf_of(patched, net) is None or leaf_of(patched, net) != leaf_of(source_netlist, match)]
         verdicts = prove_equal([((1, net), (0, match)) for net, match in to_check],
-                               netlists, functions, arguments.tcl + ".cones")
+                               source_netlists, functions, arguments.tcl + ".cones")
         failed = False
         for pair, verdict in zip(to_check, verdicts):
             if verdict != "equal":
@@ -521,6 +543,8 @@ def main():
             lines.append(f"eco_cut_over_port {pin} {net_ref(net)}")
         else:
             lines.append(f"eco_cut_over {{{name}}} {pin} {net_ref(net)}")
+    for name in removed_registers:
+        lines.append(f"eco_remove_register {{{name}}}")
     with open(arguments.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -543,6 +567,7 @@ def main():
         handle.write(f"sinks compared          {len(candidates)}\n")
         handle.write(f"sinks proved unchanged  {len(candidates) - sum(1 for item in cut_over if item[0] not in new_registers)}\n")
         handle.write(f"new registers           {len(new_registers)}\n")
+        handle.write(f"removed registers       {len(removed_registers)}\n")
         handle.write(f"new gates               {len(new_gates)}\n")
         handle.write(f"pins cut over           {len(cut_over)}\n")
         handle.write(f"released nets reused    {reused}\n")
@@ -555,6 +580,8 @@ def main():
         handle.write("new gates by function   " + " ".join(f"{name}:{count}" for name, count in sorted(masters.items())) + "\n")
         for name in new_registers:
             handle.write(f"register                {name}\n")
+        for name in removed_registers:
+            handle.write(f"removed register        {name}\n")
         for name, pin, _ in cut_over:
             handle.write(f"cut over                {name}/{pin}\n")
 

@@ -42,6 +42,19 @@ set margin [ord::microns_to_dbu 10]
 set area   [lmap value [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] \
                             [expr {$x_high + $margin}] [expr {$y_high + $margin}]] {ord::dbu_to_microns $value}]
 save_image -area $area -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE_DETAIL_PNG)
+
+# A change of a few cells is too small to see on the whole top, so its area
+# gets a frame and a label there.
+set frame [ord::microns_to_dbu 20]
+lassign [lmap value [list [expr {$x_low - $frame}] [expr {$y_low - $frame}] \
+                          [expr {$x_high + $frame}] [expr {$y_high + $frame}]] {ord::dbu_to_microns $value}] \
+    left bottom right top
+gui::add_ruler $left  $bottom $right $bottom " "
+gui::add_ruler $left  $top    $right $top    " "
+gui::add_ruler $left  $bottom $left  $top    " "
+gui::add_ruler $right $bottom $right $top    " "
+gui::add_label [expr {($left + $right) / 2.0}] [expr {$top + 10}] "ECO" center yellow 40
+
 set die [$block getDieArea]
 set die_area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 save_image -area $die_area -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE_PNG)

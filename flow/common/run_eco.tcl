@@ -132,6 +132,51 @@ proc eco_cut_over_port {port reference} {
     error "eco: output port $port changed, which this stage does not patch"
 }
 
+# A register that the patched copy no longer has leaves its scan chain: the
+# next scan input, or the chain's output port, takes its scan input's net.
+set removed_cells     {}
+set removed_registers {}
+set removed_outputs   {}
+
+proc eco_remove_register {name} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        error "eco: no register $name in the layout"
+    }
+    set scan_in  [[$inst findITerm SI] getNet]
+    set scan_out [[$inst findITerm QN] getNet]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "eco: register $name is on no scan chain"
+    }
+    foreach iterm [$scan_out getITerms] {
+        if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] eq "SI"} {
+            $iterm disconnect
+            $iterm connect $scan_in
+        }
+    }
+    foreach bterm [$scan_out getBTerms] {
+        $bterm disconnect
+        $bterm connect $scan_in
+    }
+    lappend ::touched_nets [$scan_in getName]
+    lappend ::removed_outputs [$scan_out getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        $iterm disconnect
+        lappend ::touched_nets [$net getName]
+        if {[$net getSigType] eq "SIGNAL"} {
+            lappend ::freed_nets $net
+        }
+    }
+    lappend ::removed_cells     [$inst getName]
+    lappend ::removed_registers [$inst getName]
+    odb::dbInst_destroy $inst
+}
+
 source $::env(ECO_PATCH)
 
 # ----------------------------------------------------------------------------
@@ -165,7 +210,6 @@ proc box_of {inst} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-set removed_cells {}
 set new_boxes     {}
 set queue         [lmap net $freed_nets {$net getName}]
 while {[llength $queue] > 0} {
@@ -195,6 +239,14 @@ while {[llength $queue] > 0} {
     odb::dbNet_destroy $net
 }
 puts "eco: [llength $new_cells] cells added, [llength $removed_cells] removed"
+
+# The logic that read a removed register has gone with the dead logic.
+foreach name $removed_outputs {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+        error "eco: net $name of a removed register still has loads"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Places beside the logic that the new cells join
@@ -375,50 +427,53 @@ proc scan_successor {inst} {
     return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
 }
 
-set sum_x 0.0
-set sum_y 0.0
-foreach name $new_flops {
-    lassign [[$block findInst $name] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-}
-set centre_x [expr {round($sum_x / max(1, [llength $new_flops]))}]
-set centre_y [expr {round($sum_y / max(1, [llength $new_flops]))}]
-
-set hosts {}
-foreach inst $leaf_flops {
-    if {![regexp {\.stage1(\$|$)} [$inst getName]] && [scan_successor $inst] ne ""} {
-        lappend hosts $inst
+set host ""
+if {[llength $new_flops] > 0} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $new_flops {
+        lassign [[$block findInst $name] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
-}
-set host      [nearest $hosts $centre_x $centre_y]
-set successor [scan_successor $host]
+    set centre_x [expr {round($sum_x / max(1, [llength $new_flops]))}]
+    set centre_y [expr {round($sum_y / max(1, [llength $new_flops]))}]
 
-set order     {}
-set remaining [lmap name $new_flops {$block findInst $name}]
-set last      $host
-while {[llength $remaining] > 0} {
-    lassign [$last getLocation] x y
-    set next      [nearest $remaining $x $y]
-    set remaining [lsearch -all -inline -not -exact $remaining $next]
-    lappend order $next
-    set last $next
-}
-
-$successor disconnect
-set net [[$host findITerm QN] getNet]
-lappend touched_nets [$net getName]
-foreach inst $order {
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-        [$inst findITerm QN] connect $net
+    set hosts {}
+    foreach inst $leaf_flops {
+        if {![regexp {\.stage1(\$|$)} [$inst getName]] && [scan_successor $inst] ne ""} {
+            lappend hosts $inst
+        }
     }
+    set host      [nearest $hosts $centre_x $centre_y]
+    set successor [scan_successor $host]
+
+    set order     {}
+    set remaining [lmap name $new_flops {$block findInst $name}]
+    set last      $host
+    while {[llength $remaining] > 0} {
+        lassign [$last getLocation] x y
+        set next      [nearest $remaining $x $y]
+        set remaining [lsearch -all -inline -not -exact $remaining $next]
+        lappend order $next
+        set last $next
+    }
+
+    $successor disconnect
+    set net [[$host findITerm QN] getNet]
     lappend touched_nets [$net getName]
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+            [$inst findITerm QN] connect $net
+        }
+        lappend touched_nets [$net getName]
+    }
+    $successor connect $net
+    puts "eco: scan chain takes [llength $order] new flops after [$host getName], before [[$successor getInst] getName]"
 }
-$successor connect $net
-puts "eco: scan chain takes [llength $order] new flops after [$host getName], before [[$successor getInst] getName]"
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -593,11 +648,17 @@ puts $report [format "%-24s %6d" "cells added" [llength $new_cells]]
 puts $report [format "%-24s %6d" "flops added" [llength $new_flops]]
 puts $report [format "%-24s %6d" "cells added by repair" $repaired]
 puts $report [format "%-24s %6d" "cells removed" [llength $removed_cells]]
+puts $report [format "%-24s %6d" "registers removed" [llength $removed_registers]]
 puts $report [format "%-24s %6d" "start cells moved" [llength $moved]]
 puts $report [format "%-24s %6d" "fillers removed" [llength $fillers_removed]]
 puts $report [format "%-24s %6d" "fillers added" $fillers_added]
 puts $report [format "%-24s %6d" "nets touched" [llength [lsort -unique $touched_nets]]]
-puts $report "scan chain host [$host getName] successor [[$successor getInst] getName]"
+if {$host ne ""} {
+    puts $report "scan chain host [$host getName] successor [[$successor getInst] getName]"
+}
+foreach name $removed_registers {
+    puts $report "scan chain loses $name"
+}
 dict for {net flops} $clock_leaves {
     puts $report "clock leaf $net [llength $flops]"
 }

@@ -241,10 +241,10 @@ endef
 # ----------------------------------------------------------------------------
 $(eval $(call handoff_release,1.0,$(BUILD_DIR)/sumas_irc,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR),$(FLAT_TIMING_DIR)))
 
-HANDOFF_ECO_DIR       := $(BUILD_DIR)/handoff_$(ECO_RELEASE)
-HANDOFF_ECO_CHECK_DIR := $(BUILD_DIR)/handoff_check_$(ECO_RELEASE)
+# Each ECO's release, in order, from its own build folder
+handoff_eco_release = $(call handoff_release,$(ECO_RELEASE_$(1)),$(ECO_BUILD_$(1)),$(BUILD_DIR)/handoff_$(ECO_RELEASE_$(1)),$(BUILD_DIR)/handoff_check_$(ECO_RELEASE_$(1)),$(ECO_DIR_$(1))/flat_timing)
 
-$(eval $(call handoff_release,$(ECO_RELEASE),$(ECO_BUILD),$(HANDOFF_ECO_DIR),$(HANDOFF_ECO_CHECK_DIR),$(ECO_DIR)/flat_timing))
+$(foreach change,$(ECOS),$(eval $(call handoff_eco_release,$(change))))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -253,28 +253,47 @@ handoff: $(addprefix handoff-,$(HANDOFF_RELEASES))
 
 handoff-check: handoff-check-1.0
 
-# Largest change of any model arc per port group from Release 1.0 to the
-# ECO's release, at the corners of the model check
-HANDOFF_DIFFERENCES := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_ECO_CHECK_DIR)/model_difference.$(corner).rpt)
+# Largest change of any model arc per port group from each release to the
+# next, at the corners of the model check, kept with the later release's
+# check files
+HANDOFF_DIFFERENCES :=
+
+# $(1) earlier release, $(2) later release, $(3) corner
+define handoff_difference
+HANDOFF_DIFFERENCES += $(BUILD_DIR)/handoff_check_$(2)/model_difference.$(3).rpt
+$(BUILD_DIR)/handoff_check_$(2)/model_difference.$(3).rpt: $(call handoff_dir,$(1))/lib/sumas_irc_$(3).lib \
+        $(call handoff_dir,$(2))/lib/sumas_irc_$(3).lib $(HANDOFF_SCRIPTS)/model_difference.py
+	@mkdir -p $$(@D)
+	python3 -B $(HANDOFF_SCRIPTS)/model_difference.py --before $(call handoff_dir,$(1))/lib/sumas_irc_$(3).lib \
+	    --after $(call handoff_dir,$(2))/lib/sumas_irc_$(3).lib > $$@.new && mv $$@.new $$@
+endef
+
+handoff_dir = $(if $(filter 1.0,$(1)),$(HANDOFF_DIR),$(BUILD_DIR)/handoff_$(1))
+
+HANDOFF_PAIRS := $(join $(wordlist 1,$(words $(ECOS)),$(HANDOFF_RELEASES)),$(addprefix :,$(wordlist 2,$(words $(HANDOFF_RELEASES)),$(HANDOFF_RELEASES))))
+$(foreach pair,$(HANDOFF_PAIRS),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+    $(eval $(call handoff_difference,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(corner)))))
 
 .PHONY: handoff-difference
 
 handoff-difference: $(HANDOFF_DIFFERENCES)
 	@for report in $^; do echo "== $$report"; cat $$report; done
 
-$(HANDOFF_DIFFERENCES): $(HANDOFF_ECO_CHECK_DIR)/model_difference.%.rpt: $(HANDOFF_DIR)/lib/sumas_irc_%.lib \
-                        $(HANDOFF_ECO_DIR)/lib/sumas_irc_%.lib $(HANDOFF_SCRIPTS)/model_difference.py
-	@mkdir -p $(@D)
-	python3 -B $(HANDOFF_SCRIPTS)/model_difference.py --before $(HANDOFF_DIR)/lib/sumas_irc_$*.lib \
-	    --after $(HANDOFF_ECO_DIR)/lib/sumas_irc_$*.lib > $@.new && mv $@.new $@
+# The top's LEF, Liberty and SDC of Release 1.0 and of the newest ECO's
+# release are committed under views/ and sign-off compares them with these
+# builds ([[rebuilt]]), so every new layout of any level needs
+# 'make handoff-views' and a commit of the result.
+HANDOFF_NEWEST       := $(ECO_RELEASE_$(ECO_NEWEST))
+HANDOFF_NEWEST_VIEWS := $(HANDOFF_VIEWS_DIR)_$(HANDOFF_NEWEST)
 
-# The top's LEF, Liberty and SDC of Release 1.0 are committed under
-# views/sumas_irc and sign-off compares them with these builds ([[rebuilt]]),
-# so every new layout of any level needs 'make handoff-views' and a commit
-# of the result.
-HANDOFF_COMMITTED := $(HANDOFF_DIR)/lef/sumas_irc.lef $(HANDOFF_TOP_LIBS_1.0) \
-                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/sumas_irc.$(mode).sdc)
+# $(1) release
+handoff_committed = $(call handoff_dir,$(1))/lef/sumas_irc.lef $(HANDOFF_TOP_LIBS_$(1)) \
+                    $(foreach mode,$(HANDOFF_MODES),$(call handoff_dir,$(1))/sdc/sumas_irc.$(mode).sdc)
 
-handoff-views: $(HANDOFF_COMMITTED) $(HANDOFF_DIR)/reports/model_check.log
-	@mkdir -p $(HANDOFF_VIEWS_DIR)
-	cp $(HANDOFF_COMMITTED) $(HANDOFF_VIEWS_DIR)/
+HANDOFF_COMMITTED := $(call handoff_committed,1.0) $(call handoff_committed,$(HANDOFF_NEWEST))
+
+handoff-views: $(HANDOFF_COMMITTED) $(HANDOFF_DIR)/reports/model_check.log \
+               $(call handoff_dir,$(HANDOFF_NEWEST))/reports/model_check.log
+	@mkdir -p $(HANDOFF_VIEWS_DIR) $(HANDOFF_NEWEST_VIEWS)
+	cp $(call handoff_committed,1.0) $(HANDOFF_VIEWS_DIR)/
+	cp $(call handoff_committed,$(HANDOFF_NEWEST)) $(HANDOFF_NEWEST_VIEWS)/
