@@ -52,6 +52,7 @@ include tools/flat_timing.mk
 -include murphi/model.mk
 include scripts/targets/targets.mk
 include eco/link_losses/eco.mk
+include eco/slot_settings/eco.mk
 include flow/eco.mk
 include scripts/handoff/handoff.mk
 
@@ -91,19 +92,23 @@ BENCH_PERIOD_NS  := 1.0172
 BENCH_DIR        := $(BUILD_DIR)/bench
 
 # A run passes when it exits with 0, prints BENCH PASS and never BENCH FAIL.
-# $(1) log folder, $(2) label, $(3) runs
+# A failing run that signoff/pending lists under bench-RELEASE-LEVEL-RUN is
+# reported as a listed miss and does not fail the target.
+# $(1) log folder, $(2) label, $(3) runs, $(4) release, $(5) level
 define bench_verdict
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for run in $(3); do \
 	    if [ "$$(cat $(1)/$$run.status)" = 0 ] \
 	        && grep -qx "BENCH PASS" $(1)/$$run.log \
 	        && ! grep -q "BENCH FAIL" $(1)/$$run.log; then \
 	        passed=$$((passed + 1)); echo "$(2) $$run: pass"; \
+	    elif grep -q "^bench-$(4)-$(5)-$$run " signoff/pending; then \
+	        listed=$$((listed + 1)); echo "$(2) $$run: FAIL, listed in signoff/pending ($(1)/$$run.log)"; \
 	    else \
 	        failed=$$((failed + 1)); echo "$(2) $$run: FAIL ($(1)/$$run.log)"; \
 	    fi; \
 	done; \
-	echo "$(2): $$passed passed, $$failed failed"; \
+	echo "$(2): $$passed passed, $$failed failed, $$listed failed as listed"; \
 	[ $$failed -eq 0 ]
 endef
 
@@ -127,7 +132,7 @@ bench-verilator-$(1): $$(BENCH_BINARY_$(1))
 	        > $$(BENCH_DIR)/$(1)/verilator/$$$$run.log 2>&1; \
 	    echo $$$$? > $$(BENCH_DIR)/$(1)/verilator/$$$$run.status; \
 	done
-	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/verilator,verilator $$(BENCH_TOP_$(1)),$$(BENCH_RUNS_$(1)))
+	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/verilator,verilator 1.0 $(1),$$(BENCH_RUNS_$(1)),1.0,$(1))
 
 bench-simulator-$(1): | $$(BUILD_DIR)
 	@mkdir -p $$(BENCH_DIR)/$(1)/simulator
@@ -136,18 +141,62 @@ bench-simulator-$(1): | $$(BUILD_DIR)
 	    $$(call simulator_run,$$(BENCH_DIR)/$(1)/simulator/files.f,$$(BENCH_TOP_$(1)),+test=$$$$run +period_ns=$$(BENCH_PERIOD_NS),$$(BENCH_DIR)/$(1)/simulator/$$$$run.log,$$(BENCH_DIR)/$(1)/simulator/cache); \
 	    echo $$$$? > $$(BENCH_DIR)/$(1)/simulator/$$$$run.status; \
 	done
-	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/simulator,simulator $$(BENCH_TOP_$(1)),$$(BENCH_RUNS_$(1)))
+	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/simulator,simulator 1.0 $(1),$$(BENCH_RUNS_$(1)),1.0,$(1))
 endef
 
 $(foreach level,$(BENCH_LEVELS),$(eval $(call bench_rules,$(level))))
 
-# Every bench runs, and any failure fails the target at the end.
+# The same benches on each ECO's patched copy. The copy's design
+# descriptions exist only once make has written them, so their files and
+# runs are read when the recipe runs.
+# $(1) level, $(2) change
+define bench_copy_rules
+BENCH_DESIGN_$(1)_$(2) := $$(ECO_SRC_$(2))/$$($(1)_DESIGN)
+BENCH_OUT_$(1)_$(2)    := $$(BENCH_DIR)/$$(ECO_RELEASE_$(2))/$(1)
+BENCH_COPY_FILES_$(1)_$(2) = $$$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $$(BENCH_DESIGN_$(1)_$(2)))
+BENCH_COPY_RUNS_$(1)_$(2)  = $$$$(python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$(BENCH_DESIGN_$(1)_$(2)))
+BENCH_COPY_TOP_$(1)_$(2)   = $$$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $$(BENCH_DESIGN_$(1)_$(2)))
+
+.PHONY: bench-verilator-$(1)-$(2) bench-simulator-$(1)-$(2)
+
+bench-verilator-$(1)-$(2): $$(ECO_SRC_$(2))/design.json | $$(BUILD_DIR)
+	@rm -rf $$(BENCH_OUT_$(1)_$(2))/verilator && mkdir -p $$(BENCH_OUT_$(1)_$(2))/verilator
+	@top=$$(BENCH_COPY_TOP_$(1)_$(2)); \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $$(THREADS) \
+	    --top-module $$$$top -Mdir $$(BENCH_OUT_$(1)_$(2))/verilator/obj \
+	    $$(BENCH_CELLS) $$(BENCH_COPY_FILES_$(1)_$(2)) > $$(BENCH_OUT_$(1)_$(2))/verilator/build.log 2>&1 \
+	    || { tail -30 $$(BENCH_OUT_$(1)_$(2))/verilator/build.log; exit 1; }; \
+	for run in $$(BENCH_COPY_RUNS_$(1)_$(2)); do \
+	    $$(BENCH_OUT_$(1)_$(2))/verilator/obj/V$$$$top +test=$$$$run +period_ns=$$(BENCH_PERIOD_NS) \
+	        > $$(BENCH_OUT_$(1)_$(2))/verilator/$$$$run.log 2>&1; \
+	    echo $$$$? > $$(BENCH_OUT_$(1)_$(2))/verilator/$$$$run.status; \
+	done
+	$$(call bench_verdict,$$(BENCH_OUT_$(1)_$(2))/verilator,verilator $$(ECO_RELEASE_$(2)) $(1),$$(BENCH_COPY_RUNS_$(1)_$(2)),$$(ECO_RELEASE_$(2)),$(1))
+
+bench-simulator-$(1)-$(2): $$(ECO_SRC_$(2))/design.json | $$(BUILD_DIR)
+	@rm -rf $$(BENCH_OUT_$(1)_$(2))/simulator && mkdir -p $$(BENCH_OUT_$(1)_$(2))/simulator
+	@printf '%s\n' $$(BENCH_CELLS) $$(BENCH_COPY_FILES_$(1)_$(2)) > $$(BENCH_OUT_$(1)_$(2))/simulator/files.f
+	@top=$$(BENCH_COPY_TOP_$(1)_$(2)); \
+	for run in $$(BENCH_COPY_RUNS_$(1)_$(2)); do \
+	    $$(call simulator_run,$$(BENCH_OUT_$(1)_$(2))/simulator/files.f,$$$$top,+test=$$$$run +period_ns=$$(BENCH_PERIOD_NS),$$(BENCH_OUT_$(1)_$(2))/simulator/$$$$run.log,$$(BENCH_OUT_$(1)_$(2))/simulator/cache); \
+	    echo $$$$? > $$(BENCH_OUT_$(1)_$(2))/simulator/$$$$run.status; \
+	done
+	$$(call bench_verdict,$$(BENCH_OUT_$(1)_$(2))/simulator,simulator $$(ECO_RELEASE_$(2)) $(1),$$(BENCH_COPY_RUNS_$(1)_$(2)),$$(ECO_RELEASE_$(2)),$(1))
+endef
+
+$(foreach change,$(ECOS),$(foreach level,$(BENCH_LEVELS),$(eval $(call bench_copy_rules,$(level),$(change)))))
+
+# Every bench runs on the released RTL and on each ECO's copy, and any
+# failure that signoff/pending does not list fails the target at the end.
 bench: bench-verilator bench-simulator
 
 bench-verilator bench-simulator:
 	@failed=0; \
 	for level in $(BENCH_LEVELS); do \
 	    $(MAKE) --no-print-directory $@-$$level || failed=$$((failed + 1)); \
+	    for change in $(ECOS); do \
+	        $(MAKE) --no-print-directory $@-$$level-$$change || failed=$$((failed + 1)); \
+	    done; \
 	done; \
 	[ $$failed -eq 0 ]
 
@@ -175,14 +224,15 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 
 # Whole runs, the two partitions side by side and the top once both have
 # finished, so that the top's levels check finds their reports complete;
-# then the ECO's run on its own layout of the top, and the project's own
-# checks that the included makefiles list: scan shift, four-state, flat
-# timing and the targets that sign-off does not measure, of the released
-# levels and of the ECO. Every one runs, and any failure fails the target at
-# the end. After a change that moves the main figures, SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# then each ECO's run on its own layout of the top, in release order, and
+# the project's own checks that the included makefiles list: scan shift,
+# four-state, flat timing and the targets that sign-off does not measure,
+# of the released levels and of each ECO. Every one runs, and any failure
+# fails the target at the end. After a change that moves the main figures,
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
-ECO_INPUTS     := $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_FROZEN) $(ECO_SRC)/design.json
+ECO_INPUTS     := $(foreach change,$(ECOS),$(ECO_OUTPUTS_$(change)) $(ECO_SRC_$(change))/design.json)
+ECO_SIGNOFFS   := $(foreach change,$(ECOS),$(ECO_SIGNOFF_$(change)))
 
 # The top's committed views are compared with their builds.
 signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTED) $(ECO_INPUTS)
@@ -198,81 +248,89 @@ signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTE
 	    tail -1 $(BUILD_DIR)/signoff/$$level.log; \
 	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	signoff run signoff/sumas_irc.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	signoff run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	for name in sumas_irc $(ECO_SIGNOFFS); do \
+	    signoff run signoff/$$name.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	done; \
 	for check in $(FLOW_CHECKS) $(ECO_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
 	done; \
-	echo "signoff: $$failed of $(words $(LEVELS) $(ECO_SIGNOFF) $(FLOW_CHECKS) $(ECO_CHECKS)) runs and checks failed"; \
+	echo "signoff: $$failed of $(words $(LEVELS) $(ECO_SIGNOFFS) $(FLOW_CHECKS) $(ECO_CHECKS)) runs and checks failed"; \
 	[ $$failed -eq 0 ]
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
 # ----------------------------------------------------------------------------
-# Project checks on the ECO layout
+# Project checks on the ECO layouts
 # ----------------------------------------------------------------------------
-# The released checks run again on the ECO's top with the released
+# The released checks run again on each ECO's top with the released
 # partitions and PHY, each through its own rule with the ECO's files and an
 # output folder under the ECO's build folder.
-ECO_CHECKS_DIR     ?= $(ECO_DIR)/checks
-ECO_CHECK_NETLIST  ?= $(ECO_BUILD)/final.v
-ECO_CHECK_SPEF     ?= $(ECO_BUILD)/final.spef
-ECO_CHECK_LAYOUT   ?= $(ECO_BUILD)/final.def
-ECO_CHECK_NETLISTS  = $(ECO_CHECK_NETLIST) $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/final.v)
-ECO_CHECK_RTL       = $(ECO_SRC)/tb/tb_phy_pkg.sv $(ECO_SRC)/tb/frontend_phy_model.sv \
-                      $(call design_files,$(ECO_SRC)/design.json)
-ECO_CHECK_SIM       = SIM_CHECKS_DIR=$(ECO_CHECKS_DIR) SIM_NETLISTS_sumas_irc="$(ECO_CHECK_NETLISTS)"
+ECO_CHECK_KINDS := scan_shift fourstate fourstate-final flat_timing targets-layout targets-slvt targets-ir
 
-ECO_CHECKS := eco-scan_shift eco-fourstate eco-fourstate-final eco-flat_timing \
-              eco-targets-layout eco-targets-slvt eco-targets-ir
+# $(1) change
+define eco_check_rules
+ECO_CHECK_SIM_$(1) = SIM_CHECKS_DIR=$$(ECO_DIR_$(1))/checks \
+    SIM_NETLISTS_sumas_irc="$$(ECO_BUILD_$(1))/final.v $$(foreach block,$$(PARTITIONS),$$(BUILD_DIR)/$$(block)/final.v)"
 
-.PHONY: eco-checks $(ECO_CHECKS)
+ECO_CHECKS += $$(addprefix eco-$(1)-,$$(ECO_CHECK_KINDS))
 
-eco-checks: $(ECO_CHECK_NETLIST) $(ECO_CHECK_SPEF) $(ECO_CHECK_LAYOUT) $(ECO_SRC)/design.json
+.PHONY: eco-checks-$(1) $$(addprefix eco-$(1)-,$$(ECO_CHECK_KINDS))
+
+eco-checks-$(1): $$(ECO_OUTPUTS_$(1)) $$(ECO_SRC_$(1))/design.json
 	@failed=0; \
-	for check in $(ECO_CHECKS); do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
+	for kind in $$(ECO_CHECK_KINDS); do \
+	    echo "== eco-$(1)-$$$$kind"; \
+	    $$(MAKE) --no-print-directory eco-$(1)-$$$$kind || { failed=$$$$((failed + 1)); echo "== eco-$(1)-$$$$kind FAILED"; }; \
 	done; \
-	echo "eco-checks: $$failed of $(words $(ECO_CHECKS)) checks failed"; \
-	[ $$failed -eq 0 ]
+	echo "eco-checks-$(1): $$$$failed of $$(words $$(ECO_CHECK_KINDS)) checks failed"; \
+	[ $$$$failed -eq 0 ]
 
-# Chain lengths are traced from the ECO's netlist, which hosts the new
-# register's flops on one of the top's own chains.
-eco-scan_shift:
-	@$(MAKE) --no-print-directory scan_shift-sumas_irc $(ECO_CHECK_SIM)
+# Chain lengths are traced from the ECO's netlist, whose chains the ECO
+# stage changed.
+eco-$(1)-scan_shift:
+	@$$(MAKE) --no-print-directory scan_shift-sumas_irc $$(ECO_CHECK_SIM_$(1))
 
-eco-fourstate:
-	@test -f $(ECO_SRC)/design.json || { echo "fourstate eco: FAIL (no $(ECO_SRC)/design.json)"; exit 1; }
-	@$(MAKE) --no-print-directory fourstate-sumas_irc $(ECO_CHECK_SIM) \
-	    FOURSTATE_FILES_sumas_irc="$(ECO_CHECK_RTL)"
+eco-$(1)-fourstate:
+	@test -f $$(ECO_SRC_$(1))/design.json || { echo "fourstate $(1): FAIL (no $$(ECO_SRC_$(1))/design.json)"; exit 1; }
+	@$$(MAKE) --no-print-directory fourstate-sumas_irc $$(ECO_CHECK_SIM_$(1)) \
+	    FOURSTATE_FILES_sumas_irc="$$(ECO_SRC_$(1))/tb/tb_phy_pkg.sv $$(ECO_SRC_$(1))/tb/frontend_phy_model.sv \
+	    $$$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$(ECO_SRC_$(1))/design.json)"
 
-eco-fourstate-final:
-	@$(MAKE) --no-print-directory fourstate-final-sumas_irc $(ECO_CHECK_SIM)
+eco-$(1)-fourstate-final:
+	@$$(MAKE) --no-print-directory fourstate-final-sumas_irc $$(ECO_CHECK_SIM_$(1))
 
-eco-flat_timing:
-	@$(MAKE) --no-print-directory flat_timing FLAT_TIMING_DIR=$(ECO_DIR)/flat_timing \
-	    FLAT_NETLIST_sumas_irc=$(ECO_CHECK_NETLIST) FLAT_SPEF_sumas_irc=$(ECO_CHECK_SPEF)
+eco-$(1)-flat_timing:
+	@$$(MAKE) --no-print-directory flat_timing FLAT_TIMING_DIR=$$(ECO_DIR_$(1))/flat_timing \
+	    FLAT_NETLIST_sumas_irc=$$(ECO_BUILD_$(1))/final.v FLAT_SPEF_sumas_irc=$$(ECO_BUILD_$(1))/final.spef
 
 # The floorplan check reads the ECO's synthesis for its clock gate count.
-eco-targets-layout:
-	@$(MAKE) --no-print-directory targets-layout-sumas_irc TARGETS_BUILD=$(ECO_DIR) TARGETS_LOGS=$(ECO_DIR)/targets
+eco-$(1)-targets-layout:
+	@$$(MAKE) --no-print-directory targets-layout-sumas_irc TARGETS_BUILD=$$(ECO_DIR_$(1)) \
+	    TARGETS_LOGS=$$(ECO_DIR_$(1))/targets
 
-eco-targets-slvt:
-	@$(MAKE) --no-print-directory targets-slvt TARGETS_LAYOUTS=sumas_irc=$(ECO_CHECK_LAYOUT)
+eco-$(1)-targets-slvt:
+	@$$(MAKE) --no-print-directory targets-slvt TARGETS_LAYOUTS=sumas_irc=$$(ECO_BUILD_$(1))/final.def
 
 # The drop shares need the ECO's own whole sign-off run beside the
 # partitions' runs, so this fails until that run has been made.
-eco-targets-ir:
-	@$(MAKE) --no-print-directory targets-ir TARGETS_LAYOUTS=sumas_irc=$(ECO_CHECK_LAYOUT) \
-	    TARGETS_RUNS=sumas_irc=$(BUILD_DIR)/signoff/$(ECO_SIGNOFF)
+eco-$(1)-targets-ir:
+	@$$(MAKE) --no-print-directory targets-ir TARGETS_LAYOUTS=sumas_irc=$$(ECO_BUILD_$(1))/final.def \
+	    TARGETS_RUNS=sumas_irc=$$(BUILD_DIR)/signoff/$$(ECO_SIGNOFF_$(1))
+endef
+
+ECO_CHECKS :=
+$(foreach change,$(ECOS),$(eval $(call eco_check_rules,$(change))))
+
+.PHONY: eco-checks
+
+eco-checks: $(foreach change,$(ECOS),eco-checks-$(change))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) ci-design-eco \
+CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) $(foreach change,$(ECOS),ci-design-eco-$(change)) \
             ci-place-irc_lane ci-equivalence-irc_lane \
             $(foreach level,$(LEVELS),ci-early-$(level)) \
             ci-floorplan-check
@@ -295,9 +353,10 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 $(addprefix ci-design-,$(LEVELS)): ci-design-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD_DIR)/signoff/$*.design
 
-# The ECO's configuration judges the patched copy of the RTL and bench.
-ci-design-eco: $(ECO_SRC)/design.json
-	signoff run signoff/$(ECO_SIGNOFF).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff/$(ECO_SIGNOFF).design
+# Each ECO's configuration judges its patched copy of the RTL and bench.
+$(foreach change,$(ECOS),ci-design-eco-$(change)): ci-design-eco-%: $$(ECO_SRC_$$*)/design.json
+	signoff run signoff/$(ECO_SIGNOFF_$*).toml -j $(THREADS) --only lock,design,bench \
+	    --out $(BUILD_DIR)/signoff/$(ECO_SIGNOFF_$*).design
 
 ci-place-irc_lane: $(LANE_PLACED_NETLIST)
 

@@ -372,8 +372,8 @@ Address  Name              Access  Reset            Meaning
 Bits [31:24] of ``SLOT_PERIOD``, ``CUTOFF_LEAD`` and ``SCHUR_FLOOR`` read
 as zero and ignore writes. Bits above the named field of every other
 register read as zero. The slot timer reads ``SLOT_PERIOD`` and
-``CUTOFF_LEAD`` at each ``slot_strobe``, so a write applies from the next
-slot. The solver reads
+``CUTOFF_LEAD`` at each ``slot_strobe``, so a write applies from the first
+strobe after the cycle that serves it (section 9.10). The solver reads
 ``SCHUR_FLOOR`` at the start of each message's apply. A request crosses into
 the core in the cycle in which the core sees its request toggle change, and
 the core serves it in the next cycle. A read returns the register values of
@@ -471,8 +471,9 @@ order of messages.
 
 A ``STATUS`` event in the same cycle as a write that clears the same bit
 wins, and the bit stays set. Bits that the write does not clear are not
-changed. A write to ``SLOT_PERIOD`` or ``CUTOFF_LEAD`` in the cycle of a
-``slot_strobe`` is not seen at that strobe and applies from the next one.
+changed. A write to ``SLOT_PERIOD`` or ``CUTOFF_LEAD`` that is served in the
+cycle of a ``slot_strobe``, or later, is not seen at that strobe and applies
+from the next one (section 9.10).
 
 9.5 Ring accesses and resets
 ----------------------------
@@ -546,10 +547,49 @@ A ``slot_strobe`` in a slot whose cutoff was raised, while ``set_done`` is
 low, keeps the old set active, abandons the set in progress and sets
 ``STATUS`` bit 5. This includes a slot whose cutoff was raised while a flip
 was pending. A ``slot_strobe`` before its slot's cutoff, and the first one
-after a core reset, activate nothing and set no bit. ``set_cutoff`` rises
-exactly ``SLOT_PERIOD - CUTOFF_LEAD`` cycles after the strobe, or 4 cycles
-after it when that difference is below 4. A ``slot_strobe`` and a
+after a core reset, activate nothing and set no bit. A ``slot_strobe`` and a
 ``symbol_strobe`` in the same cycle leave ``SYMBOL_COUNT`` at 1.
+
+A strobe in cycle s is one for which ``slot_strobe`` is high at the pin in
+cycle s. Unless a flip is pending, ``set_cutoff`` rises D cycles after it,
+that is, it is first high in cycle s + D, where D is the signed difference
+``SLOT_PERIOD - CUTOFF_LEAD`` of the values that section 9.10 assigns to the
+strobe. It never rises earlier than 4 cycles after the strobe. The cases are
+listed below.
+
+=================================================  ======================================
+Difference D                                       ``set_cutoff`` rises after the strobe
+=================================================  ======================================
+0 or less, ``CUTOFF_LEAD`` at or above             4 cycles
+``SLOT_PERIOD``
+1 to 3                                             4 cycles
+4                                                  4 cycles
+5                                                  5 cycles
+6 to 16,777,215                                    D cycles
+=================================================  ======================================
+
+``set_cutoff`` is low from the second cycle after every strobe, s + 2. The
+strobe finds its slot's cutoff raised when ``set_cutoff`` is due to rise by
+cycle s + 2, because the strobe passes an input register and ``set_cutoff``
+an output register after the cutoff. For a strobe in cycle s in a slot whose
+``set_cutoff`` is due to rise in cycle N, the outcomes are listed below
+(stated since Release 1.2, and the same in every release).
+
+==================  =======================================  ===========================================
+Strobe cycle s      ``set_cutoff``                           Strobe
+==================  =======================================  ===========================================
+N - 3 or earlier    does not rise                            before the cutoff, activates nothing and
+                                                             sets no bit
+N - 2               does not rise                            after the cutoff
+N - 1               high in cycle N only                     after the cutoff
+N or later          high from cycle N to cycle s + 1         after the cutoff
+==================  =======================================  ===========================================
+
+A strobe from N - 2 to N + 1 finds ``set_done`` low, since no set is written
+in so few cycles. It therefore keeps the old set active and sets ``STATUS``
+bit 5, which stays set until a write of one clears it (section 8.2). A set
+that the weight engine starts while ``set_cutoff`` is high for these few
+cycles is abandoned (section 5).
 
 9.8 First cycle after a reset
 -----------------------------
@@ -593,3 +633,53 @@ a write to ``LINK_LOSSES``                                       answered with o
 A link that is low while a core reset ends gives no fall until it has
 returned, since the capture goes on during reset.
 
+9.10 Slot settings against a strobe (changed in Release 1.2)
+------------------------------------------------------------
+
+The slot timer subtracts ``CUTOFF_LEAD`` from ``SLOT_PERIOD`` in every
+cycle. At a strobe in cycle s it loads its count and the flag that ends the
+count, and both take the settings at its inputs in cycle s. A ring write to
+either register that crosses into the core in cycle C is served in cycle
+C + 1 (section 8.1), and its value is at the slot timer's inputs from cycle
+C + 2, because the register file drives them from the registers that the
+write loads. A write therefore applies at the strobe in cycle s when C is
+at most s - 2, that is, when it is served before the strobe's cycle, and
+from the next strobe otherwise.
+
+Releases 1.0 and 1.1 behave otherwise. Their slot timer takes the end flag
+from the settings of cycle s - 1, so a write that crosses in cycle s - 2
+gives a count from the new settings and an end flag from the old ones. When
+the write moves D from above 4 to 4 or less, a lead at or above the period
+included, the count wraps and ``set_cutoff`` rises only 2^24 + D cycles
+after the strobe (16,777,218 cycles for D = 2, and so for every D from
+-16,777,211 to 4), so the slot normally ends without a cutoff. When it moves D
+from 4 or less to above 4, ``set_cutoff`` rises 4 cycles after the strobe
+instead of D. A write that leaves D on the same side of 4 gives the outcome
+of Release 1.2.
+
+The outcomes of a write that changes D from D_old to D_new are listed below
+by the cycle in which it crosses, for a strobe in cycle s. R(D) stands for
+the rise given in section 9.7, D cycles after the strobe and at least 4.
+
+=================  ============  =====================================  ==========================================
+Write crosses in   Served in     Release 1.2                            Releases 1.0 and 1.1
+=================  ============  =====================================  ==========================================
+s - 3 or earlier   s - 2 or      R(D_new)                               R(D_new)
+                   earlier
+s - 2              s - 1         R(D_new)                               R(D_new) when D_old and D_new lie on the
+                                                                        same side of 4, else 2^24 + D_new cycles
+                                                                        for D_old above 4 and 4 cycles for D_old
+                                                                        of 4 or less
+s - 1              s             R(D_old), D_new from the next strobe   as Release 1.2
+s                  s + 1         R(D_old), D_new from the next strobe   as Release 1.2
+s + 1 or later     s + 2 or      R(D_old), D_new from the next strobe   as Release 1.2
+                   later
+=================  ============  =====================================  ==========================================
+
+In every row of Release 1.2 the set is written from the rise of
+``set_cutoff``, and the next strobe makes the flip pending if ``set_done`` is
+high by then (sections 9.1 and 9.7). A write to ``SLOT_PERIOD`` or
+``CUTOFF_LEAD`` sets no ``STATUS`` bit. In Releases 1.0 and 1.1, a slot whose
+``set_cutoff`` does not rise before the next strobe leaves that strobe
+before its cutoff. It activates nothing, sets no ``STATUS`` bit, and the set
+that was active stays active for one more slot.

@@ -440,11 +440,21 @@ the old set active and sets the set-incomplete status bit. The set in
 progress is abandoned, and the next cutoff writes a complete set from its
 first word. A strobe before its slot's cutoff activates nothing and sets no
 bit. The set-incomplete bit is also set when the cutoff was raised while a
-flip was pending, since the cutoff counts as raised in that slot. The slot
-timer restarts its count at every strobe. It reads ``SLOT_PERIOD`` and
-``CUTOFF_LEAD`` at the strobe, so a write to either applies from the next
-slot. The exact cycle of the cutoff is given in the Sumas-IRC interface,
-section 9.7.
+flip was pending, since the cutoff counts as raised in that slot. A strobe
+counts the cutoff as raised from 2 cycles before ``set_cutoff`` would rise,
+because the strobe passes an input register and ``set_cutoff`` an output
+register after the cutoff. A strobe in those 2 cycles therefore sets the
+set-incomplete bit, and ``set_cutoff`` stays low or is high for one cycle.
+
+The slot timer restarts its count at every strobe. It loads the count and
+the flag that ends it from the ``SLOT_PERIOD`` and ``CUTOFF_LEAD`` at its
+inputs in the strobe's own cycle (changed in Release 1.2). A write to either
+register that is served before that cycle therefore applies at the strobe,
+and a later one from the next slot. Releases 1.0 and 1.1 take the end flag
+from the settings of the cycle before the strobe, so a write served in that
+cycle that moves the difference across 4 leaves the slot without a cutoff
+or raises it 4 cycles after the strobe. The exact cycles are given in the
+Sumas-IRC interface, sections 9.7 and 9.10.
 
 8 Solver schedule and cycle budgets
 ===================================
@@ -898,10 +908,13 @@ north_stall       ``layer_ready`` low for 8,000 cycles across ``slot_strobe``, t
                   of a symbol whose credits are out gives that symbol the new set
 core_reset        a core reset alone in mid-traffic and mid-message, a ring access during it, discards
                   until ``est_first``, an access on each port in the first cycle after it, and a one-cycle
-                  core reset during a set write, after which ``STATUS`` reads 0
+                  core reset during a set write, after which ``STATUS`` reads 0; since Release 1.2 the
+                  ring read crosses into the core in the first cycle after the reset, and one that crosses
+                  in the last cycle of a reset is refused
 ring_reset        a ring reset alone in mid-frame, a crossed write applied, an access in the first cycle
                   after it, and a ``STATUS`` clear, then a status event, then a ring reset, with no clear
-                  replayed
+                  replayed; since Release 1.2 also a frame started in the last cycle of a ring reset,
+                  which gets no answer
 first_set         the first boundary after reset activates nothing, zeros until the first set, a strobe
                   without a complete set, and register accesses against status updates
 link_losses       ``LINK_LOSSES`` after falls between symbols (``STATUS`` bit 8 clear) and in mid-symbol
@@ -910,7 +923,21 @@ link_losses       ``LINK_LOSSES`` after falls between symbols (``STATUS`` bit 8 
                   alone in mid-symbol with a fall during it, falls in the last cycle of a core reset and
                   in the first two after it, a read in the first cycle after it, and a link low across
                   its end (added in Release 1.1)
+slot_settings     writes of ``SLOT_PERIOD`` and ``CUTOFF_LEAD`` that cross into the core in every cycle
+                  from 4 before to 1 after a strobe, each way between a difference of 64 and one of 2, 3,
+                  4, 5, 6, 0 and -1,000, with the cycle of ``set_cutoff``, the flip at the next strobe
+                  and ``STATUS``, symbols between the strobes, and strobes from 3 cycles before to 1
+                  after the rise of ``set_cutoff`` with ``STATUS`` bit 5 (added in Release 1.2)
 ================  ========================================================================================
+
+Run slot_settings sees each rise of ``set_cutoff`` at the pins as a fall of
+``est_ready`` a fixed number of cycles later, while the parser discards a
+stream of beats after a header of type 0. It measures that number in a slot
+without a write near its strobe, and it places each write against the strobe
+by the cycle that serves a read, found from link falls as in run
+link_losses. On the RTL of Release 1.1 the run fails, and with every failure
+reported it fails in the ten writes that cross 2 cycles before the strobe and
+move the difference across 4, and in no other.
 
 The figures are held to the specification's limits: ``symbol_cycles`` at most
 27,648, ``latency_cycles`` at most 16 and ``join_lead_cycles`` at most 39,321.
@@ -936,7 +963,8 @@ cutoff    ``set_cutoff`` rises ``SLOT_PERIOD - CUTOFF_LEAD`` cycles after the st
 flip      a flip is made pending when ``set_done`` is high in the strobe's cycle and not when it
           rises one cycle later, ``set_cutoff`` stays low while a flip is pending and rises after
           the flip, and the set-incomplete pulse follows a slot whose cutoff was raised without a
-          set or while a flip was pending, but not a strobe before the cutoff
+          set or while a flip was pending, but not a strobe before the cutoff. Strobes from 3
+          cycles before to 1 after the rise of ``set_cutoff`` give the pulse from 2 cycles before
 symbols   ``SYMBOL_COUNT`` counts symbol strobes, restarts at 1 when both strobes share a cycle,
           saturates at 65,535 and counts a symbol strobe in the first cycle after a reset
 reset     a strobe in the first cycle after a reset is the first boundary, a strobe during reset
@@ -949,16 +977,16 @@ settings  settings that change in the strobe's own cycle, from a difference of 2
 random    strobes, settings, handshakes and resets at random for 600,000 cycles
 ========  ========================================================================================
 
-The runs settings and random fail on the RTL of Release 1.0. The unit
-registers the difference of the two settings one cycle before it compares
-that difference with 4, so when the settings change in the strobe's own
-cycle the count is loaded from the new values and its end flag from the old
-ones. A change from a difference of 2,000 to 2 then raises the cutoff
-2^24 + 2 cycles after the strobe instead of 4, and one from 0 to 1,000
-raises it after 4 cycles instead of 1,000. The interface
-does not state the outcome for a strobe in the two cycles before
-``set_cutoff`` would rise, so the testbench prints the set-incomplete pulse
-there without judging it. The RTL gives the pulse in both cycles.
+The runs settings and random fail on the RTL of Releases 1.0 and 1.1 and pass
+on that of Release 1.2. The unit of the earlier releases registers the
+difference of the two settings one cycle before it compares that difference
+with 4, so when the settings change in the strobe's own cycle the count is
+loaded from the new values and its end flag from the old ones. A change from
+a difference of 2,000 to 2 then raises the cutoff 2^24 + 2 cycles after the
+strobe instead of 4, and one from 0 to 1,000 raises it after 4 cycles
+instead of 1,000. Every release gives the set-incomplete pulse for a strobe
+in the two cycles before ``set_cutoff`` would rise, as the interface states
+since Release 1.2, and the testbench judges it there.
 
 14.2 Other checks
 -----------------

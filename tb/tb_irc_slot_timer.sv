@@ -91,7 +91,7 @@ module tb_irc_slot_timer;
     int    done_after  = 0;
     int    flip_after  = 0;
 
-    // Strobes two cycles ahead of a cutoff, whose STATUS outcome is not stated
+    // Strobes in the two cycles before a cutoff
     int    border_strobes = 0;
 
     function automatic void fail(string message);
@@ -122,7 +122,6 @@ module tb_irc_slot_timer;
     bit     expect_bank       = 1'b1;
     bit     expect_pending    = 1'b0;
     bit     expect_incomplete = 1'b0;
-    bit     incomplete_open   = 1'b0;
     int     expect_count      = 0;
 
     // Slot state
@@ -147,20 +146,20 @@ module tb_irc_slot_timer;
             expect_bank       = 1'b1;
             expect_pending    = 1'b0;
             expect_incomplete = 1'b0;
-            incomplete_open   = 1'b0;
             expect_count      = 0;
             held_strobe       = 1'b0;
             held_symbol       = 1'b0;
             held_done         = 1'b0;
         end else if (model_known) begin
-            // Strobe of two cycles ago
+            // Strobe of two cycles ago. The cutoff counts as raised for a
+            // strobe two cycles before set_cutoff would rise, since both
+            // the strobe and set_cutoff pass a register after the count.
             expect_incomplete = 1'b0;
-            incomplete_open   = 1'b0;
             if (held_strobe) begin
-                if (running && held_cycle >= cutoff_cycle) begin
+                if (running && held_cycle >= cutoff_cycle - 2) begin
                     expect_incomplete = ~held_done;
-                end else if (running && held_cycle >= cutoff_cycle - 2) begin
-                    incomplete_open = 1'b1;
+                end
+                if (running && held_cycle >= cutoff_cycle - 2 && held_cycle < cutoff_cycle) begin
                     border_strobes++;
                 end
                 running      = 1'b1;
@@ -223,10 +222,7 @@ module tb_irc_slot_timer;
             if (symbol_count !== 16'(expect_count)) begin
                 fail($sformatf("symbol_count %0d, expected %0d", symbol_count, expect_count));
             end
-            if (incomplete_open) begin
-                $display("[cycle %0d] strobe in the two cycles before its cutoff gives set_incomplete %b, not judged",
-                         cycle, set_incomplete);
-            end else if (set_incomplete !== expect_incomplete) begin
+            if (set_incomplete !== expect_incomplete) begin
                 fail($sformatf("set_incomplete %b, expected %b", set_incomplete, expect_incomplete));
             end
             if (set_incomplete === 1'b1) begin
@@ -517,13 +513,14 @@ module tb_irc_slot_timer;
             fail("set_done rising after the strobe cycle gave a flip");
         end
 
-        // Strobes close to the cutoff
+        // Strobes close to the cutoff, from 3 cycles before its rise
         done_after = 0;
         for (int offset = -3; offset <= 1; offset++) begin
             strobe_at(cycle + 40, strobe);
             rise = strobe + 200;
             strobe_at(rise + offset, strobe);
-            step(6);
+            expect_incomplete_pulse(strobe, offset >= -2, $sformatf("strobe %0d cycles from the cutoff", offset));
+            step(2);
         end
         $display("[cycle %0d] %0d flips, %0d set_incomplete pulses", cycle, flip_count, incomplete_count);
         step(20);
