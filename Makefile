@@ -132,7 +132,7 @@ bench-verilator-$(1): $$(BENCH_BINARY_$(1))
 	        > $$(BENCH_DIR)/$(1)/verilator/$$$$run.log 2>&1; \
 	    echo $$$$? > $$(BENCH_DIR)/$(1)/verilator/$$$$run.status; \
 	done
-	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/verilator,verilator 1.0 $(1),$$(BENCH_RUNS_$(1)),1.0,$(1))
+	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/verilator,verilator 1.0 $$(BENCH_TOP_$(1)),$$(BENCH_RUNS_$(1)),1.0,$(1))
 
 bench-simulator-$(1): | $$(BUILD_DIR)
 	@mkdir -p $$(BENCH_DIR)/$(1)/simulator
@@ -141,7 +141,7 @@ bench-simulator-$(1): | $$(BUILD_DIR)
 	    $$(call simulator_run,$$(BENCH_DIR)/$(1)/simulator/files.f,$$(BENCH_TOP_$(1)),+test=$$$$run +period_ns=$$(BENCH_PERIOD_NS),$$(BENCH_DIR)/$(1)/simulator/$$$$run.log,$$(BENCH_DIR)/$(1)/simulator/cache); \
 	    echo $$$$? > $$(BENCH_DIR)/$(1)/simulator/$$$$run.status; \
 	done
-	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/simulator,simulator 1.0 $(1),$$(BENCH_RUNS_$(1)),1.0,$(1))
+	$$(call bench_verdict,$$(BENCH_DIR)/$(1)/simulator,simulator 1.0 $$(BENCH_TOP_$(1)),$$(BENCH_RUNS_$(1)),1.0,$(1))
 endef
 
 $(foreach level,$(BENCH_LEVELS),$(eval $(call bench_rules,$(level))))
