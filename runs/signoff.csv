@@ -58,3 +58,19 @@ sumas_irc_link_losses,setup_slack_ns,0.09968
 sumas_irc_link_losses,synth_cells,5577
 sumas_irc_link_losses,timed_endpoints,10474
 sumas_irc_link_losses,wire_length_um,107421
+sumas_irc_slot_settings,bench_join_lead_cycles,39321
+sumas_irc_slot_settings,bench_latency_cycles,13
+sumas_irc_slot_settings,bench_symbol_cycles,27648
+sumas_irc_slot_settings,cell_area_um2,1435.81
+sumas_irc_slot_settings,core_area_um2,64966.1
+sumas_irc_slot_settings,die_area_um2,64966.1
+sumas_irc_slot_settings,excepted_endpoints,320
+sumas_irc_slot_settings,exceptions,14
+sumas_irc_slot_settings,hold_slack_ns,0.011231
+sumas_irc_slot_settings,max_delays_ns,1
+sumas_irc_slot_settings,period_ns,1.0172
+sumas_irc_slot_settings,power_mw,171.366
+sumas_irc_slot_settings,setup_slack_ns,0.099698
+sumas_irc_slot_settings,synth_cells,5565
+sumas_irc_slot_settings,timed_endpoints,10470
+sumas_irc_slot_settings,wire_length_um,107431
