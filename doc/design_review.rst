@@ -27,7 +27,7 @@ had no part in the change. U1 and U2 are surviving mutants that no port can
 show in any mode, with the argument. Q1 to Q4 come from a review of Release
 1.0. Q5 to Q7 were found by the testbenches written for Release 1.1 from the
 specification and the interface, the slot timer's own bench and the run
-link_losses. The table gives
+link_losses. T1 to T4 come from a review of Release 1.1. The table gives
 each failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -168,16 +168,32 @@ Q3     the check of the top's timing model against flat  minor     it covers bot
 Q4     a closing note said that the partitions'          minor     the integration datasheet lists what each        integration datasheet, section
        abstracts carry no supply pins, while the lane's            abstract holds, read from the built files        10.2
        has VDD and VSS on M6
-Q5     settings that change one cycle before the slot    serious   none in Release 1.1, whose RTL of the slot       slot timer bench, runs settings
-       timer takes a strobe load its count from the new            timer is the released one; listed as a miss      and random, which fail;
-       values and its end flag from the old ones, so a                                                              signoff/pending
-       cutoff can come 2^24 cycles late
+Q5     settings that change one cycle before the slot    serious   Release 1.2 loads the end flag from the same     slot timer bench, runs settings
+       timer takes a strobe load its count from the new            registered span as the count, a functional ECO   and random, which pass on the
+       values and its end flag from the old ones, so a             on the Release 1.1 layout (interface, section    1.2 copy and fail on 1.0 and
+       cutoff can come 2^24 cycles late                            9.10); Releases 1.0 and 1.1 keep the fault       1.1 (listed in signoff/pending
+                                                                                                                    for those releases only); bench
+                                                                                                                    run slot_settings, which fails
+                                                                                                                    on the 1.1 copy (run V2) and
+                                                                                                                    passes on 1.2, run I
 Q6     the interface's cycle in which a request crosses  minor     the interface names the cycle that takes a       bench run link_losses, which
        into the core was one cycle apart between the               request and the cycle that serves it             checks both statements
        register map and the reset outcomes
-Q7     the released bench's ring access in the first     minor     none in the released bench, which is frozen;     bench run link_losses
-       cycle after a core reset crosses tens of cycles             the ECO's run adds a read served in the first
-       after the reset ends                                        cycle after a core reset
+Q7     the released bench's ring access in the first     minor     the bench runs core_reset and ring_reset of      bench runs core_reset and
+       cycle after a core reset crosses tens of cycles             Release 1.2 send a ring access served in the     ring_reset of the 1.2 copy,
+       after the reset ends                                        first cycle after each reset ends, and one in    run I; the checks were seen to
+                                                                   its last cycle (interface, section 9.8)          fail with the accesses moved
+                                                                                                                    by one cycle
+T1     the tools' list did not name the SMT solver that  minor     the tools' list names Z3 4.13.3; continuous      tools/README.rst
+       the ECO's netlist difference calls                          integration never runs that step
+T2     the 1.1 top's LEF, Liberty and SDC were built     minor     the newest release's top views are committed     sign-off's rebuilt check of the
+       but not committed                                           under views/sumas_irc_1.2, beside 1.0's          1.2 configuration, run I
+T3     the hand-off GDS carried its writing date, so     minor     every GDS is written with a fixed date           the GDS of two builds have one
+       two builds of one release differed in bytes                                                                  SHA-256, run I against the
+                                                                                                                    working build
+T4     the README was no longer short                    minor     it opens with the design, the newest release     README
+                                                                   and one picture, then the targets table and
+                                                                   one line a release
 =====  ================================================  ========  ===============================================  ==================================
 
 2 Open items
@@ -189,6 +205,7 @@ whole sign-off of run G. The bench cases named for N1, N2, N4 and N5 run in
 every sign-off run and in continuous integration. Finding P1 leaves one assumption open: the top
 meets the PHY rail's 2% only for a PHY whose own grid joins the pads of a
 rail, which its abstract states and its owner must hold (specification,
-section 12). Finding Q5 stays open: the
-slot timer of both releases loads its count and its end flag from different
-settings when they change one cycle before it takes a strobe.
+section 12). Finding Q5 is closed in Release 1.2 only: the slot timer of
+Releases 1.0 and 1.1 still loads its count and its end flag from different
+settings when they change one cycle before it takes a strobe, as the
+interface, section 9.10, states.

@@ -18,7 +18,10 @@ Sumas-IRC specification and its ports and registers in the Sumas-IRC
 interface. The design is signed off. Run G gave SIGNOFF PASS at every level,
 and the project's own checks passed (scan shift through every chain, the
 four-state simulation, flat timing across the levels and the targets). The
-items that stay open are listed in section 11.
+items that stay open are listed in section 11. Releases 1.1 and 1.2 change
+only the top, each as a functional ECO on the layout of the release before;
+sections 12 and 13 give what changed for chip integration, and run I signed
+off all three releases from one clean build.
 
 Every figure below that comes from a report names its run. Run G is a clean
 build of all three levels with its whole sign-off run, and its layout is the
@@ -587,3 +590,136 @@ written from, and the constraints differ in that header and in the reference
 registers of section 12.3. The other 21 files are identical in both
 releases: the LEF, Liberty, netlist and SPEF of both partitions, the
 partitions' constraints, and the PHY's LEF, Liberty and stub.
+
+13 Release 1.2
+==============
+
+Release 1.2 fixes the slot timer's load of its count and end flag as a
+functional ECO on the Release 1.1 layout of the top. The lanes, the solver
+and the PHY are those of Release 1.0, and the outline, pins, bumps and
+supplies of sections 2 and 3 do not change. ``make handoff`` writes the
+Release 1.2 hand-off into ``build/handoff_1.2/`` beside those of Releases
+1.0 and 1.1, with the same file names (section 10.1), and
+``make handoff-1.2`` writes it alone. The top's LEF, Liberty and SDC of
+Release 1.2 are also committed under ``views/sumas_irc_1.2/``.
+
+The figures of this section come from run I: one ``make signoff`` in a clean
+checkout of commit f9d215c with an empty build folder, which rebuilt the
+Release 1.0 layouts and both ECOs, followed by ``make handoff`` and
+``make handoff-difference`` in the same build folder.
+
+On the ECO's layout the scan shift simulation through all 24 chains, the
+four-state simulation of the patched RTL and of the ECO's netlist, flat
+timing in both modes, the top's floorplan and SLVT targets and the IR-drop
+shares passed, and sign-off's whole run of the ECO gave SIGNOFF PASS.
+
+13.1 Function
+-------------
+
+A strobe now loads the slot timer's count and the flag that ends it from the
+settings of one cycle, its own at the pin. In Releases 1.0 and 1.1 a write
+to ``SLOT_PERIOD`` or ``CUTOFF_LEAD`` that crosses into the core two cycles
+before a strobe and moves ``SLOT_PERIOD - CUTOFF_LEAD`` across 4 either
+leaves the slot without a cutoff or brings the cutoff 4 cycles after the
+strobe. In Release 1.2 such a write applies at that strobe like any earlier
+one. The outcomes of a write in each cycle around a strobe, for both
+behaviours, are given in the Sumas-IRC interface, section 9.10, which also
+states ``STATUS`` bit 5 for a strobe in the cycles just before
+``set_cutoff`` would rise. The register map, the ring's frames and
+response time and every other behaviour are those of Release 1.1. Settings
+that are not written near a strobe behave alike in all three releases.
+
+13.2 Scan chains
+----------------
+
+The ECO removes one flop, ``u_slot_timer.cutoff_soon``, from chain 22; the
+flop after it takes its scan input from the net that fed it. The chain
+lengths traced through the flat netlists of the two hand-offs are listed
+below.
+
+=========  ==============  ==============  ============================
+Chains     Release 1.1     Release 1.2     Inverted (ending on a QN)
+=========  ==============  ==============  ============================
+0 to 21    see section 7   see section 7   see section 7
+22         701             700             in Release 1.1 only
+23         161             161             in both
+All        15,194          15,193
+=========  ==============  ==============  ============================
+
+Chain 22 holds an even number of inverting scan flops again, so its output
+is no longer inverted against its input, as in Release 1.0. The tester's
+patterns for that chain must follow the Release 1.2 chain report. The
+longest chain is still 1,731 flops.
+
+13.3 Timing model
+-----------------
+
+The top's Liberty models of Releases 1.1 and 1.2 have the same arcs, and
+none was added or removed. The largest change of any table value of any arc
+in each port group, at the earlier model's table points, is listed below
+for SS and FF. It was measured by ``make handoff-difference``.
+
+==============  ===========  ===========  =================================================
+Group           SS (ps)      FF (ps)      Arc of the SS change
+==============  ===========  ===========  =================================================
+estimates in    0.00         0.00         none
+estimates out   0.00         0.00         none
+layers in       0.01         0.01         ``layer_ready`` hold at ``clk``
+layers out      0.01         0.01         ``layer_data[11]`` from ``clk``
+strobes         0.01         0.01         ``slot_strobe`` hold at ``clk``
+ring in         0.00         0.00         none
+ring out        0.00         0.00         none
+scan enable     1.99         1.06         ``scan_en`` hold at ``ring_clk``
+scan in         0.01         0.01         ``scan_in[21]`` hold at ``clk``
+scan out        0.01         0.01         ``scan_out[21]`` from ``clk``
+resets          0.01         0.01         ``rst_n`` setup at ``clk``
+clocks          0.53         0.01         minimum pulse width of ``clk``
+==============  ===========  ===========  =================================================
+
+The minimum period of ``clk`` at SS grows from 938.2 ps to 938.3 ps. The
+model check of section 8 passes in both modes on the Release 1.2 hand-off,
+with all 12 sessions passing and the model within 1.9 ps of flat timing
+everywhere, as in Releases 1.0 and 1.1, against a tolerance of 5 ps. The
+budgets and the reference registers of the hand-off constraints are those of
+Release 1.1 (section 12.3).
+
+13.4 Hand-off files
+-------------------
+
+The manifests of Releases 1.1 and 1.2 list the same 37 files. The files
+whose SHA-256 differs between them are listed below with their sizes.
+
+=========================================  ===============  ===============
+File                                       1.1 (bytes)      1.2 (bytes)
+=========================================  ===============  ===============
+``gds/sumas_irc.gds``                      151,190,188      151,192,018
+``lef/sumas_irc.lef``                      61,567           61,569
+``lib/sumas_irc_slow.lib``                 780,689          780,695
+``lib/sumas_irc_typical.lib``              772,358          772,371
+``lib/sumas_irc_fast.lib``                 790,621          790,628
+``netlist/sumas_irc.v``                    27,260,741       27,261,254
+``netlist/sumas_irc_flat.v``               62,761,956       62,762,469
+``spef/sumas_irc.spef``                    7,470,867        7,467,238
+``sdc/sumas_irc.func.sdc``                 7,467            7,469
+``sdc/sumas_irc.shift.sdc``                6,450            6,452
+``reports/flat_timing/func.slow.log``      37,926           37,944
+``reports/flat_timing/func.fast.log``      36,231           36,251
+``reports/flat_timing/shift.slow.log``     35,299           35,317
+``reports/flat_timing/shift.fast.log``     35,816           35,836
+``reports/model_check.log``                7,248            7,248
+``reports/scan_chains.rpt``                959              959
+=========================================  ===============  ===============
+
+The top's LEF and constraints differ only in their header, which names the
+layout that they were written from. The other 21 files are identical in all
+three releases: the LEF, Liberty, netlist and SPEF of both partitions, the
+partitions' constraints, and the PHY's LEF, Liberty and stub.
+
+Every GDS is now written with a fixed date in its header, so a rebuilt
+hand-off matches its manifest byte for byte. The hand-offs of all three
+releases from run I and from the working build in which the 1.2 ECO was
+made have the same size and SHA-256 for each of their 37 files, the GDS
+included. The 1.1 files of run I differ from those of run H in the GDS
+header's date and, for the top's LEF, Liberty and SDC, in the header line
+that names the layout, since the 1.1 ECO's build folder is now
+``build/eco/link_losses/``; the layout's DEF is the same.
