@@ -45,6 +45,12 @@ H      2026-12-23  lane       sign-off      +36.6     0         +11.6      0    
 H      2026-12-23  solver     sign-off      +17.5     0         +10.0      0         0      19,198        2026-12-23_release_1_1.rst
 H      2026-12-23  top        sign-off      +108.2    0         +12.9      0         0      64,966        2026-12-23_release_1_1.rst
 H      2026-12-23  top ECO    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-23_release_1_1.rst
+ECO4   2026-12-23  top 1.2    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-23_eco_slot_settings.rst
+I      2026-12-23  lane       sign-off      +36.6     0         +11.6      0         0      4,700         2026-12-23_release_1_2.rst
+I      2026-12-23  solver     sign-off      +17.5     0         +10.0      0         0      19,198        2026-12-23_release_1_2.rst
+I      2026-12-23  top        sign-off      +108.2    0         +12.9      0         0      64,966        2026-12-23_release_1_2.rst
+I      2026-12-23  top 1.1    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-23_release_1_2.rst
+I      2026-12-23  top 1.2    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-23_release_1_2.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -66,7 +72,10 @@ Runs ECO1 to ECO3 are the LINK_LOSSES ECO on the Release 1.0 top: ECO1 and
 ECO2 are sign-off's runs of the ECO's configuration in a working build
 (ECO1 failed, see its record), and ECO3 is the ECO stage's own extracted
 report of a trial with forced repair margins, whose layout was not used. Run H is the
-sign-off of Release 1.0 and of the ECO from one clean build.
+sign-off of Release 1.0 and of the ECO from one clean build. Run ECO4 is
+sign-off's run of the slot timer settings ECO (Release 1.2) in a working
+build, and run I the sign-off of Release 1.0 and of both ECOs from one clean
+build; "top 1.1" and "top 1.2" are the tops of those releases.
 
 2 Verification runs
 ===================
@@ -81,5 +90,9 @@ V1     2026-12-22  all         coverage 99.9% or more of lines and         2026-
                                branches at every level, in CI
 D2     2026-12-22  all         project checks on run D's layouts; flat     2026-12-22_routed_checks.rst
                                hold and PHY rail missed
+V2     2026-12-23  top         the 1.2 bench run slot_settings fails on    2026-12-23_eco_slot_settings.rst
+                               the 1.1 RTL in the 10 crossings of the
+                               fault; the slot timer's bench catches the
+                               running-reset mutant in the 1.2 RTL
 =====  ==========  ==========  ==========================================  ============================
 

@@ -8,84 +8,66 @@ is implemented in the ASAP7 kit at 983.04 MHz as a top level with four
 combining lane partitions, one solver partition, 13 SRAMs and the front-end
 die-to-die PHY hard macro.
 
-**Release 1.1**, with the figures of run H, built at commit fcae67a, adds
-the register `LINK_LOSSES` (0x08), the number of link losses since the last
-core reset, as a functional ECO on the Release 1.0 layout of the top. The
-lanes, the solver and the PHY are those of 1.0. Run H is one `make signoff`
-from a clean checkout with an empty build folder: it rebuilt Release 1.0,
-signed off its three levels and then the ECO, and gave SIGNOFF PASS for the
-lane, the solver, the 1.0 top and the ECO, with the project's checks passing
-on both tops (0 of 15 runs and checks failed). The release runs on the
-same build (`--release`) give SIGNOFF PASS for all four configurations,
-the ECO's included. The ECO added
-169 cells and removed 79, moved no start cell and rerouted 471 nets, within
-bounds of 215, 175, 0 and 724 derived from the synthesized difference. The
-ECO's top has setup +99.7 ps and hold +11.2 ps (1.0: +108.2 and +12.9 ps)
-and the IR drops of 1.0. `make handoff` builds the 1.1 hand-off beside 1.0's,
-and the integration datasheet gives what changed for chip integration
-(section 12).
+**Release 1.2**, the newest, built at commit f9d215c with the figures of run
+I, fixes the slot timer's load of its count and end flag (review finding Q5)
+as a second functional ECO, on the Release 1.1 layout of the top. A strobe
+now loads both from the settings of its own cycle, so a write to
+`SLOT_PERIOD` or `CUTOFF_LEAD` just before a strobe can no longer leave a
+slot without its cutoff (Sumas-IRC interface, section 9.10). The ECO adds
+one gate, removes one register and two gates, moves no start cell and
+reroutes 16 nets. Run I is one `make signoff` from a clean checkout with
+an empty build folder: it rebuilt Release 1.0 and both ECOs, gave SIGNOFF
+PASS for the lane, the solver and the tops of 1.0, 1.1 and 1.2, and the
+project's checks passed on all three tops (0 of 23 runs and checks failed). The release runs on
+the same build (`--release`) give SIGNOFF PASS for all five configurations.
 
-Closed in 1.1: the top's surviving control mutant now has a test that
-catches it, the slot timer's own testbench, and sign-off plants the mutant
-and sees that bench fail (the control score stays 19/20, since sign-off
-mutates only the flattened top); the specification states run G's checks;
-the model check covers scan shift too; the integration datasheet lists what
-each abstract holds. Open in 1.1: the slot timer loads its count and its end
-flag from different settings when they change one cycle before it takes a
-strobe, a fault of the released RTL that its own testbench found (review
-finding Q5, listed in `signoff/pending`, not fixed since the RTL is frozen);
-`scan_en` is held in both modes and not timed by the model check; the 1.1
-top's LEF, Liberty and SDC are built but not committed under `views/`. The
-records are `runs/2026-12-23_eco_link_losses.rst` and
-`runs/2026-12-23_release_1_1.rst`.
+Closed in 1.2: Q5, with the slot timer's bench passing all seven runs on the
+1.2 RTL and a top bench run, slot_settings, that writes the settings in
+every cycle around a strobe and fails on the 1.1 RTL; Q7, the ring access
+served in the first cycle after each reset; the 1.2 top's views committed
+under `views/sumas_irc_1.2/`; a GDS that two builds write byte for byte.
+Open in 1.2: Releases 1.0 and 1.1 keep the slot timer fault, listed in
+`signoff/pending` for those releases only; `scan_en` is held in both modes
+and not timed by the model check; the top meets the PHY rail's 2% only for a
+PHY whose own grid joins the pads of each rail (specification, section 12);
+one control mutant of the top survives sign-off's draw, which mutates only
+the flattened top, and the slot timer's bench catches it. The records are
+`runs/2026-12-23_eco_slot_settings.rst` and `runs/2026-12-23_release_1_2.rst`.
 
-![Top level after the ECO, new cells marked](doc/images/sumas_irc_eco_link_losses.png)
-
-**Release 1.0**, with the figures of run G, built at commit afea096. Every
-level is signed off: the whole sign-off runs of the lane, the solver and the
-top from one clean build (run G) give SIGNOFF PASS, and so do the release runs
-at every level, with nothing in `signoff/pending`. The project's own checks
-pass on the same layout: scan shift through every chain of every level, the
-four-state runs, flat timing across the levels and the targets that sign-off
-does not measure. The RTL is frozen with the outline of run E (specification,
-section 10), and `make handoff` builds every file that chip integration
-receives (integration datasheet, `doc/integration.rst`).
-
-Closed in this release: the PHY rail's static IR drop (2.40% in run F, now
-0.22% for `VDDPHY` and `VSS` together), the skew between the partitions'
-registers and the top's (75 to 98 ps early in run F, now within 22.4 ps at
-SS), the lane's and the solver's surviving mutants of the main draw, and the
-hand-off views. Open: the top meets the PHY rail's 2% for a PHY whose own grid
-joins the pads of each rail, which its owner must hold (specification, section
-12); one control mutant of the top (a 17 ms timer case) survives, within the
-bar; the solver's setup margin is 17.5 ps, set by the depth of its
-multipliers. The records are in `runs/`.
+![Top level of Release 1.2, the ECO's cell marked and framed](doc/images/sumas_irc_eco_slot_settings.png)
 
 ## Targets and results
 
-The targets are the specification's. Each result names the run that gave it
-(`runs/` keeps the records; run G holds the whole sign-off runs of the release).
+The targets are the specification's. The results are those of Release 1.2,
+from run I (the whole sign-off runs and the project's checks of one clean
+build); the lanes and the solver are those of every release.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +36.6 ps lane, +17.5 ps solver, +108.2 ps top | run G |
-| Hold at FF and SS | 0 ps | sign-off WNS +11.6 ps lane, +10.0 ps solver, +12.9 ps top | run G |
-| Flat timing across the levels and the PHY | 0 ps | setup +8.3 ps at SS, hold +12.4 ps at FF, both modes | run G, `make flat_timing` |
-| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.6 to +22.4 ps after the top's at SS, +3.2 to +32.4 ps at FF | run G, `make flat_timing` |
-| Throughput | 27,648 cycles a symbol | 27,648 | bench run workload |
-| PHY pins to north port latency | 16 cycles | 13 | bench run workload |
-| Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | bench run join_lead |
+| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +36.6 ps lane, +17.5 ps solver, +99.7 ps top | run I |
+| Hold at FF and SS | 0 ps | sign-off WNS +11.6 ps lane, +10.0 ps solver, +11.2 ps top | run I |
+| Flat timing across the levels and the PHY | 0 ps | setup +8.3 ps at SS, hold +11.0 ps at FF, both modes | run I, `make eco-checks` |
+| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.5 to +22.3 ps after the top's at SS, +3.2 to +32.4 ps at FF | run I, `make eco-checks` |
+| Throughput | 27,648 cycles a symbol | 27,648 | run I, bench run workload |
+| PHY pins to north port latency | 16 cycles | 13 | run I, bench run workload |
+| Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | run I, bench run join_lead |
 | Accuracy against floating-point MMSE-IRC | -60 dB output error | worst output error -71.4 dB, SINR loss 0.001 dB | `python3 model/compare_float.py tests/cases` |
-| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9% | run G |
-| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 100%, 95% | run G |
-| SLVT share | 25% of cells | 0% of 97,295 cells | run G, `make targets` |
-| Partition utilization | 54% | lane 56.7%, solver 56.0% routed (54.3%, 54.1% placed in run E) | run G, `make targets` |
-| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run G |
-| Plain channels | 12 um | 10.61 um | run G |
-| PHY halo and keep-out | 4 um, no routing below M7 | clean | run G, `make targets` |
-| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.86% at most added | run G |
-| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run G |
-| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,692, top 5,498 (synthesis), 83,498 with the four lanes; 97,295 placed with scan, tree and repair buffers | run G |
+| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9% | run I |
+| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 100%, 95% | run I |
+| SLVT share | 25% of cells | 0% of 97,383 cells | run I, `make eco-checks` |
+| Partition utilization | 54% | lane 56.7%, solver 56.0% routed (54.3%, 54.1% placed in run E) | run I |
+| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run I |
+| Plain channels | 12 um | 10.61 um | run I |
+| PHY halo and keep-out | 4 um, no routing below M7 | clean | run I, `make eco-checks` |
+| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.86% at most, a lane and the top added | run I |
+| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run I |
+| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,692, top 5,565 (synthesis); 9,133 placed in the top, with scan, tree and repair buffers | run I |
+
+## Releases
+
+- **1.2** (commit f9d215c, run I): the slot timer settings ECO on the 1.1 layout; records `runs/2026-12-23_eco_slot_settings.rst`, `runs/2026-12-23_release_1_2.rst`; hand-off changes in the integration datasheet, section 13.
+- **1.1** (commit fcae67a, run H): the register `LINK_LOSSES` as an ECO on the 1.0 layout; records `runs/2026-12-23_eco_link_losses.rst`, `runs/2026-12-23_release_1_1.rst`; integration datasheet, section 12.
+- **1.0** (commit afea096, run G): every level signed off from one clean build; record `runs/2026-12-23_clean_build_signoff.rst`, earlier runs in `runs/runs.rst`.
 
 ## Layout
 
@@ -104,13 +86,13 @@ core grid.
 | `make gds-LEVEL`, `make views` | one level through clock tree, routing, fill and GDS; the partitions' LEF and Liberty views, one corner a session |
 | `make synth` | synthesizes every level into `build/`; the top's synthesis reads the partitions' slow views, so it lays out the partitions first |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make bench` | the top's ten bench runs, the lane's five and the slot timer's seven in both simulators; the slot timer's runs settings and random fail on the released RTL (`signoff/pending`), so the target fails |
+| `make bench` | every bench on the released RTL and on each release's patched copy, in both simulators: the top's runs (10, 11 and 12), the lane's five and the slot timer's seven; the slot timer's runs settings and random fail on the 1.0 and 1.1 RTL and are listed in `signoff/pending`, so the target reports them and passes |
 | `make model` | the two protocol models (Rumur, outside CI) |
-| `make signoff` | the whole sign-off runs, the partitions side by side, then the top, then the ECO on the top (`signoff/sumas_irc_link_losses.toml`), then the project's own checks below on both tops; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
+| `make signoff` | the whole sign-off runs, the partitions side by side, then the top, then each ECO's configuration (`signoff/sumas_irc_link_losses.toml`, `signoff/sumas_irc_slot_settings.toml`), then the project's own checks below on the 1.0 top and on each ECO's top; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `make fourstate`, `make scan_shift`, `make flat_timing`, `make targets` | the project's own four-state, scan shift, flat timing and target checks, on the final netlists and layouts |
-| `make handoff` | the hand-off views of Release 1.0 in `build/handoff/` from the final layouts of every level, and of Release 1.1 in `build/handoff_1.1/` from the ECO's top with the same partitions and PHY: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; `make handoff-1.0` and `make handoff-1.1` write one of them, `make handoff-difference` compares the two top models |
-| `make eco`, `make eco-checks` | the LINK_LOSSES ECO on the released top's layout in `build/eco/`; the project's scan shift, four-state, flat timing and target checks on the ECO's top with the released partitions and PHY |
-| `make handoff-views` | writes the top's LEF, Liberty and SDC again into `views/sumas_irc/`, which sign-off compares with the build; needed after every new layout |
+| `make handoff` | the hand-off files of Release 1.0 in `build/handoff/` from the final layouts of every level, and of each later release in `build/handoff_1.1/` and `build/handoff_1.2/` from its ECO's top with the same partitions and PHY: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; `make handoff-1.0`, `make handoff-1.1` and `make handoff-1.2` write one of them, `make handoff-difference` compares each top model with the release before |
+| `make eco-NAME`, `make eco`, `make eco-checks-NAME`, `make eco-checks` | one ECO (`eco/NAME/`: `link_losses` for 1.1, `slot_settings` for 1.2) on the previous release's top layout in `build/eco/NAME/`, or all in turn; the project's scan shift, four-state, flat timing and target checks on an ECO's top with the released partitions and PHY |
+| `make handoff-views` | writes the top's LEF, Liberty and SDC of Release 1.0 and of the newest release again into `views/sumas_irc/` and `views/sumas_irc_1.2/`, which sign-off compares with the build; needed after every new layout |
 
 `build/` is a local folder (a link to a cache folder on the development
 machine). The sign-off command `signoff` is a tool that the project needs; its
