@@ -14,6 +14,7 @@ TOOL_THREADS      ?= 4
 
 # Router commands of its own, which the flow calls by step
 ROUTER_STEPS      := tools/router_steps.tcl
+ROUTER_ECO_STEPS  := tools/router_eco_steps.tcl
 
 # ----------------------------------------------------------------------------
 # ASAP7 kit
