@@ -30,14 +30,11 @@ ECO_STAGE_INPUTS := $(call route_inputs,$(ECO_LEVEL)) flow/common/run_eco.tcl
 .PHONY: eco eco-picture signoff-eco
 
 # $(1) change
-define eco_rules
+define eco_copy_rules
 ECO_DIR_$(1)     := $(ECO_ROOT)/$(1)
 ECO_SRC_$(1)     := $(ECO_ROOT)/$(1)/src
 ECO_BUILD_$(1)   := $(ECO_ROOT)/$(1)/$(ECO_LEVEL)
 ECO_CHAIN_$(1)   := $(if $(ECO_PREVIOUS_$(1)),$(ECO_CHAIN_$(ECO_PREVIOUS_$(1)))) $(ECO_PATCHES_$(1))
-ECO_START_$(1)   := $(if $(ECO_PREVIOUS_$(1)),$(ECO_ROOT)/$(ECO_PREVIOUS_$(1))/$(ECO_LEVEL),$(BUILD_DIR)/$(ECO_LEVEL))
-ECO_FROZEN_$(1)  := signoff/$(ECO_SIGNOFF_$(1)).frozen.toml
-ECO_FILES_$(1)   := $(addprefix $(ECO_ROOT)/$(1)/src/,$(sumas_irc_FILES))
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -60,6 +57,15 @@ $(ECO_ROOT)/$(1)/src/design.json: $(ECO_ROOT)/$(1)/copy.inputs
 	for design in $$(@D)/design.json $$(@D)/designs/*.json; do \
 	    python3 -B flow/common/eco_design.py --copy $$(@D) $$$$design || exit 1; \
 	done
+
+endef
+
+# $(1) change
+define eco_patch_rules
+ECO_START_$(1)   := $(if $(ECO_PREVIOUS_$(1)),$(ECO_ROOT)/$(ECO_PREVIOUS_$(1))/$(ECO_LEVEL),$(BUILD_DIR)/$(ECO_LEVEL))
+ECO_FROZEN_$(1)  := signoff/$(ECO_SIGNOFF_$(1)).frozen.toml
+ECO_FILES_$(1)   := $(addprefix $(ECO_ROOT)/$(1)/src/,$(sumas_irc_FILES))
+ECO_LAST_$(ECO_LEVEL) := $(ECO_ROOT)/$(1)/$(ECO_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched copy
@@ -164,7 +170,12 @@ doc/images/$(ECO_LEVEL)_eco_$(1)_detail.png: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_d
 eco-picture-$(1): doc/images/$(ECO_LEVEL)_eco_$(1).png doc/images/$(ECO_LEVEL)_eco_$(1)_detail.png
 endef
 
-$(foreach change,$(ECOS),$(eval $(call eco_rules,$(change))))
+# A change that names its levels places spare cells there (flow/spares.mk);
+# any other is a functional change of the top.
+$(foreach change,$(ECOS),$(eval $(call eco_copy_rules,$(change))))
+$(foreach change,$(ECOS),$(if $(ECO_LEVELS_$(change)),\
+    $(foreach level,$(ECO_LEVELS_$(change)),$(eval $(call eco_spares_rules,$(change),$(level)))),\
+    $(eval $(call eco_patch_rules,$(change)))))
 
 # ----------------------------------------------------------------------------
 # Newest release
