@@ -27,7 +27,8 @@ had no part in the change. U1 and U2 are surviving mutants that no port can
 show in any mode, with the argument. Q1 to Q4 come from a review of Release
 1.0. Q5 to Q7 were found by the testbenches written for Release 1.1 from the
 specification and the interface, the slot timer's own bench and the run
-link_losses. T1 to T4 come from a review of Release 1.1. The table gives
+link_losses. T1 to T4 come from a review of Release 1.1, and W1 to W3 from
+a review of Release 1.2. The table gives
 each failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -194,6 +195,25 @@ T3     the hand-off GDS carried its writing date, so     minor     every GDS is 
 T4     the README was no longer short                    minor     it opens with the design, the newest release     README
                                                                    and one picture, then the targets table and
                                                                    one line a release
+W1     a strobe 1 to 3 cycles after a strobe that made   serious   the interface, section 9.11, states that such a  slot timer bench, run spacing of
+       a flip pending finds ``set_done`` still high                strobe counts ``set_done`` as low, so it makes   Release 1.3, which judges strobes
+       from the set just made active and makes a second            no flip and sets ``STATUS`` bit 5 from 2 cycles  1 to 6 cycles apart at seven
+       flip, which brings back the set before, with no             before its slot's cutoff; the slot timer of      differences and five flip delays;
+       status bit (a difference of 4 and a strobe 2                Releases 1.0 to 1.3 does not, and a mask of      it fails on the 1.3 copy (listed
+       cycles after, among others)                                 ``set_done`` for the 3 cycles after a strobe     in signoff/pending) and on the
+                                                                   that made a flip pending, built from the spare   RTL of 1.0, 1.1 and 1.2
+                                                                   cells of Release 1.3, is the candidate for the
+                                                                   next release's metal-only change
+W2     the interface placed the flip in the cycle in     minor     section 9.1 gives cycle s + 2 for a strobe high  bench run north_stall, with first
+       which the top samples the strobe, which names               at the pin in cycle s, the edge at which the     samples 1, 2 and 3 cycles after
+       neither a pin nor an edge                                   bank changes, and the cycle at the PHY pins of   the strobe; the slot timer bench,
+                                                                   a first sample that carries the new bank         whose model raises flip_pending 2
+                                                                                                                    cycles after the strobe
+W3     sign-off's slot timer fault planted its mutant    minor     each release's configuration plants the mutant   sign-off's fault check of each
+       in the 1.0 RTL for every top configuration, so              in its own patched copy and runs the idle run    configuration; on the 1.0, 1.1
+       the 1.1 and 1.2 configurations never showed                 of the slot timer bench on that copy, whose      and 1.2 copies the idle run fails
+       their own benches catching it                               runs a caller can restrict                       with the mutant and passes
+                                                                                                                    without it
 =====  ================================================  ========  ===============================================  ==================================
 
 2 Open items
@@ -208,4 +228,6 @@ rail, which its abstract states and its owner must hold (specification,
 section 12). Finding Q5 is closed in Release 1.2 only: the slot timer of
 Releases 1.0 and 1.1 still loads its count and its end flag from different
 settings when they change one cycle before it takes a strobe, as the
-interface, section 9.10, states.
+interface, section 9.10, states. Finding W1 is open in every release up to
+1.3, whose slot timer still makes a second flip after strobes 1 to 3 cycles
+apart, as the interface, section 9.11, states.

@@ -433,15 +433,20 @@ and ``set_done`` rises after the last word is written. A write that
 addresses a lane's active bank is dropped, pulses ``layer_error`` and sets
 ``STATUS`` bit 7.
 
-A flip at a ``slot_strobe`` in the gap between symbols is applied in the
-cycle in which the top samples the strobe, and credits already returned to
-the PHY stay valid. If the next symbol's first sample is captured in that
-same cycle, it carries the new bank. The first sample may also follow in any
-later cycle, and it is combined with the new set, since the lanes absorb a
-bank change at the start of a symbol (section 4). A flip whose strobe meets a
-symbol in progress waits for that symbol's last sample or a link loss. No credit
-is returned while a flip is pending, and the 8-cycle wait before the next
-symbol's credits starts again after the flip.
+A flip at a strobe in cycle s, for which ``slot_strobe`` is high at the pin
+in cycle s (section 9.7), is applied in cycle s + 2 when the strobe falls in
+the gap between symbols (stated to the cycle since Release 1.3, and the same
+in every release). The active bank changes at the rising edge of ``clk``
+that ends cycle s + 2, and credits already returned to the PHY stay valid. A
+first sample of the next symbol that the PHY drives on its ``rx_valid`` and
+``rx_first`` pins in cycle s + 1 is captured in cycle s + 2 and carries the
+new bank. The first sample may also follow in any later cycle, and it is
+combined with the new set, since the lanes absorb a bank change at the start
+of a symbol (section 4). A flip whose strobe meets a symbol in progress,
+including one whose first sample is at the PHY pins in cycle s, waits for
+that symbol's last sample or a link loss. No credit is returned while a flip
+is pending, and the 8-cycle wait before the next symbol's credits starts
+again after the flip.
 
 9.2 Messages against the cutoff
 -------------------------------
@@ -586,10 +591,11 @@ N or later          high from cycle N to cycle s + 1         after the cutoff
 ==================  =======================================  ===========================================
 
 A strobe from N - 2 to N + 1 finds ``set_done`` low, since no set is written
-in so few cycles. It therefore keeps the old set active and sets ``STATUS``
-bit 5, which stays set until a write of one clears it (section 8.2). A set
-that the weight engine starts while ``set_cutoff`` is high for these few
-cycles is abandoned (section 5).
+in so few cycles, or counts it as low when it follows a strobe that made a
+flip pending by 1 to 3 cycles (section 9.11). It therefore keeps the old set
+active and sets ``STATUS`` bit 5, which stays set until a write of one
+clears it (section 8.2). A set that the weight engine starts while
+``set_cutoff`` is high for these few cycles is abandoned (section 5).
 
 9.8 First cycle after a reset
 -----------------------------
@@ -683,3 +689,49 @@ high by then (sections 9.1 and 9.7). A write to ``SLOT_PERIOD`` or
 ``set_cutoff`` does not rise before the next strobe leaves that strobe
 before its cutoff. It activates nothing, sets no ``STATUS`` bit, and the set
 that was active stays active for one more slot.
+
+9.11 Strobes close together (added in Release 1.3)
+--------------------------------------------------
+
+A strobe may follow another in any later cycle, also in the next one, so
+``slot_strobe`` high for two cycles gives two strobes. After a strobe in
+cycle s that makes a flip pending, ``set_done`` stays high up to cycle s + 3
+from the set that the strobe made active, because it falls 2 cycles after
+``set_cutoff`` falls (section 5). A second strobe in cycle s + 1 to s + 3 counts that
+``set_done`` as low. It makes no flip and has the outcome of section 9.7 for
+a strobe that finds ``set_done`` low, so every spacing of strobes has a
+defined outcome and the block needs no least spacing between them.
+
+The outcomes for a second strobe in cycle s + k are listed below. D is the
+difference that the strobe in cycle s loaded (section 9.10), a lead at or
+above the period included, and N = s + R(D) is the cycle in which its
+``set_cutoff`` is due to rise (section 9.7).
+
+==============  ==========  ==============================================  ==============================================
+Second strobe   D           Outcome                                         Releases 1.0 to 1.3
+==============  ==========  ==============================================  ==============================================
+s + 1           any         no flip and no ``STATUS`` bit, as a strobe      a second flip if the first flip is applied by
+                            before its slot's cutoff                        cycle s + 2, and no bit
+s + 2           4 or less   no flip, ``STATUS`` bit 5                       a second flip if the first flip is applied by
+                                                                            cycle s + 3, and no bit
+s + 2           5 or more   no flip and no bit                              as for 4 or less
+s + 3           5 or less   no flip, ``STATUS`` bit 5                       a second flip if the first flip is applied by
+                                                                            cycle s + 4, and no bit
+s + 3           6 or more   no flip and no bit                              as for 5 or less
+s + 4 or later  any         as section 9.7, with ``STATUS`` bit 5 from      as the outcome
+                            cycle N - 2 on while ``set_done`` is low
+==============  ==========  ==============================================  ==============================================
+
+Releases 1.0 to 1.3 behave otherwise. Their slot timer takes the
+``set_done`` of the set that it has just made active for a new complete set,
+so a strobe in cycle s + k, for k from 1 to 3, makes the flip pending again
+and sets no ``STATUS`` bit. The first flip is applied in cycle s + 2 in the
+gap between symbols, or at the end of the symbol in progress (section 9.1).
+If it has been applied by cycle s + k + 1, which is always the case in the
+gap, the pending flip is applied as a second flip. That flip makes the set
+that was active before cycle s active again and returns the set that the
+first strobe made active to the shadow bank, where the next set overwrites
+it. If the first flip is still pending in cycle s + k + 2, a single flip
+takes place. With these releases the outcome column holds when every strobe
+that can make a flip pending is followed by the next strobe 4 or more cycles
+later.
