@@ -53,6 +53,8 @@ include tools/flat_timing.mk
 include scripts/targets/targets.mk
 include eco/link_losses/eco.mk
 include eco/slot_settings/eco.mk
+include eco/spares/eco.mk
+include flow/spares.mk
 include flow/eco.mk
 include scripts/handoff/handoff.mk
 
@@ -148,7 +150,9 @@ $(foreach level,$(BENCH_LEVELS),$(eval $(call bench_rules,$(level))))
 
 # The same benches on each ECO's patched copy. The copy's design
 # descriptions exist only once make has written them, so their files and
-# runs are read when the recipe runs.
+# runs are read when the recipe runs. A caller restricts the runs with
+# BENCH_COPY_RUNS_LEVEL_CHANGE on the command line, as with BENCH_RUNS_LEVEL
+# on the released RTL.
 # $(1) level, $(2) change
 define bench_copy_rules
 BENCH_DESIGN_$(1)_$(2) := $$(ECO_SRC_$(2))/$$($(1)_DESIGN)
@@ -233,18 +237,19 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
 ECO_INPUTS     := $(foreach change,$(ECOS),$(ECO_OUTPUTS_$(change)) $(ECO_SRC_$(change))/design.json)
 ECO_SIGNOFFS   := $(foreach change,$(ECOS),$(ECO_SIGNOFF_$(change)))
+PARTITION_SIGNOFFS := $(PARTITIONS) $(foreach change,$(ECOS),$(ECO_PARTITION_SIGNOFFS_$(change)))
 
 # The top's committed views are compared with their builds.
 signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTED) $(ECO_INPUTS)
 	@test -n "$(FLOW_CHECKS)" || { echo "no project checks are listed"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/signoff
 	@failed=0; \
-	for level in $(PARTITIONS); do \
+	for level in $(PARTITION_SIGNOFFS); do \
 	    { signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff/$$level.log 2>&1; \
 	      echo $$? > $(BUILD_DIR)/signoff/$$level.status; } & \
 	done; \
 	wait; \
-	for level in $(PARTITIONS); do \
+	for level in $(PARTITION_SIGNOFFS); do \
 	    tail -1 $(BUILD_DIR)/signoff/$$level.log; \
 	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
@@ -255,7 +260,7 @@ signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTE
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
 	done; \
-	echo "signoff: $$failed of $(words $(LEVELS) $(ECO_SIGNOFFS) $(FLOW_CHECKS) $(ECO_CHECKS)) runs and checks failed"; \
+	echo "signoff: $$failed of $(words $(PARTITION_SIGNOFFS) sumas_irc $(ECO_SIGNOFFS) $(FLOW_CHECKS) $(ECO_CHECKS)) runs and checks failed"; \
 	[ $$failed -eq 0 ]
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -269,22 +274,34 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # output folder under the ECO's build folder.
 ECO_CHECK_KINDS := scan_shift fourstate fourstate-final flat_timing targets-layout targets-slvt targets-ir
 
+# A change with spare cells also checks its own partitions and its spares.
+ECO_PARTITION_KINDS := $(foreach block,$(PARTITIONS),scan_shift-$(block) fourstate-final-$(block) \
+                       targets-layout-$(block)) targets-spares
+
 # $(1) change
 define eco_check_rules
+ECO_PART_DIR_$(1)  := $(if $(ECO_LEVELS_$(1)),$(ECO_DIR_$(1)),$(BUILD_DIR))
+ECO_KINDS_$(1)     := $(ECO_CHECK_KINDS) $(if $(ECO_LEVELS_$(1)),$(ECO_PARTITION_KINDS))
 ECO_CHECK_SIM_$(1) = SIM_CHECKS_DIR=$$(ECO_DIR_$(1))/checks \
-    SIM_NETLISTS_sumas_irc="$$(ECO_BUILD_$(1))/final.v $$(foreach block,$$(PARTITIONS),$$(BUILD_DIR)/$$(block)/final.v)"
+    SIM_NETLISTS_irc_lane=$$(ECO_PART_DIR_$(1))/irc_lane/final.v \
+    SIM_NETLISTS_irc_solver=$$(ECO_PART_DIR_$(1))/irc_solver/final.v \
+    SIM_NETLISTS_sumas_irc="$$(ECO_BUILD_$(1))/final.v $$(foreach block,$$(PARTITIONS),$$(ECO_PART_DIR_$(1))/$$(block)/final.v)"
+ECO_LAYOUTS_$(1)   := sumas_irc=$$(ECO_BUILD_$(1))/final.def \
+    $(if $(ECO_LEVELS_$(1)),$$(foreach block,$$(PARTITIONS),$$(block)=$$(ECO_PART_DIR_$(1))/$$(block)/final.def))
+ECO_RUNS_$(1)      := sumas_irc=$$(BUILD_DIR)/signoff/$$(ECO_SIGNOFF_$(1)) \
+    $(foreach name,$(ECO_PARTITION_SIGNOFFS_$(1)),$(name:_$(1)=)=$$(BUILD_DIR)/signoff/$(name))
 
-ECO_CHECKS += $$(addprefix eco-$(1)-,$$(ECO_CHECK_KINDS))
+ECO_CHECKS += $$(addprefix eco-$(1)-,$$(ECO_KINDS_$(1)))
 
-.PHONY: eco-checks-$(1) $$(addprefix eco-$(1)-,$$(ECO_CHECK_KINDS))
+.PHONY: eco-checks-$(1) $$(addprefix eco-$(1)-,$$(ECO_KINDS_$(1)))
 
 eco-checks-$(1): $$(ECO_OUTPUTS_$(1)) $$(ECO_SRC_$(1))/design.json
 	@failed=0; \
-	for kind in $$(ECO_CHECK_KINDS); do \
+	for kind in $$(ECO_KINDS_$(1)); do \
 	    echo "== eco-$(1)-$$$$kind"; \
 	    $$(MAKE) --no-print-directory eco-$(1)-$$$$kind || { failed=$$$$((failed + 1)); echo "== eco-$(1)-$$$$kind FAILED"; }; \
 	done; \
-	echo "eco-checks-$(1): $$$$failed of $$(words $$(ECO_CHECK_KINDS)) checks failed"; \
+	echo "eco-checks-$(1): $$$$failed of $$(words $$(ECO_KINDS_$(1))) checks failed"; \
 	[ $$$$failed -eq 0 ]
 
 # Chain lengths are traced from the ECO's netlist, whose chains the ECO
@@ -303,7 +320,9 @@ eco-$(1)-fourstate-final:
 
 eco-$(1)-flat_timing:
 	@$$(MAKE) --no-print-directory flat_timing FLAT_TIMING_DIR=$$(ECO_DIR_$(1))/flat_timing \
-	    FLAT_NETLIST_sumas_irc=$$(ECO_BUILD_$(1))/final.v FLAT_SPEF_sumas_irc=$$(ECO_BUILD_$(1))/final.spef
+	    FLAT_NETLIST_sumas_irc=$$(ECO_BUILD_$(1))/final.v FLAT_SPEF_sumas_irc=$$(ECO_BUILD_$(1))/final.spef \
+	    $$(foreach block,$$(PARTITIONS),FLAT_NETLIST_$$(block)=$$(ECO_PART_DIR_$(1))/$$(block)/final.v \
+	        FLAT_SPEF_$$(block)=$$(ECO_PART_DIR_$(1))/$$(block)/final.spef)
 
 # The floorplan check reads the ECO's synthesis for its clock gate count.
 eco-$(1)-targets-layout:
@@ -311,13 +330,27 @@ eco-$(1)-targets-layout:
 	    TARGETS_LOGS=$$(ECO_DIR_$(1))/targets
 
 eco-$(1)-targets-slvt:
-	@$$(MAKE) --no-print-directory targets-slvt TARGETS_LAYOUTS=sumas_irc=$$(ECO_BUILD_$(1))/final.def
+	@$$(MAKE) --no-print-directory targets-slvt TARGETS_LAYOUTS="$$(ECO_LAYOUTS_$(1))"
 
-# The drop shares need the ECO's own whole sign-off run beside the
-# partitions' runs, so this fails until that run has been made.
+# The drop shares need the ECO's own whole sign-off runs beside the
+# partitions' runs, so this fails until those runs have been made.
 eco-$(1)-targets-ir:
-	@$$(MAKE) --no-print-directory targets-ir TARGETS_LAYOUTS=sumas_irc=$$(ECO_BUILD_$(1))/final.def \
-	    TARGETS_RUNS=sumas_irc=$$(BUILD_DIR)/signoff/$$(ECO_SIGNOFF_$(1))
+	@$$(MAKE) --no-print-directory targets-ir TARGETS_LAYOUTS="$$(ECO_LAYOUTS_$(1))" \
+	    TARGETS_RUNS="$$(ECO_RUNS_$(1))"
+
+# The partitions of a change with spares, each with its own files
+$$(foreach block,$$(PARTITIONS),eco-$(1)-scan_shift-$$(block)): eco-$(1)-scan_shift-%:
+	@$$(MAKE) --no-print-directory scan_shift-$$* $$(ECO_CHECK_SIM_$(1))
+
+$$(foreach block,$$(PARTITIONS),eco-$(1)-fourstate-final-$$(block)): eco-$(1)-fourstate-final-%:
+	@$$(MAKE) --no-print-directory fourstate-final-$$* $$(ECO_CHECK_SIM_$(1))
+
+$$(foreach block,$$(PARTITIONS),eco-$(1)-targets-layout-$$(block)): eco-$(1)-targets-layout-%:
+	@$$(MAKE) --no-print-directory targets-layout-$$* TARGETS_BUILD=$$(ECO_DIR_$(1)) \
+	    TARGETS_LOGS=$$(ECO_DIR_$(1))/targets
+
+eco-$(1)-targets-spares:
+	@$$(MAKE) --no-print-directory targets-spares SPARES_BUILD=$$(ECO_DIR_$(1))
 endef
 
 ECO_CHECKS :=

@@ -66,12 +66,26 @@ set die      [$block getDieArea]
 set core     [$block getCoreArea]
 set blocks   {}
 set cells    {}
+set spares   {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend blocks $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
     } else {
         lappend cells $inst
     }
+}
+
+# Spare cells count in no figure of the design: they stand off the clock
+# tree and the chains, and the targets hold without them.
+if {[llength $spares] > 0} {
+    set spare_area 0.0
+    foreach inst $spares {
+        set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+    puts [format "note: %d spare cells, %.1f um2, left out of the figures below" [llength $spares] \
+        [expr {$spare_area / double([$block getDbUnitsPerMicron]) ** 2}]]
 }
 
 # ============================================================================

@@ -27,8 +27,9 @@ HANDOFF_CHECK_CORNERS := slow fast
 # Names the layout that a generated file comes from, for its first lines
 layout_id = $(1)/final.def (SHA-256 $$(sha256sum $(1)/final.def | cut -c1-16))
 
-# Build folder of a level: $(1) the top's folder, $(2) level
-handoff_level_dir = $(if $(filter sumas_irc,$(2)),$(1),$(BUILD_DIR)/$(2))
+# Build folder of a level: $(1) the top's folder, $(2) level, $(3) the
+# partitions' root when a release has partitions of its own
+handoff_level_dir = $(if $(filter sumas_irc,$(2)),$(1),$(or $(3),$(BUILD_DIR))/$(2))
 
 # ----------------------------------------------------------------------------
 # Copies
@@ -68,11 +69,12 @@ endef
 # The released top's abstract and models come from the flow's views rule.
 # An ECO's top gets them here from its own final database, one corner a
 # session as there, written into its own build folder.
-# $(1) the top's build folder
+# $(1) the top's build folder, $(2) the partitions' root when the release
+# has partitions of its own
 define handoff_top_views
 $(1)/sumas_irc_fast.lib: $(1)/final.odb $(call views_inputs,sumas_irc)
 	for corner in $(FLOW_CORNERS); do \
-	    env $$(call flow_env,sumas_irc) BUILD_DIR=$(CURDIR)/$(1) \
+	    env $$(call flow_env,sumas_irc) BUILD_DIR=$(CURDIR)/$(1) BUILD_ROOT=$(CURDIR)/$(or $(2),$(BUILD_DIR)) \
 	        SDC=$(abspath $(call flow_view_sdc,sumas_irc)) \
 	        START_DB=$(CURDIR)/$(1)/final.odb CORNER=$$$$corner \
 	        $(ROUTER) -exit flow/common/run_views.tcl > $(1)/sumas_irc_$$$$corner.log 2>&1 \
@@ -82,23 +84,41 @@ $(1)/sumas_irc_fast.lib: $(1)/final.odb $(call views_inputs,sumas_irc)
 $(1)/sumas_irc.lef $(1)/sumas_irc_slow.lib $(1)/sumas_irc_typical.lib: $(1)/sumas_irc_fast.lib ;
 endef
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# $(1) release, $(2) level, $(3) level's build folder, $(4) hand-off folder
+define handoff_spares
+HANDOFF_FILES_$(1) += $(4)/spares/$(2)_spares.csv
+$(4)/spares/$(2)_spares.csv: $(3)/final.def $(HANDOFF_SCRIPTS)/spares.py
+	@mkdir -p $$(@D)
+	python3 -B $(HANDOFF_SCRIPTS)/spares.py $$< $$@
+endef
+
 # ============================================================================
 # One release
 # ============================================================================
 # $(1) release, $(2) the top's build folder, $(3) hand-off folder,
-# $(4) check folder, $(5) flat timing folder
+# $(4) check folder, $(5) flat timing folder, $(6) the partitions' root
+# when the release has partitions of its own
 define handoff_release
 HANDOFF_RELEASES += $(1)
 
-$(if $(filter-out $(BUILD_DIR)/sumas_irc,$(2)),$(eval $(call handoff_top_views,$(2))))
+$(if $(filter-out $(BUILD_DIR)/sumas_irc,$(2)),$(eval $(call handoff_top_views,$(2),$(6))))
 
 # GDS of the top with the partitions merged; the PHY stays its own empty cell.
 $(eval $(call handoff_copy,$(1),$(3)/gds/sumas_irc.gds,$(2)/final.gds))
 
 $(foreach block,$(HANDOFF_PARTITIONS), \
-    $(eval $(call handoff_copy,$(1),$(3)/lef/$(block).lef,$(BUILD_DIR)/$(block)/$(block).lef)) \
+    $(eval $(call handoff_copy,$(1),$(3)/lef/$(block).lef,$(or $(6),$(BUILD_DIR))/$(block)/$(block).lef)) \
     $(foreach corner,$(HANDOFF_CORNERS), \
-        $(eval $(call handoff_copy,$(1),$(3)/lib/$(block)_$(corner).lib,$(BUILD_DIR)/$(block)/$(block)_$(corner).lib))))
+        $(eval $(call handoff_copy,$(1),$(3)/lib/$(block)_$(corner).lib,$(or $(6),$(BUILD_DIR))/$(block)/$(block)_$(corner).lib))))
+
+# A release with partitions of its own also hands over their GDS and the
+# spare cells of every level.
+$(if $(6),$(foreach block,$(HANDOFF_PARTITIONS), \
+    $(eval $(call handoff_copy,$(1),$(3)/gds/$(block).gds,$(6)/$(block)/final.gds))))
+$(if $(6),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(1),$(level),$(call handoff_level_dir,$(2),$(level),$(6)),$(3)))))
 
 $(eval $(call handoff_copy,$(1),$(3)/lef/frontend_phy.lef,views/phy/frontend_phy.lef))
 $(foreach corner,$(HANDOFF_CORNERS), \
@@ -107,8 +127,8 @@ $(eval $(call handoff_copy,$(1),$(3)/netlist/frontend_phy_stub.v,views/phy/front
 
 # Final netlists with scan, and the final extraction of each level
 $(foreach level,$(HANDOFF_LEVELS), \
-    $(eval $(call handoff_copy,$(1),$(3)/netlist/$(level).v,$(call handoff_level_dir,$(2),$(level))/final.v)) \
-    $(eval $(call handoff_copy,$(1),$(3)/spef/$(level).spef,$(call handoff_level_dir,$(2),$(level))/final.spef)))
+    $(eval $(call handoff_copy,$(1),$(3)/netlist/$(level).v,$(call handoff_level_dir,$(2),$(level),$(6))/final.v)) \
+    $(eval $(call handoff_copy,$(1),$(3)/spef/$(level).spef,$(call handoff_level_dir,$(2),$(level),$(6))/final.spef)))
 
 # Top abstract and timing model. The router's abstract gets its supply pins
 # at the bumps of the sign-off table, and the model's first line names this
@@ -127,7 +147,7 @@ $$(HANDOFF_TOP_LIBS_$(1)): $(3)/lib/sumas_irc_%.lib: $(2)/sumas_irc_%.lib $(2)/f
 	sed "1c /* $$(notdir $$@): generated by flow/common/run_views.tcl (write_timing_model) from $$$$layout; do not edit. */" $$< > $$@
 
 # Flat netlist
-HANDOFF_NETLISTS_$(1) := $(foreach level,irc_lane irc_solver sumas_irc,$(call handoff_level_dir,$(2),$(level))/final.v)
+HANDOFF_NETLISTS_$(1) := $(foreach level,irc_lane irc_solver sumas_irc,$(call handoff_level_dir,$(2),$(level),$(6))/final.v)
 HANDOFF_FILES_$(1) += $(3)/netlist/sumas_irc_flat.v
 $(3)/netlist/sumas_irc_flat.v: $$(HANDOFF_NETLISTS_$(1)) \
                                $(HANDOFF_SCRIPTS)/flat_netlist.tcl views/phy/frontend_phy.lef views/phy/frontend_phy_slow.lib
@@ -147,11 +167,11 @@ $(3)/reports/scan_chains.rpt: $(3)/netlist/sumas_irc_flat.v scripts/scan_shift/s
 	    || { rm -f $$@; exit 1; }
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-    $(eval $(call handoff_sdc,$(1),$(level),$(mode),$(call handoff_level_dir,$(2),$(level)),$(3),$(4)))))
+    $(eval $(call handoff_sdc,$(1),$(level),$(mode),$(call handoff_level_dir,$(2),$(level),$(6)),$(3),$(4)))))
 
 # Flat timing reports
-HANDOFF_FLAT_INPUTS_$(1)  := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_dir,$(2),$(level))/final.v \
-                                 $(call handoff_level_dir,$(2),$(level))/final.spef) \
+HANDOFF_FLAT_INPUTS_$(1)  := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_dir,$(2),$(level),$(6))/final.v \
+                                 $(call handoff_level_dir,$(2),$(level),$(6))/final.spef) \
                              $(FLAT_PHY_LIB_slow) $(FLAT_PHY_LIB_fast)
 HANDOFF_FLAT_REPORTS_$(1) := $(foreach mode,$(FLAT_TIMING_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS), \
                                  $(3)/reports/flat_timing/$(mode).$(corner).log))
@@ -160,7 +180,8 @@ HANDOFF_FILES_$(1) += $$(HANDOFF_FLAT_REPORTS_$(1))
 $$(HANDOFF_FLAT_REPORTS_$(1)) &: $$(HANDOFF_FLAT_INPUTS_$(1)) $(FLAT_TIMING_SCRIPT) scripts/flat_timing/flat_design.tcl \
                                  $(FLAT_SDC_func) $(FLAT_SDC_shift)
 	$$(MAKE) --no-print-directory flat_timing FLAT_TIMING_DIR=$(5) \
-	    FLAT_NETLIST_sumas_irc=$(2)/final.v FLAT_SPEF_sumas_irc=$(2)/final.spef
+	    $(foreach level,$(HANDOFF_LEVELS),FLAT_NETLIST_$(level)=$(call handoff_level_dir,$(2),$(level),$(6))/final.v \
+	        FLAT_SPEF_$(level)=$(call handoff_level_dir,$(2),$(level),$(6))/final.spef)
 	@mkdir -p $(3)/reports/flat_timing
 	cp $$(patsubst $(3)/reports/flat_timing/%,$(5)/%,$$(HANDOFF_FLAT_REPORTS_$(1))) \
 	    $(3)/reports/flat_timing/
@@ -178,8 +199,8 @@ HANDOFF_CHECK_ENV_$(1) = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(4) \
     $(foreach corner,$(HANDOFF_CHECK_CORNERS),CHECK_PHY_LIB_$(corner)=$(FLAT_PHY_LIB_$(corner)) \
         CHECK_MODEL_LIB_$(corner)=$$(HANDOFF_CHECK_LIB_$(1)_$(corner))) \
     CHECK_FLAT_DESIGN=scripts/flat_timing/flat_design.tcl \
-    $(foreach level,$(HANDOFF_LEVELS),CHECK_NETLIST_$(level)=$(call handoff_level_dir,$(2),$(level))/final.v \
-        CHECK_SPEF_$(level)=$(call handoff_level_dir,$(2),$(level))/final.spef)
+    $(foreach level,$(HANDOFF_LEVELS),CHECK_NETLIST_$(level)=$(call handoff_level_dir,$(2),$(level),$(6))/final.v \
+        CHECK_SPEF_$(level)=$(call handoff_level_dir,$(2),$(level),$(6))/final.spef)
 
 HANDOFF_FILES_$(1) += $(3)/reports/model_check.log
 $(3)/reports/model_check.log: $$(HANDOFF_CHECK_SDCS_$(1)) \
@@ -242,7 +263,7 @@ endef
 $(eval $(call handoff_release,1.0,$(BUILD_DIR)/sumas_irc,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR),$(FLAT_TIMING_DIR)))
 
 # Each ECO's release, in order, from its own build folder
-handoff_eco_release = $(call handoff_release,$(ECO_RELEASE_$(1)),$(ECO_BUILD_$(1)),$(BUILD_DIR)/handoff_$(ECO_RELEASE_$(1)),$(BUILD_DIR)/handoff_check_$(ECO_RELEASE_$(1)),$(ECO_DIR_$(1))/flat_timing)
+handoff_eco_release = $(call handoff_release,$(ECO_RELEASE_$(1)),$(ECO_BUILD_$(1)),$(BUILD_DIR)/handoff_$(ECO_RELEASE_$(1)),$(BUILD_DIR)/handoff_check_$(ECO_RELEASE_$(1)),$(ECO_DIR_$(1))/flat_timing,$(if $(ECO_LEVELS_$(1)),$(ECO_DIR_$(1))))
 
 $(foreach change,$(ECOS),$(eval $(call handoff_eco_release,$(change))))
 
@@ -290,7 +311,10 @@ HANDOFF_NEWEST_VIEWS := $(HANDOFF_VIEWS_DIR)_$(HANDOFF_NEWEST)
 handoff_committed = $(call handoff_dir,$(1))/lef/sumas_irc.lef $(HANDOFF_TOP_LIBS_$(1)) \
                     $(foreach mode,$(HANDOFF_MODES),$(call handoff_dir,$(1))/sdc/sumas_irc.$(mode).sdc)
 
-HANDOFF_COMMITTED := $(call handoff_committed,1.0) $(call handoff_committed,$(HANDOFF_NEWEST))
+# Every release whose views are committed is built ahead of sign-off.
+HANDOFF_COMMITTED := $(call handoff_committed,1.0) $(call handoff_committed,$(HANDOFF_NEWEST)) \
+                     $(foreach release,$(filter-out 1.0 $(HANDOFF_NEWEST),$(HANDOFF_RELEASES)), \
+                         $(if $(wildcard $(HANDOFF_VIEWS_DIR)_$(release)),$(call handoff_committed,$(release))))
 
 handoff-views: $(HANDOFF_COMMITTED) $(HANDOFF_DIR)/reports/model_check.log \
                $(call handoff_dir,$(HANDOFF_NEWEST))/reports/model_check.log

@@ -208,7 +208,16 @@ def trace(modules, top, chain_count):
     # Loads of each net that carry a chain onward
     loads = {}
     scan_flops = []
+    spare_flops = 0
     for index, (master, path, pins) in enumerate(cells):
+        # Spare flops stand apart, with every input on their cluster's tie net.
+        if path.rsplit("/", 1)[-1].startswith("spare_"):
+            if SCAN_FLOP.match(master):
+                spare_flops += 1
+                tie = pins.get("SI", "")
+                if not tie.rsplit("/", 1)[-1].startswith("spare_"):
+                    failures.append(f"spare flop {path} has its scan input on {tie or 'no net'}")
+            continue
         if SCAN_FLOP.match(master):
             scan_flops.append(index)
             entry = "SI"

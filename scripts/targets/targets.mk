@@ -68,3 +68,91 @@ $(addprefix targets-layout-,$(TARGETS_LEVELS)): targets-layout-%:
 
 # Run after the levels' whole sign-off runs
 FLOW_CHECKS += targets
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Complete clusters, their area share and their distance to the registers on
+# each level's spare cell layout of release 1.3. Bounds are those of the
+# Sumas-IRC specification, section Spare cells.
+SPARES_BUILD             ?= $(BUILD_DIR)/eco/spares
+SPARES_SHARE_LOW         := 1.0
+SPARES_SHARE_HIGH        := 2.0
+
+SPARES_DISTANCE_irc_lane          := 20
+SPARES_CONTROL_DISTANCE_irc_lane  := 10
+SPARES_CONTROL_irc_lane           := ^u_fetch\. ^[^.]*$$
+
+SPARES_DISTANCE_irc_solver         := 16
+SPARES_CONTROL_DISTANCE_irc_solver := 8
+SPARES_CONTROL_irc_solver          := ^u_sequencer\. ^u_parser\.
+
+SPARES_DISTANCE_sumas_irc          := 40
+SPARES_CONTROL_DISTANCE_sumas_irc  := 20
+SPARES_CONTROL_sumas_irc           := ^u_register_file\. ^u_slot_timer\. ^u_ring_node\. ^u_reset_tree\. ^u_\w+_reset_sync\.
+
+SPARES_CELL_LEFS         := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARES_LEFS_irc_lane     := $(SPARES_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SPARES_LEFS_irc_solver   := $(SPARES_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SPARES_LEFS_sumas_irc    := $(SPARES_CELL_LEFS) $(SPARES_BUILD)/irc_lane/irc_lane.lef \
+                            $(SPARES_BUILD)/irc_solver/irc_solver.lef views/phy/frontend_phy.lef
+
+# $(1) level, $(2) DEF
+spares_check = $(TARGETS_PYTHON) $(TARGETS_DIR)/spares.py --level $(1) --def $(2) \
+               $(addprefix --lef ,$(SPARES_LEFS_$(1))) \
+               --distance $(SPARES_DISTANCE_$(1)) --control-distance $(SPARES_CONTROL_DISTANCE_$(1)) \
+               $(foreach pattern,$(SPARES_CONTROL_$(1)),--control '$(pattern)') \
+               --share-low $(SPARES_SHARE_LOW) --share-high $(SPARES_SHARE_HIGH)
+
+.PHONY: targets-spares targets-spares-bad $(addprefix targets-spares-,$(TARGETS_LEVELS))
+
+targets-spares:
+	@failed=0; \
+	for level in $(TARGETS_LEVELS); do \
+	    $(MAKE) --no-print-directory targets-spares-$$level || failed=$$((failed + 1)); \
+	done; \
+	echo "targets spares: $$failed of $(words $(TARGETS_LEVELS)) levels failed"; \
+	[ $$failed -eq 0 ]
+
+$(addprefix targets-spares-,$(TARGETS_LEVELS)): targets-spares-%:
+	@$(call spares_check,$*,$(SPARES_BUILD)/$*/final.def)
+
+# ----------------------------------------------------------------------------
+# Spare cell check on damaged layouts
+# ----------------------------------------------------------------------------
+# Copies of the lane's layout without one whole cluster and without one
+# cell of another. The check must fail on each, at its cluster line.
+SPARES_BAD_LEVEL   ?= irc_lane
+SPARES_BAD_CLUSTER ?= spare_c003_
+SPARES_BAD_CELL    ?= spare_c005_nand2_1
+SPARES_BAD_DIR     := $(BUILD_DIR)/targets/spares_bad
+
+# Drops the components whose name starts with $(1) from DEF $(2) into $(3)
+spares_drop = awk -v drop="$(1)" \
+    'NR == FNR { if ($$1 == "COMPONENTS") inside = 1; if ($$1 == "END") inside = 0; \
+                 if (inside && $$1 == "-" && index($$2, drop) == 1) removed++; next } \
+     $$1 == "COMPONENTS" { inside = 1; if (!removed) exit 1; $$2 -= removed } \
+     $$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+     inside && $$1 == "-" && index($$2, drop) == 1 { next } \
+     { print }' $(2) $(2) > $(3)
+
+targets-spares-bad:
+	@mkdir -p $(SPARES_BAD_DIR)
+	@start=$(SPARES_BUILD)/$(SPARES_BAD_LEVEL)/final.def; \
+	test -f $$start || { echo "targets spares bad: FAIL (no $$start)"; exit 1; }; \
+	failed=0; \
+	for drop in $(SPARES_BAD_CLUSTER) $(SPARES_BAD_CELL); do \
+	    copy=$(SPARES_BAD_DIR)/$(SPARES_BAD_LEVEL).without_$$drop.def; \
+	    $(call spares_drop,$$drop,$$start,$$copy) \
+	        || { echo "targets spares bad: FAIL ($$start holds no $$drop)"; exit 1; }; \
+	    echo "== $$copy"; \
+	    $(call spares_check,$(SPARES_BAD_LEVEL),$$copy) > $$copy.log; \
+	    status=$$?; \
+	    cat $$copy.log; \
+	    if [ $$status -eq 0 ] || ! grep -q '^FAIL spares/$(SPARES_BAD_LEVEL)/clusters:' $$copy.log; then \
+	        echo "targets spares bad: FAIL (the check passed $$copy or did not fail at its clusters)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "targets spares bad: $$failed of 2 damaged layouts passed the check"; \
+	[ $$failed -eq 0 ]
