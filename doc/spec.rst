@@ -1126,3 +1126,178 @@ follows them:
   replacing join moves the slot to the last position.
 * A message in progress at a core reset is lost, and no other message is.
   The source sends it again.
+
+16 Spare cells
+==============
+
+Release 1.3 adds spare cells to every level, so that the release after it
+can make a change in the metal and via layers alone. They are placed as an
+ECO on the final layout of each level's latest release, which is the
+Release 1.0 layout of the lane and of the solver and the Release 1.2 layout
+of the top. Releases 1.0 to 1.2 have no spare cells. The lane's spares
+stand in its one partition layout, so they serve all four lane instances.
+Spares are not counted in the design's cell figures against the
+specification's size (section 2).
+
+16.1 Spare set
+--------------
+
+The spares are placed in clusters of 14 cells. Every cell is RVT, the
+design's main flavor, which makes up 79% of the lane's cells, 81% of the
+solver's and 96% of the top's in the final netlists of Release 1.2, with no
+SLVT cell. RVT also leaks least of the flavors that the flow uses. From the
+slow Liberty's mean leakage, a cluster leaks 21 nW, and the same cells in LVT
+would leak 145 nW. Each cell has the smallest drive that the flow allows,
+since the flow bars every ``xp`` and ``x1p`` cell. The cells of a cluster are
+listed below with their widths in the kit's LEF, their role names and their
+uses in the final netlists of Release 1.2, every flavor counted. Every master
+is the cell's ``_ASAP7_75t_R`` version.
+
+==========  =====  ==========  ======================  ===============================================  =====  ======  =====
+Cell        Count  Width (um)  Roles                   Use in a change                                  Lane   Solver  Top
+==========  =====  ==========  ======================  ===============================================  =====  ======  =====
+INVx1       2      0.162       ``inv_0``, ``inv_1``    polarity, the select of a 2:1 mux                1,591  7,902   1,118
+BUFx2       1      0.270       ``buf_0``               a repeater, or a delay on a fixed path           754    2,443   2,178
+NAND2x1     2      0.324       ``nand2_0``,            gating a condition                               212    651     45
+                               ``nand2_1``
+NOR2x1      2      0.324       ``nor2_0``, ``nor2_1``  gating a condition                               174    485     56
+AOI22x1     1      0.540       ``aoi22_0``             a two-term and-or in one stage                   29     178     0
+OAI22x1     1      0.540       ``oai22_0``             a two-term or-and in one stage                   14     1,198   16
+AO22x1      1      0.486       ``ao22_0``              with an inverter, a 2:1 mux                      38     149     0
+XOR2x2      1      0.594       ``xor2_0``              compare, toggle, parity                          395    958     8
+SDFHx1      1      1.350       ``flop_0``              a register                                       1,456  6,721   2,181
+TIELOx1     1      0.162       ``tielo``               the low tie of every spare input                 0      66      0
+TIEHIx1     1      0.162       ``tiehi``               a constant one for a change                      0      3       0
+cluster     14     5.724
+==========  =====  ==========  ======================  ===============================================  =====  ======  =====
+
+A cluster takes 5.724 um of row, which is 1.545 um2 at the row height of
+0.27 um. SDFHx1, INVx1 and BUFx2 are among the five cells that every level
+uses most. SDFH, a scan flop with a QN output, is the design's only flop
+type, so a spare flop can join a scan chain. The library has no mux cell,
+and the levels' netlists build their muxes from AO22 and AO32 cells
+(AO32x1 alone is used 583, 4,685 and 372 times). The Release 1.2 fix
+itself was one AO332 and-or. XOR2x2 is the narrowest XOR2 that the flow
+allows, since XOR2x1 is 0.648 um wide.
+
+16.2 Reach
+----------
+
+A change in metal alone cannot add a buffer, so a spare must drive the wire
+from its cluster to the change and back on its own. The reach R is the
+distance from a change within which a spare of drive x1 still does so at SS
+within the library's transition limit of 320 ps, with margin and without a
+large delay. The load is 2R of wire at the platform's signal average of
+section 11.2, plus three input pins of 1 fF each. M2 to M4, which carry a
+short change, lie from 0.020 to 0.046 kohm and from 0.154 to 0.189 fF per
+um around that average. The transition and the delay are read from the slow
+Liberty tables of INVx1 and BUFx2 at an input transition of 80 ps, for the
+rise, which is the slower edge. They are interpolated linearly in the load.
+For 80 um of wire, for example, the INVx1 rise transition lies between
+171 ps at 11.52 fF and 329 ps at 23.04 fF. The delay adds the wire's Elmore
+delay, its resistance times half its own capacitance plus the pins'. The
+results are listed below.
+
+==========  =========  ============  ============  ============  ============
+Wire (um)   Load (fF)  INVx1         INVx1         BUFx2         BUFx2
+                       transition    delay (ps)    transition    delay (ps)
+                       (ps)                        (ps)
+==========  =========  ============  ============  ============  ============
+40          9.9        150           106           76            84
+80          16.9       244           167           125           124
+160         30.7       437           317           223           230
+==========  =========  ============  ============  ============  ============
+
+The x1 cells set the reach. The set's other x1 gates and the flop come
+within 12 ps of the INVx1 transition at each length, and all of them reach
+320 ps at 108 to 112 um of wire. The reach is therefore R = 40 um, or 80 um
+of wire there and back. There the transition stays near three quarters of
+the limit, and the wire adds about 7 ps to it at its far end. The delay of
+167 ps is a sixth of the period. At 160 um every x1 spare exceeds the limit,
+with a delay near a third of the period.
+
+16.3 Placement
+--------------
+
+Clusters stand in the filler gaps of the standard-cell rows. They are never
+placed inside an SRAM halo, the PHY's 4 um halo, a placement blockage or a
+plain channel that holds only wires and buffers, such as the channel between
+the solver and the PHY. A channel of at most 12 um between two partitions,
+and the crossing where it meets another, counts as plain unless the
+floorplan places registers in it. The channel between the solver and the
+lanes holds the low repeater and the lanes' reset synchronizers (section
+10.2), so its rows are a logic region and take clusters like any other,
+since its middle lies some 50 um from its ends. No cell of the released
+layout moves. The clusters are placed one at a time, farthest first. Each new
+cluster goes to the gaps nearest the register that is farthest from every
+cluster placed so far, where the distance of a control register counts
+twice. Placement stops when every register has a cluster within the level's
+bound D, so a control register has one within D/2. A distance is taken in x
+plus y from the register's centre to the cluster's centre, which is the
+mean of its cells' centres. The control registers are those where later
+changes are likeliest.
+
+The bounds and the placed clusters of Release 1.3 are listed below. The
+cell area is that of the level's standard cells, without fillers, taps and
+spares.
+
+======  ======  ===============================================  ========  =======  ==================  ==============
+Level   D (um)  Control registers, within D/2                    Clusters  Spares   Share of the cell   Farthest
+                                                                                    area                register,
+                                                                                                        control (um)
+======  ======  ===============================================  ========  =======  ==================  ==============
+lane    20      fetch unit (``u_fetch``) and the registers of    17        238      1.64% of 1,605 um2  18.3, 10.0
+                ``irc_lane`` itself
+solver  16      sequencer (``u_sequencer``) and parser           62        868      1.40% of 6,855 um2  15.8, 7.8
+                (``u_parser``)
+top     40      register file, slot timer, ring node, reset      15        210      1.61% of 1,436 um2  37.8, 18.3
+                tree and reset synchronizers
+======  ======  ===============================================  ========  =======  ==================  ==============
+
+Every bound lies within the reach R, and each is the bound that gives its
+level about 1.5% of its cell area in spares. The lane and the solver are
+dense, so their clusters stand closer together. The top's logic is spread
+thinly over a large die, so its bound is the reach itself. The placement
+stops as soon as each bound is met, so the farthest register stands close
+to it. The utilization target of section 10.6 and the scan figures of
+section 3.1 are measured without the spares, which add about 0.9 points to
+the lane's final layout and 0.7 to the solver's.
+
+16.4 Ties and timing
+--------------------
+
+Every input of a cluster's cells is tied to the cluster's TIELO output, the
+net ``spare_cNNN_low``, and every output is left open. The TIEHI output
+drives the net ``spare_cNNN_high``, which has no load and no wire. The spare flop's
+clock, data, scan input and scan enable are tied low as well, so it is on no
+clock tree and no scan chain. The functional and shift timing and the scan
+chains of section 3.1 are therefore unchanged. Every spare carries
+dont_touch, so that no repair removes or resizes it. The spares' leakage is
+counted in the power of their level.
+
+16.5 Use in a metal-only change
+-------------------------------
+
+Spares are found by their name prefix ``spare_``. An instance is named
+``spare_cNNN_ROLE`` after its cluster NNN, numbered in the order of
+placement, and its role of section 16.1, for example ``spare_c004_nand2_1``.
+Each level's hand-off lists its spares with their instance, master, location
+and cluster.
+
+A change cuts a gate's inputs from the tie net and connects them and its
+output in metal. An input that the change needs high is taken to the
+cluster's TIEHI. A spare flop is taken onto the nearest leaf net of the
+clock tree in metal, and its skew is checked against the other flops of
+that leaf. It is then stitched into the nearest scan chain after a flop of
+the same clock, with the chain's scan enable, and the chain report of that
+release gives the chain's new length and polarity.
+
+16.6 Checks
+-----------
+
+The project's target check measures the spares of each level's Release 1.3
+layout. It counts the spares by master and requires the cluster numbers to run
+from 000 without a gap, each holding the complete cluster of section 16.1. It requires the spares' share of
+the cell area to lie from 1.0% to 2.0%. It finds the largest distance from
+a register to its nearest cluster and requires it to be at most D, and at
+most D/2 for a control register.
