@@ -11,6 +11,18 @@ irc_lane,setup_slack_ns,0.036645
 irc_lane,synth_cells,9327
 irc_lane,timed_endpoints,6504
 irc_lane,wire_length_um,59957.5
+irc_lane_spares,cell_area_um2,1631.53
+irc_lane_spares,core_area_um2,4552.6
+irc_lane_spares,die_area_um2,4699.51
+irc_lane_spares,excepted_endpoints,0
+irc_lane_spares,exceptions,2
+irc_lane_spares,hold_slack_ns,0.011541
+irc_lane_spares,period_ns,1.0172
+irc_lane_spares,power_mw,18.0767
+irc_lane_spares,setup_slack_ns,0.036607
+irc_lane_spares,synth_cells,9327
+irc_lane_spares,timed_endpoints,6504
+irc_lane_spares,wire_length_um,60088.7
 irc_solver,bench_join_lead_cycles,39321
 irc_solver,bench_latency_cycles,13
 irc_solver,bench_symbol_cycles,27648
@@ -26,6 +38,21 @@ irc_solver,setup_slack_ns,0.017524
 irc_solver,synth_cells,40692
 irc_solver,timed_endpoints,28878
 irc_solver,wire_length_um,271412
+irc_solver_spares,bench_join_lead_cycles,39321
+irc_solver_spares,bench_latency_cycles,13
+irc_solver_spares,bench_symbol_cycles,27648
+irc_solver_spares,cell_area_um2,6950.5
+irc_solver_spares,core_area_um2,18895.9
+irc_solver_spares,die_area_um2,19198.1
+irc_solver_spares,excepted_endpoints,0
+irc_solver_spares,exceptions,2
+irc_solver_spares,hold_slack_ns,0.010018
+irc_solver_spares,period_ns,1.0172
+irc_solver_spares,power_mw,37.3189
+irc_solver_spares,setup_slack_ns,0.017517
+irc_solver_spares,synth_cells,40692
+irc_solver_spares,timed_endpoints,28878
+irc_solver_spares,wire_length_um,271932
 sumas_irc,bench_join_lead_cycles,39321
 sumas_irc,bench_latency_cycles,13
 sumas_irc,bench_symbol_cycles,27648
@@ -74,3 +101,19 @@ sumas_irc_slot_settings,setup_slack_ns,0.099698
 sumas_irc_slot_settings,synth_cells,5565
 sumas_irc_slot_settings,timed_endpoints,10470
 sumas_irc_slot_settings,wire_length_um,107431
+sumas_irc_spares,bench_join_lead_cycles,39321
+sumas_irc_spares,bench_latency_cycles,13
+sumas_irc_spares,bench_symbol_cycles,27648
+sumas_irc_spares,cell_area_um2,1458.99
+sumas_irc_spares,core_area_um2,64966.1
+sumas_irc_spares,die_area_um2,64966.1
+sumas_irc_spares,excepted_endpoints,320
+sumas_irc_spares,exceptions,14
+sumas_irc_spares,hold_slack_ns,0.011231
+sumas_irc_spares,max_delays_ns,1
+sumas_irc_spares,period_ns,1.0172
+sumas_irc_spares,power_mw,171.368
+sumas_irc_spares,setup_slack_ns,0.099663
+sumas_irc_spares,synth_cells,5565
+sumas_irc_spares,timed_endpoints,10470
+sumas_irc_spares,wire_length_um,107547

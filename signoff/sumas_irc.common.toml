@@ -40,21 +40,6 @@ lib   = { slow = "views/phy/frontend_phy_slow.lib", typical = "views/phy/fronten
 model = ["tb/frontend_phy_model.sv"]
 
 # ----------------------------------------------------------------------------
-# Partitions
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "irc_lane"
-lef  = "build/irc_lane/irc_lane.lef"
-gds  = "build/irc_lane/final.gds"
-lib  = { slow = "build/irc_lane/irc_lane_slow.lib", typical = "build/irc_lane/irc_lane_typical.lib", fast = "build/irc_lane/irc_lane_fast.lib" }
-
-[[macro]]
-name = "irc_solver"
-lef  = "build/irc_solver/irc_solver.lef"
-gds  = "build/irc_solver/final.gds"
-lib  = { slow = "build/irc_solver/irc_solver_slow.lib", typical = "build/irc_solver/irc_solver_typical.lib", fast = "build/irc_solver/irc_solver_fast.lib" }
-
-# ----------------------------------------------------------------------------
 # Memories inside the partitions
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -114,14 +99,3 @@ reason = "request words held while the request toggle is outstanding and capture
 scheme = "qualified"
 from   = ["u_register_file.response_error", "u_register_file.response_data"]
 reason = "response words held until the next request and read on the synchronized acknowledge"
-
-# ----------------------------------------------------------------------------
-# Faults
-# ----------------------------------------------------------------------------
-# The slot timer's running flag without its reset survives the top's bench,
-# since the stray cutoff comes only after a full turn of the 24-bit count.
-# The slot timer's own bench watches that turn in its idle run.
-[[fault]]
-patch   = "tests/cases/faults/slot_timer_running_reset.patch"
-command = "make bench-verilator-irc_slot_timer BENCH_RUNS_irc_slot_timer=idle"
-says    = "tb_irc_slot_timer idle: FAIL"

@@ -4,6 +4,7 @@
 # ============================================================================
 
 include = ["signoff/sumas_irc.limits.toml", "signoff/sumas_irc.bumps.toml", "signoff/sumas_irc.common.toml",
+           "signoff/sumas_irc.partitions.toml",
            "signoff/sumas_irc_link_losses.frozen.toml"]
 design  = "build/eco/link_losses/src/design.json"
 
@@ -42,3 +43,15 @@ max    = 175
 [[goal]]
 figure = "nets_rerouted"
 max    = 724
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The slot timer's running flag without its reset, planted in the Release
+# 1.1 copy after make has written it, whose slot timer is the Release 1.0
+# one. The idle run of the slot timer's bench on that copy must catch it.
+[[fault]]
+name    = "slot_timer_running_reset_1.1"
+build   = "make build/eco/link_losses/src/design.json && patch -p1 -d build/eco/link_losses/src < tests/cases/faults/slot_timer_running_reset.patch"
+command = "make bench-verilator-irc_slot_timer-link_losses BENCH_COPY_RUNS_irc_slot_timer_link_losses=idle"
+says    = "1.1 irc_slot_timer idle: FAIL"

@@ -4,6 +4,7 @@
 # ============================================================================
 
 include = ["signoff/sumas_irc.limits.toml", "signoff/sumas_irc.bumps.toml", "signoff/sumas_irc.common.toml",
+           "signoff/sumas_irc.partitions.toml",
            "signoff/sumas_irc_slot_settings.frozen.toml"]
 design  = "build/eco/slot_settings/src/design.json"
 
@@ -62,3 +63,15 @@ max    = 33
 [[goal]]
 figure = "nets_rerouted"
 max    = 145
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The slot timer's running flag without its reset, planted in the Release
+# 1.2 copy after make has written it. The idle run of the slot timer's bench
+# on that copy must catch it.
+[[fault]]
+name    = "slot_timer_running_reset_1.2"
+build   = "make build/eco/slot_settings/src/design.json && patch -p1 -d build/eco/slot_settings/src < tests/cases/faults/slot_timer_running_reset_1.2.patch"
+command = "make bench-verilator-irc_slot_timer-slot_settings BENCH_COPY_RUNS_irc_slot_timer_slot_settings=idle"
+says    = "1.2 irc_slot_timer idle: FAIL"
