@@ -21,7 +21,9 @@ four-state simulation, flat timing across the levels and the targets). The
 items that stay open are listed in section 11. Releases 1.1 and 1.2 change
 only the top, each as a functional ECO on the layout of the release before;
 sections 12 and 13 give what changed for chip integration, and run I signed
-off all three releases from one clean build.
+off all three releases from one clean build. Release 1.3 adds spare cells
+to every level and changes no function (section 14); run J signed off all
+four releases from one clean build.
 
 Every figure below that comes from a report names its run. Run G is a clean
 build of all three levels with its whole sign-off run, and its layout is the
@@ -240,7 +242,8 @@ Chains      Flops                                Inverted (ending on a QN)
 23          161                                  23
 ==========  ===================================  ==============================
 
-The block holds 15,177 scan flops, all on chains. A load takes 1,731 shift
+The block holds 15,177 scan flops, all on chains, and from Release 1.3 on
+145 spare flops that are on no chain (section 14.2). A load takes 1,731 shift
 cycles at 100 MHz (17.3 us). In scan shift every port has a 5 ns budget in
 either direction against the 10 ns period. ``scan_en`` is held low in the
 functional mode. The top's timing model gives ``scan_en`` a setup of
@@ -723,3 +726,120 @@ included. The 1.1 files of run I differ from those of run H in the GDS
 header's date and, for the top's LEF, Liberty and SDC, in the header line
 that names the layout, since the 1.1 ECO's build folder is now
 ``build/eco/link_losses/``; the layout's DEF is the same.
+
+14 Release 1.3
+==============
+
+Release 1.3 adds spare cells to the lane, the solver and the top, so that a
+later fix can be made in the metal and via layers alone (Sumas-IRC
+specification, section 16). It changes no function: the RTL is that of
+Release 1.2, and the outline, pins, bumps and supplies of sections 2 and 3
+do not change. Every level's base layers do change, since the spares stand
+in former filler gaps, so Release 1.3 needs a new set of base masks.
+``make handoff`` writes the Release 1.3 hand-off into
+``build/handoff_1.3/``, and ``make handoff-1.3`` writes it alone. The top's
+LEF, Liberty and SDC of Release 1.3 are committed under
+``views/sumas_irc_1.3/``.
+
+The figures of this section come from run J: one ``make signoff
+SIGNOFF_ARGS=--release`` in a clean checkout with an empty build folder,
+which rebuilt every release, with ``make handoff`` and ``make
+handoff-difference`` in the same build folder (runs record of Release
+1.3).
+
+14.1 Spare cells
+----------------
+
+The spares of each level are listed below. Each cluster holds two INVx1,
+one BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one AO22x1,
+one XOR2x2 and one SDFHx1, with a TIELOx1 and a TIEHIx1, all RVT. The
+lane's spares stand in each of its four instances.
+
+=======  ========  ======  ==============  =======================================
+Level    Clusters  Spares  On the die      List
+=======  ========  ======  ==============  =======================================
+lane     17        238     952             ``spares/irc_lane_spares.csv``
+solver   62        868     868             ``spares/irc_solver_spares.csv``
+top      15        210     210             ``spares/sumas_irc_spares.csv``
+die                        2,030
+=======  ========  ======  ==============  =======================================
+
+A spare's instance name is ``spare_cNNN_ROLE``, its cluster's tie nets are
+``spare_cNNN_low`` and ``spare_cNNN_high``, and each list gives the
+instance, master, placement point, orientation and cluster. Every input
+of a spare is tied low and every output is open. The spares carry
+dont_touch in the project's databases; a flow that reads the hand-off
+netlists or DEF-derived views must hold every ``spare_*`` instance and net
+itself. The lists, the GDS of both partitions and the three levels' spares
+are new files of this hand-off, which holds 42 files.
+
+14.2 Scan chains
+----------------
+
+The 145 spare flops on the die (17 in each lane, 62 in the solver and 15
+at the top) have their clock, data, scan input and scan enable tied low.
+They are on no clock tree and no chain, and they are not counted among the
+scan flops of section 7. The chains of Release 1.2 are unchanged: 24
+chains of 15,193 flops, the longest 1,731, and chain 22 of 700 flops.
+
+14.3 Timing model and power
+---------------------------
+
+The top's Liberty models of Releases 1.2 and 1.3 have the same arcs. The
+largest change of any table value in any port group is 0.42 ps at SS
+(``scan_in[19]`` setup at ``clk``) and 0.21 ps at FF, and the model check of
+section 8 passes with 0 of 12 sessions failing. The cell area of the top's
+model grows by 224 um2, the spares of all levels. The leakage of the
+spares, all inputs low, is 0.02 uW a lane and 0.08 uW for the solver at
+sign-off's power corner, which leaves the power at the workload at
+171.37 mW.
+
+The solver's hand-off constraints name a different reference register for
+their port budgets, since the budgets' helper picks the register nearest
+the mean clock latency, and the spares' extraction moves those latencies by
+less than 0.1 ps. The budgets themselves are unchanged.
+
+14.4 Hand-off files
+-------------------
+
+Of the 37 files of Release 1.2, 8 are identical in Release 1.3: the PHY's
+LEF, Liberty and stub, the partitions' LEFs and the scan chain report.
+The other 29 differ as listed below.
+
+=========================================  ===============  ===============
+File                                       1.2 (bytes)      1.3 (bytes)
+=========================================  ===============  ===============
+``gds/sumas_irc.gds``                      151,192,018      151,522,444
+``lef/sumas_irc.lef``                      61,569           61,562
+``lib/irc_lane_fast.lib``                  533,127          533,106
+``lib/irc_lane_slow.lib``                  514,132          514,254
+``lib/irc_lane_typical.lib``               523,204          523,209
+``lib/irc_solver_fast.lib``                745,999          745,776
+``lib/irc_solver_slow.lib``                745,133          745,343
+``lib/irc_solver_typical.lib``             740,161          739,735
+``lib/sumas_irc_fast.lib``                 790,628          790,629
+``lib/sumas_irc_slow.lib``                 780,695          780,614
+``lib/sumas_irc_typical.lib``              772,371          772,379
+``netlist/irc_lane.v``                     3,006,252        2,995,766
+``netlist/irc_solver.v``                   13,398,836       13,354,487
+``netlist/sumas_irc.v``                    27,261,254       27,251,187
+``netlist/sumas_irc_flat.v``               62,762,469       62,659,289
+``reports/flat_timing/func.fast.log``      36,251           36,269
+``reports/flat_timing/func.slow.log``      37,944           37,970
+``reports/flat_timing/shift.fast.log``     35,836           35,854
+``reports/flat_timing/shift.slow.log``     35,317           35,343
+``reports/model_check.log``                7,248            7,248
+``sdc/irc_lane.func.sdc``                  3,607            3,618
+``sdc/irc_lane.shift.sdc``                 3,083            3,094
+``sdc/irc_solver.func.sdc``                4,963            5,436
+``sdc/irc_solver.shift.sdc``               3,291            3,500
+``sdc/sumas_irc.func.sdc``                 7,469            7,462
+``sdc/sumas_irc.shift.sdc``                6,452            6,445
+``spef/irc_lane.spef``                     7,514,446        7,592,360
+``spef/irc_solver.spef``                   34,146,192       34,439,530
+``spef/sumas_irc.spef``                    7,467,238        7,535,645
+=========================================  ===============  ===============
+
+The netlists are shorter because they list fillers too, and each spare
+took the place of several. The top's LEF and constraints differ in their
+header line, which names the layout.
