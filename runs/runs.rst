@@ -51,6 +51,18 @@ I      2026-12-23  solver     sign-off      +17.5     0         +10.0      0    
 I      2026-12-23  top        sign-off      +108.2    0         +12.9      0         0      64,966        2026-12-23_release_1_2.rst
 I      2026-12-23  top 1.1    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-23_release_1_2.rst
 I      2026-12-23  top 1.2    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-23_release_1_2.rst
+S1     2026-12-23  top        1.3 spares                                                      42 (4)        2026-12-23_eco_spares.rst
+ECO5   2026-12-23  lane       1.3 sign-off  +36.6     0         +11.5      0         0      4,700         2026-12-23_eco_spares.rst
+ECO5   2026-12-23  solver     1.3 sign-off  +17.5     0         +10.0      0         0      19,198        2026-12-23_eco_spares.rst
+ECO5   2026-12-23  top        1.3 sign-off  +99.7     0         +11.2      0         0      64,966        2026-12-23_eco_spares.rst
+J      2026-12-24  lane       sign-off      +36.6     0         +11.6      0         0      4,700         2026-12-24_release_1_3.rst
+J      2026-12-24  solver     sign-off      +17.5     0         +10.0      0         0      19,198        2026-12-24_release_1_3.rst
+J      2026-12-24  top        sign-off      +108.2    0         +12.9      0         0      64,966        2026-12-24_release_1_3.rst
+J      2026-12-24  top 1.1    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_3.rst
+J      2026-12-24  top 1.2    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_3.rst
+J      2026-12-24  lane       1.3 sign-off  +36.6     0         +11.5      0         0      4,700         2026-12-24_release_1_3.rst
+J      2026-12-24  solver     1.3 sign-off  +17.5     0         +10.0      0         0      19,198        2026-12-24_release_1_3.rst
+J      2026-12-24  top        1.3 sign-off  +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_3.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -59,6 +71,8 @@ Note 2: the overflow of run B's top is the share of global-route capacity
 over its limit.
 
 Note 3: a cell count, not an area.
+
+Note 4: a count of spare clusters, not an area.
 
 Synthesis slacks are from ideal clocks and fan-out wire loads with a 10% late
 derate, before repair. Placement slacks are from ideal clocks and placement
@@ -75,7 +89,12 @@ report of a trial with forced repair margins, whose layout was not used. Run H i
 sign-off of Release 1.0 and of the ECO from one clean build. Run ECO4 is
 sign-off's run of the slot timer settings ECO (Release 1.2) in a working
 build, and run I the sign-off of Release 1.0 and of both ECOs from one clean
-build; "top 1.1" and "top 1.2" are the tops of those releases.
+build; "top 1.1" and "top 1.2" are the tops of those releases. Run S1 is
+the first placement of the top's spare cells, with every channel closed to
+them, and ECO5 sign-off's runs of the three levels with their spares
+(Release 1.3) in a working build. Run J is the sign-off of every release,
+1.0 to 1.3, from one clean build with the release bars; its "1.3 sign-off"
+rows are the levels with their spares.
 
 2 Verification runs
 ===================
@@ -94,5 +113,10 @@ V2     2026-12-23  top         the 1.2 bench run slot_settings fails on    2026-
                                the 1.1 RTL in the 10 crossings of the
                                fault; the slot timer's bench catches the
                                running-reset mutant in the 1.2 RTL
+V3     2026-12-23  top         the 1.3 slot timer run spacing fails on     2026-12-24_release_1_3.rst
+                               the slot timer of every release at the
+                               first strobe 1 cycle after a flip; each
+                               release's copy with the running-reset
+                               mutant fails its idle run
 =====  ==========  ==========  ==========================================  ============================
 

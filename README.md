@@ -8,63 +8,71 @@ is implemented in the ASAP7 kit at 983.04 MHz as a top level with four
 combining lane partitions, one solver partition, 13 SRAMs and the front-end
 die-to-die PHY hard macro.
 
-**Release 1.2**, the newest, built at commit f9d215c with the figures of run
-I, fixes the slot timer's load of its count and end flag (review finding Q5)
-as a second functional ECO, on the Release 1.1 layout of the top. A strobe
-now loads both from the settings of its own cycle, so a write to
-`SLOT_PERIOD` or `CUTOFF_LEAD` just before a strobe can no longer leave a
-slot without its cutoff (Sumas-IRC interface, section 9.10). The ECO adds
-one gate, removes one register and two gates, moves no start cell and
-reroutes 16 nets. Run I is one `make signoff` from a clean checkout with
-an empty build folder: it rebuilt Release 1.0 and both ECOs, gave SIGNOFF
-PASS for the lane, the solver and the tops of 1.0, 1.1 and 1.2, and the
-project's checks passed on all three tops (0 of 23 runs and checks failed). The release runs on
-the same build (`--release`) give SIGNOFF PASS for all five configurations.
+**Release 1.3**, the newest, built at commit aa4bf02 with the figures of
+run J, adds clusters of spare cells to the lane, the solver and the top, so
+that a later fix can be made in metal alone (Sumas-IRC specification,
+section 16). It is an ECO on each level's released layout: 17 clusters of
+14 cells in the lane, 62 in the solver and 15 at the top, 1.4% to 1.6% of
+each level's cell area, with every register within 20, 16 and 40 um of a
+cluster. No start cell moves, every input of a spare is tied low, and
+timing, IR drop and the scan chains are those of Release 1.2. Run J is one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty
+build folder: it rebuilt every release and, with the release bars, gave
+SIGNOFF PASS for the lane, the solver, the tops of 1.0, 1.1 and 1.2, and
+the three 1.3 levels, all on that one build, and the project's checks
+passed on every release.
 
-Closed in 1.2: Q5, with the slot timer's bench passing all seven runs on the
-1.2 RTL and a top bench run, slot_settings, that writes the settings in
-every cycle around a strobe and fails on the 1.1 RTL; Q7, the ring access
-served in the first cycle after each reset; the 1.2 top's views committed
-under `views/sumas_irc_1.2/`; a GDS that two builds write byte for byte.
-Open in 1.2: Releases 1.0 and 1.1 keep the slot timer fault, listed in
-`signoff/pending` for those releases only; `scan_en` is held in both modes
-and not timed by the model check; the top meets the PHY rail's 2% only for a
-PHY whose own grid joins the pads of each rail (specification, section 12);
-one control mutant of the top survives sign-off's draw, which mutates only
-the flattened top, and the slot timer's bench catches it. The records are
-`runs/2026-12-23_eco_slot_settings.rst` and `runs/2026-12-23_release_1_2.rst`.
+Closed in 1.3: the spare cells with their target check and hand-off lists;
+the 1.2 review's findings W2 (the flip's cycle by pin and edge, interface
+section 9.1) and W3 (each release's slot timer fault in its own copy).
+Open in 1.3: finding W1, a strobe 1 to 3 cycles after a strobe that made a
+flip pending flips again (interface, section 9.11); the slot timer bench's
+run spacing shows it and is listed in `signoff/pending` as the candidate
+for the metal-only change of the next release. Releases 1.0 and 1.1 keep
+the slot timer settings fault; `scan_en` is held in both modes and not
+timed by the model check; the PHY rail's 2% holds only for a PHY whose own
+grid joins the pads of each rail (specification, section 12); one control
+mutant of the top survives sign-off's draw, which mutates only the
+flattened top, and the slot timer's bench catches it, and two of the
+solver's change nothing that any port shows (integration datasheet,
+section 11). The records are `runs/2026-12-23_eco_spares.rst` and
+`runs/2026-12-24_release_1_3.rst`.
 
-![Top level of Release 1.2, the ECO's cell marked and framed](doc/images/sumas_irc_eco_slot_settings.png)
+![Top level of Release 1.3, each spare cluster framed](doc/images/sumas_irc_spares.png)
 
 ## Targets and results
 
-The targets are the specification's. The results are those of Release 1.2,
-from run I (the whole sign-off runs and the project's checks of one clean
-build); the lanes and the solver are those of every release.
+The targets are the specification's. The results are those of Release 1.3,
+from run J (the whole sign-off runs and the project's checks of one clean
+build). Timing, drop and power of Release 1.3 are those of Release 1.2, and
+its lanes and solver differ from those of every earlier release only by
+their spares.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +36.6 ps lane, +17.5 ps solver, +99.7 ps top | run I |
-| Hold at FF and SS | 0 ps | sign-off WNS +11.6 ps lane, +10.0 ps solver, +11.2 ps top | run I |
-| Flat timing across the levels and the PHY | 0 ps | setup +8.3 ps at SS, hold +11.0 ps at FF, both modes | run I, `make eco-checks` |
-| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.5 to +22.3 ps after the top's at SS, +3.2 to +32.4 ps at FF | run I, `make eco-checks` |
-| Throughput | 27,648 cycles a symbol | 27,648 | run I, bench run workload |
-| PHY pins to north port latency | 16 cycles | 13 | run I, bench run workload |
-| Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | run I, bench run join_lead |
+| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +36.6 ps lane, +17.5 ps solver, +99.7 ps top | run J |
+| Hold at FF and SS | 0 ps | sign-off WNS +11.5 ps lane, +10.0 ps solver, +11.2 ps top | run J |
+| Flat timing across the levels and the PHY | 0 ps | setup +8.3 ps at SS, hold +11.0 ps at FF, both modes | run J, `make eco-checks` |
+| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.5 to +22.3 ps after the top's at SS, +3.2 to +32.4 ps at FF | run J, `make eco-checks` |
+| Throughput | 27,648 cycles a symbol | 27,648 | run J, bench run workload |
+| PHY pins to north port latency | 16 cycles | 13 | run J, bench run workload |
+| Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | run J, bench run join_lead |
 | Accuracy against floating-point MMSE-IRC | -60 dB output error | worst output error -71.4 dB, SINR loss 0.001 dB | `python3 model/compare_float.py tests/cases` |
-| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9% | run I |
-| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 100%, 95% | run I |
-| SLVT share | 25% of cells | 0% of 97,383 cells | run I, `make eco-checks` |
-| Partition utilization | 54% | lane 56.7%, solver 56.0% routed (54.3%, 54.1% placed in run E) | run I |
-| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run I |
-| Plain channels | 12 um | 10.61 um | run I |
-| PHY halo and keep-out | 4 um, no routing below M7 | clean | run I, `make eco-checks` |
-| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.86% at most, a lane and the top added | run I |
-| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run I |
-| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,692, top 5,565 (synthesis); 9,133 placed in the top, with scan, tree and repair buffers | run I |
+| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9% | run J |
+| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 100%, 95% | run J |
+| SLVT share | 25% of cells | 0% of 99,413 cells (97,383 without the spares) | run J, `make eco-checks` |
+| Partition utilization | 54% | lane 56.7%, solver 56.0% routed (54.3%, 54.1% placed in run E) | run J |
+| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run J |
+| Plain channels | 12 um | 10.61 um | run J |
+| PHY halo and keep-out | 4 um, no routing below M7 | clean | run J, `make eco-checks` |
+| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.86% at most, a lane and the top added | run J |
+| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run J |
+| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,692, top 5,565 (synthesis); 9,133 placed in the top, with scan, tree and repair buffers; spares apart from these | run J |
+| Spare cells (specification, section 16) | 1% to 2% of each level's cell area; every register within 20, 16 and 40 um of a cluster, control registers within half | lane 238 (1.64%, 18.3 um), solver 868 (1.40%, 15.8 um), top 210 (1.61%, 37.8 um); 2,030 on the die | run J, `make eco-checks` |
 
 ## Releases
 
+- **1.3** (commit aa4bf02, run J): spare cells in every level's released layout; records `runs/2026-12-23_eco_spares.rst`, `runs/2026-12-24_release_1_3.rst`; hand-off changes in the integration datasheet, section 14.
 - **1.2** (commit f9d215c, run I): the slot timer settings ECO on the 1.1 layout; records `runs/2026-12-23_eco_slot_settings.rst`, `runs/2026-12-23_release_1_2.rst`; hand-off changes in the integration datasheet, section 13.
 - **1.1** (commit fcae67a, run H): the register `LINK_LOSSES` as an ECO on the 1.0 layout; records `runs/2026-12-23_eco_link_losses.rst`, `runs/2026-12-23_release_1_1.rst`; integration datasheet, section 12.
 - **1.0** (commit afea096, run G): every level signed off from one clean build; record `runs/2026-12-23_clean_build_signoff.rst`, earlier runs in `runs/runs.rst`.
@@ -86,13 +94,13 @@ core grid.
 | `make gds-LEVEL`, `make views` | one level through clock tree, routing, fill and GDS; the partitions' LEF and Liberty views, one corner a session |
 | `make synth` | synthesizes every level into `build/`; the top's synthesis reads the partitions' slow views, so it lays out the partitions first |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make bench` | every bench on the released RTL and on each release's patched copy, in both simulators: the top's runs (10, 11 and 12), the lane's five and the slot timer's seven; the slot timer's runs settings and random fail on the 1.0 and 1.1 RTL and are listed in `signoff/pending`, so the target reports them and passes |
+| `make bench` | every bench on the released RTL and on each release's patched copy, in both simulators: the top's runs (10, 11 and 12), the lane's five and the slot timer's seven, eight on the 1.3 copy; the slot timer's runs settings and random fail on the 1.0 and 1.1 RTL and its run spacing on the 1.3 copy, all listed in `signoff/pending`, so the target reports them and passes |
 | `make model` | the two protocol models (Rumur, outside CI) |
-| `make signoff` | the whole sign-off runs, the partitions side by side, then the top, then each ECO's configuration (`signoff/sumas_irc_link_losses.toml`, `signoff/sumas_irc_slot_settings.toml`), then the project's own checks below on the 1.0 top and on each ECO's top; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
+| `make signoff` | the whole sign-off runs, the partitions and the 1.3 partitions (`signoff/irc_lane_spares.toml`, `signoff/irc_solver_spares.toml`) side by side, then the top, then each ECO's top (`signoff/sumas_irc_link_losses.toml`, `signoff/sumas_irc_slot_settings.toml`, `signoff/sumas_irc_spares.toml`), then the project's own checks below on the 1.0 levels and on each ECO's levels; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `make fourstate`, `make scan_shift`, `make flat_timing`, `make targets` | the project's own four-state, scan shift, flat timing and target checks, on the final netlists and layouts |
-| `make handoff` | the hand-off files of Release 1.0 in `build/handoff/` from the final layouts of every level, and of each later release in `build/handoff_1.1/` and `build/handoff_1.2/` from its ECO's top with the same partitions and PHY: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; `make handoff-1.0`, `make handoff-1.1` and `make handoff-1.2` write one of them, `make handoff-difference` compares each top model with the release before |
-| `make eco-NAME`, `make eco`, `make eco-checks-NAME`, `make eco-checks` | one ECO (`eco/NAME/`: `link_losses` for 1.1, `slot_settings` for 1.2) on the previous release's top layout in `build/eco/NAME/`, or all in turn; the project's scan shift, four-state, flat timing and target checks on an ECO's top with the released partitions and PHY |
-| `make handoff-views` | writes the top's LEF, Liberty and SDC of Release 1.0 and of the newest release again into `views/sumas_irc/` and `views/sumas_irc_1.2/`, which sign-off compares with the build; needed after every new layout |
+| `make handoff` | the hand-off files of Release 1.0 in `build/handoff/` from the final layouts of every level, and of each later release in `build/handoff_1.1/` to `build/handoff_1.3/` from its ECO's top with the same PHY and the partitions of Release 1.0, or of 1.3 with their spares: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; 1.3 also holds the partitions' GDS and a list of every level's spares; `make handoff-1.0` to `make handoff-1.3` write one of them, `make handoff-difference` compares each top model with the release before |
+| `make eco-NAME`, `make eco`, `make eco-checks-NAME`, `make eco-checks` | one ECO (`eco/NAME/`: `link_losses` for 1.1, `slot_settings` for 1.2, `spares` for 1.3) on each level's layout of the release before, in `build/eco/NAME/LEVEL/`, or all in turn (`make eco-spares-LEVEL` places one level's spares); the project's scan shift, four-state, flat timing and target checks on an ECO's levels with the PHY, and for 1.3 the spare check `make targets-spares` (`make targets-spares-bad` shows it failing on a layout without one cluster and one without one cell) |
+| `make handoff-views` | writes the top's LEF, Liberty and SDC of Release 1.0 and of the newest release again into `views/sumas_irc/` and `views/sumas_irc_1.3/`, which sign-off compares with the build beside the committed `views/sumas_irc_1.2/`; needed after every new layout |
 
 `build/` is a local folder (a link to a cache folder on the development
 machine). The sign-off command `signoff` is a tool that the project needs; its
