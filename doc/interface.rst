@@ -591,11 +591,13 @@ N or later          high from cycle N to cycle s + 1         after the cutoff
 ==================  =======================================  ===========================================
 
 A strobe from N - 2 to N + 1 finds ``set_done`` low, since no set is written
-in so few cycles, or counts it as low when it follows a strobe that made a
-flip pending by 1 to 3 cycles (section 9.11). It therefore keeps the old set
-active and sets ``STATUS`` bit 5, which stays set until a write of one
-clears it (section 8.2). A set that the weight engine starts while
-``set_cutoff`` is high for these few cycles is abandoned (section 5).
+in so few cycles. It therefore keeps the old set active and sets ``STATUS``
+bit 5, which stays set until a write of one clears it (section 8.2). A set
+that the weight engine starts while ``set_cutoff`` is high for these few
+cycles is abandoned (section 5). A strobe 1 to 3 cycles after a strobe that
+made a flip pending still sees the ``set_done`` of the set just made active.
+It counts that ``set_done`` as low and has the same outcome (added in
+Release 1.4). Releases 1.0 to 1.3 take it for a new set (section 9.11).
 
 9.8 First cycle after a reset
 -----------------------------
@@ -608,8 +610,10 @@ ends. In the first cycle after the core reset ends, ``est_ready`` and
 ``layer_valid`` are still low, and a beat offered then is held by its source
 and accepted from the second cycle. The first ``rx_credit`` can be returned in
 that first cycle. A ``slot_strobe`` in that cycle is the first boundary after
-the reset. After the ring reset ends, the outcome for a frame in the first
-cycle is given in section 9.5.
+the reset, and from Release 1.4 no strobe before the reset changes its
+outcome, since the reset clears the slot timer's flip guard (section 9.11).
+After the ring reset ends, the outcome for a frame in the first cycle is
+given in section 9.5.
 
 9.9 Link losses (added in Release 1.1)
 --------------------------------------
@@ -697,18 +701,29 @@ A strobe may follow another in any later cycle, also in the next one, so
 ``slot_strobe`` high for two cycles gives two strobes. After a strobe in
 cycle s that makes a flip pending, ``set_done`` stays high up to cycle s + 3
 from the set that the strobe made active, because it falls 2 cycles after
-``set_cutoff`` falls (section 5). A second strobe in cycle s + 1 to s + 3 counts that
-``set_done`` as low. It makes no flip and has the outcome of section 9.7 for
-a strobe that finds ``set_done`` low, so every spacing of strobes has a
-defined outcome and the block needs no least spacing between them.
+``set_cutoff`` falls (section 5). From Release 1.4, a second strobe in cycle
+s + 1 to s + 3 counts that ``set_done`` as low. It makes no flip and has the
+outcome of section 9.7 for a strobe that finds ``set_done`` low, so every
+spacing of strobes has a defined outcome and the block needs no least
+spacing between them.
 
-The outcomes for a second strobe in cycle s + k are listed below. D is the
-difference that the strobe in cycle s loaded (section 9.10), a lead at or
-above the period included, and N = s + R(D) is the cycle in which its
-``set_cutoff`` is due to rise (section 9.7).
+The slot timer marks the three cycles with a flip guard of two registers,
+added in Release 1.4 (Sumas-IRC specification, section 7.5). A core reset
+clears the guard at the first ``clk`` edge at which it reaches the slot
+timer, since the reset is a term of each register's input, and the guard
+stays clear until the reset ends. A strobe before a core reset therefore
+never changes the outcome of a strobe after it. A strobe in the first cycle
+after the reset ends finds the guard clear and is the first boundary after
+the reset, which activates nothing and sets no bit (sections 9.7 and 9.8).
+
+The outcomes for a second strobe in cycle s + k are listed below for Release
+1.4 and for the releases before it. D is the difference that the strobe in
+cycle s loaded (section 9.10), a lead at or above the period included, and
+N = s + R(D) is the cycle in which its ``set_cutoff`` is due to rise
+(section 9.7).
 
 ==============  ==========  ==============================================  ==============================================
-Second strobe   D           Outcome                                         Releases 1.0 to 1.3
+Second strobe   D           Release 1.4                                     Releases 1.0 to 1.3
 ==============  ==========  ==============================================  ==============================================
 s + 1           any         no flip and no ``STATUS`` bit, as a strobe      a second flip if the first flip is applied by
                             before its slot's cutoff                        cycle s + 2, and no bit
@@ -718,7 +733,7 @@ s + 2           5 or more   no flip and no bit                              as f
 s + 3           5 or less   no flip, ``STATUS`` bit 5                       a second flip if the first flip is applied by
                                                                             cycle s + 4, and no bit
 s + 3           6 or more   no flip and no bit                              as for 5 or less
-s + 4 or later  any         as section 9.7, with ``STATUS`` bit 5 from      as the outcome
+s + 4 or later  any         as section 9.7, with ``STATUS`` bit 5 from      as Release 1.4
                             cycle N - 2 on while ``set_done`` is low
 ==============  ==========  ==============================================  ==============================================
 
@@ -732,6 +747,6 @@ gap, the pending flip is applied as a second flip. That flip makes the set
 that was active before cycle s active again and returns the set that the
 first strobe made active to the shadow bank, where the next set overwrites
 it. If the first flip is still pending in cycle s + k + 2, a single flip
-takes place. With these releases the outcome column holds when every strobe
-that can make a flip pending is followed by the next strobe 4 or more cycles
-later.
+takes place. With these releases the outcomes of Release 1.4 hold when every
+strobe that can make a flip pending is followed by the next strobe 4 or more
+cycles later.

@@ -428,12 +428,13 @@ neighbor sets.
 -----------------------------
 
 At ``slot_strobe`` the top makes the flip pending if ``set_done`` is high in
-that cycle. The flip is applied at the end of the symbol that the ingress is
-receiving, or at once if no symbol is in progress, so the weights never change
-within a symbol even when a north stall holds a symbol across the strobe. The
-first flip after reset also raises ``sample_active``, and until then the lanes
-output zeros. The first boundary after reset starts the slot timer and
-activates nothing.
+that cycle, unless the strobe follows one that made a flip pending by 1 to 3
+cycles (section 7.5, added in Release 1.4). The flip is applied at the end
+of the symbol that the ingress is receiving, or at once if no symbol is in
+progress, so the weights never change within a symbol even when a north
+stall holds a symbol across the strobe. The first flip after reset also
+raises ``sample_active``, and until then the lanes output zeros. The first
+boundary after reset starts the slot timer and activates nothing.
 
 A strobe in a slot whose cutoff was raised, while ``set_done`` is low, leaves
 the old set active and sets the set-incomplete status bit. The set in
@@ -455,6 +456,27 @@ from the settings of the cycle before the strobe, so a write served in that
 cycle that moves the difference across 4 leaves the slot without a cutoff
 or raises it 4 cycles after the strobe. The exact cycles are given in the
 Sumas-IRC interface, sections 9.7 and 9.10.
+
+7.5 Flip guard (added in Release 1.4)
+-------------------------------------
+
+After a strobe that makes the flip pending, ``set_done`` still shows the set
+that the strobe has just made active, until it falls 2 cycles after
+``set_cutoff``. A strobe in the next 3 cycles would take it for a new set
+and could flip the banks back. The slot timer therefore holds a flip guard of two
+registers, ``flip_guard[1:0]``. A strobe that makes the flip pending sets
+the guard to 10, and it then steps to 11, 01 and back to 00, one step a
+cycle, so it covers the 3 strobe cycles that follow. ``set_done`` counts
+only while both registers are low. The same gated ``set_done`` decides the
+flip and the set-incomplete bit, so a strobe in those 3 cycles has the
+outcome of one that finds ``set_done`` low. The outcomes to the cycle are
+given in the Sumas-IRC interface, section 9.11.
+
+The guard's registers are spare flops, which have no reset. The core reset
+is therefore a term of each register's input, ANDed with the next state.
+The first ``clk`` edge of a core reset clears the guard, it stays clear
+until the reset ends, and a strobe in the first cycle after the reset finds
+it clear. Releases 1.0 to 1.3 have no guard.
 
 8 Solver schedule and cycle budgets
 ===================================
@@ -975,6 +997,10 @@ idle      after a reset in mid-count no cutoff rises for 2^24 + 64 cycles, and t
 settings  settings that change in the strobe's own cycle, from a difference of 2,000 to 2 and
           from 0 to 1,000
 random    strobes, settings, handshakes and resets at random for 600,000 cycles
+spacing   a strobe 1 to 6 cycles after a strobe that makes a flip pending, at differences of
+          -1,000, 0, 3 to 6 and 1,000 and with the flip applied 0 to 3 or 8 cycles late, gives one
+          flip and the set-incomplete pulse of a strobe that finds ``set_done`` low (added in
+          Release 1.3)
 ========  ========================================================================================
 
 The runs settings and random fail on the RTL of Releases 1.0 and 1.1 and pass
@@ -987,6 +1013,10 @@ strobe instead of 4, and one from 0 to 1,000 raises it after 4 cycles
 instead of 1,000. Every release gives the set-incomplete pulse for a strobe
 in the two cycles before ``set_cutoff`` would rise, as the interface states
 since Release 1.2, and the testbench judges it there.
+
+Run spacing fails on the RTL of Releases 1.0 to 1.3, whose second strobe
+makes a second flip, and passes on that of Release 1.4 with the flip guard
+of section 7.5.
 
 14.2 Other checks
 -----------------
@@ -1301,3 +1331,53 @@ from 000 without a gap, each holding the complete cluster of section 16.1. It re
 the cell area to lie from 1.0% to 2.0%. It finds the largest distance from
 a register to its nearest cluster and requires it to be at most D, and at
 most D/2 for a control register.
+
+From Release 1.4 a spare whose output drives a net counts as used. The
+check then also gives the used and free spares by master and the largest
+distance from a register to the nearest cluster that still has a free
+flop, as a figure without a bound. A used spare counts as a cell of the
+design in the floorplan and scan figures, and a used spare flop as a scan
+flop of its chain.
+
+16.7 First use in Release 1.4
+-----------------------------
+
+Release 1.4 makes the flip guard of section 7.5 from
+the top's spares. Synthesis of the fixed RTL gives two registers and six
+gates beside the Release 1.3 logic (two AO32, two AND3, one INV and one
+NOR2). The AND-OR and AND gates are not in the spare set, so the stage
+takes every new gate apart into AND, OR and NOT by its Liberty function
+and covers the result again with the spares' functions, the fewest cells
+first. The change then needs the spares listed below, against those of
+one cluster.
+
+==========  =======  ================  ===============================
+Function    Needed   One cluster has   Clusters within 40 um of the
+                                       slot timer have
+==========  =======  ================  ===============================
+SDFHx1      2        1                 4
+AO22x1      2        1                 4
+NAND2x1     3        2                 8
+NOR2x1      3        2                 8
+INVx1       4        2                 8
+total       14       14
+==========  =======  ================  ===============================
+
+One cluster cannot hold the change, since it needs two flops and two AO22
+cells. Four clusters lie within the reach of section 16.2 of the centre of
+the slot timer's registers, at (180.6, 100.2) um. Their centres lie
+9.2 um (``spare_c012``), 17.7 um (``spare_c009``), 24.7 um
+(``spare_c000``) and 34.3 um (``spare_c005``) from it. The change takes
+eight spares of ``spare_c012`` and six of ``spare_c009``, and no pin that
+a taken spare joins lies more than 29 um from it, inside the reach.
+
+The spare flop has no reset. Each guard register takes the core reset as a
+term of its input (section 7.5), so the gates that build the input make the
+reset, and the guard reads 00 from the first clock edge of a core reset.
+
+The first use gives two findings for a later spare set. A fix that adds
+state needs a flop in each of several clusters, since a cluster has one.
+A fix in AND and OR form needs inverters and NAND-NOR pairs where the set
+has no AND gate: each AND3 of the change took three spares, and the
+AO32 with three distinct inputs in its first term took three. An AND2 and
+an AO32 in each cluster would have saved four of the fourteen.
