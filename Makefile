@@ -54,7 +54,9 @@ include scripts/targets/targets.mk
 include eco/link_losses/eco.mk
 include eco/slot_settings/eco.mk
 include eco/spares/eco.mk
+include eco/strobe_spacing/eco.mk
 include flow/spares.mk
+include flow/metal.mk
 include flow/eco.mk
 include scripts/handoff/handoff.mk
 
@@ -278,18 +280,22 @@ ECO_CHECK_KINDS := scan_shift fourstate fourstate-final flat_timing targets-layo
 ECO_PARTITION_KINDS := $(foreach block,$(PARTITIONS),scan_shift-$(block) fourstate-final-$(block) \
                        targets-layout-$(block)) targets-spares
 
+# A change made in metal through the spares checks the top's spares; its
+# partitions are those of the change that placed theirs.
 # $(1) change
 define eco_check_rules
-ECO_PART_DIR_$(1)  := $(if $(ECO_LEVELS_$(1)),$(ECO_DIR_$(1)),$(BUILD_DIR))
-ECO_KINDS_$(1)     := $(ECO_CHECK_KINDS) $(if $(ECO_LEVELS_$(1)),$(ECO_PARTITION_KINDS))
+ECO_PART_DIR_$(1)  := $(if $(ECO_LEVELS_$(1)),$(ECO_DIR_$(1)),$(if $(ECO_PARTITIONS_$(1)),$(ECO_ROOT)/$(ECO_PARTITIONS_$(1)),$(BUILD_DIR)))
+ECO_KINDS_$(1)     := $(ECO_CHECK_KINDS) $(if $(ECO_LEVELS_$(1)),$(ECO_PARTITION_KINDS)) \
+                      $(if $(ECO_METAL_$(1)),targets-spares-$(ECO_METAL_$(1)))
 ECO_CHECK_SIM_$(1) = SIM_CHECKS_DIR=$$(ECO_DIR_$(1))/checks \
     SIM_NETLISTS_irc_lane=$$(ECO_PART_DIR_$(1))/irc_lane/final.v \
     SIM_NETLISTS_irc_solver=$$(ECO_PART_DIR_$(1))/irc_solver/final.v \
     SIM_NETLISTS_sumas_irc="$$(ECO_BUILD_$(1))/final.v $$(foreach block,$$(PARTITIONS),$$(ECO_PART_DIR_$(1))/$$(block)/final.v)"
 ECO_LAYOUTS_$(1)   := sumas_irc=$$(ECO_BUILD_$(1))/final.def \
-    $(if $(ECO_LEVELS_$(1)),$$(foreach block,$$(PARTITIONS),$$(block)=$$(ECO_PART_DIR_$(1))/$$(block)/final.def))
+    $(if $(ECO_LEVELS_$(1))$(ECO_PARTITIONS_$(1)),$$(foreach block,$$(PARTITIONS),$$(block)=$$(ECO_PART_DIR_$(1))/$$(block)/final.def))
 ECO_RUNS_$(1)      := sumas_irc=$$(BUILD_DIR)/signoff/$$(ECO_SIGNOFF_$(1)) \
-    $(foreach name,$(ECO_PARTITION_SIGNOFFS_$(1)),$(name:_$(1)=)=$$(BUILD_DIR)/signoff/$(name))
+    $(foreach name,$(ECO_PARTITION_SIGNOFFS_$(or $(ECO_PARTITIONS_$(1)),$(1))),\
+        $(name:_$(or $(ECO_PARTITIONS_$(1)),$(1))=)=$$(BUILD_DIR)/signoff/$(name))
 
 ECO_CHECKS += $$(addprefix eco-$(1)-,$$(ECO_KINDS_$(1)))
 
@@ -351,6 +357,10 @@ $$(foreach block,$$(PARTITIONS),eco-$(1)-targets-layout-$$(block)): eco-$(1)-tar
 
 eco-$(1)-targets-spares:
 	@$$(MAKE) --no-print-directory targets-spares SPARES_BUILD=$$(ECO_DIR_$(1))
+
+eco-$(1)-targets-spares-$(ECO_METAL_$(1)):
+	@$$(MAKE) --no-print-directory targets-spares-$(ECO_METAL_$(1)) SPARES_BUILD=$$(ECO_DIR_$(1)) \
+	    SPARES_PARTS=$$(ECO_PART_DIR_$(1))
 endef
 
 ECO_CHECKS :=

@@ -97,7 +97,9 @@ $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/patch.tcl: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/synth.v $
 # ECO stage
 # ----------------------------------------------------------------------------
 # The stage starts from the database that the chain gives, which make
-# rebuilds with the released scripts, and writes the change's own views.
+# rebuilds with the released scripts, and writes the change's own views. A
+# metal-only change has a stage of its own (flow/metal.mk).
+ifeq ($(ECO_METAL_$(1)),)
 $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco.inputs: $(ECO_STAGE_INPUTS) flow-always
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out flow-always,$$^) > $$@.new
@@ -123,18 +125,23 @@ $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/final.gds: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/final.def
 	    -rd lefs="$$(call GDS_LEFS,$(ECO_LEVEL))" \
 	    -rd gds="$$(KIT_GDS) $$(addprefix $(CURDIR)/,$$(GDS_PARTS_$(ECO_LEVEL)))" \
 	    > $$(@D)/gds.log 2>&1 || (tail -20 $$(@D)/gds.log; exit 1)
+endif
 
 # ----------------------------------------------------------------------------
 # Sign-off configuration
 # ----------------------------------------------------------------------------
 # The frozen table names the cells that the change removed from its start
 # layout; it is written again after every run of the stage and committed.
+# A metal-only change removes none, and its table stands in its
+# configuration.
+ifeq ($(ECO_METAL_$(1)),)
 $$(ECO_FROZEN_$(1)): $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_changes.rpt flow/common/eco_frozen.py
 	python3 -B flow/common/eco_frozen.py --start $$(ECO_START_$(1))/final.def --changes $$< \
 	    --name $$(notdir $$@) > $$@.new && mv $$@.new $$@
+endif
 
 ECO_OUTPUTS_$(1) := $(addprefix $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/,final.def final.gds final.v final.spef) \
-                    $$(ECO_FROZEN_$(1))
+                    $(if $(ECO_METAL_$(1)),,$$(ECO_FROZEN_$(1)))
 
 .PHONY: eco-$(1) signoff-eco-$(1) eco-picture-$(1)
 
@@ -150,11 +157,14 @@ signoff-eco-$(1): eco-$(1)
 # ----------------------------------------------------------------------------
 # The viewer marks cells only in its window mode, which runs here without a
 # screen.
+# A metal-only change marks the spares that it took.
+ECO_CHANGES_$(1) := $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/$(if $(ECO_METAL_$(1)),metal.rpt,eco_changes.rpt)
+
 $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco.png: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/final.def \
-                                       $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_changes.rpt flow/common/eco_picture.tcl
+                                       $$(ECO_CHANGES_$(1)) flow/common/eco_picture.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_DIR=$$(FLOW_DIR) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	    MACRO_LEFS="$$(MACRO_LEFS_$(ECO_LEVEL))" PICTURE_DEF=$(CURDIR)/$$< PICTURE_PNG=$(CURDIR)/$$@ \
-	    PICTURE_DETAIL_PNG=$(CURDIR)/$$(@D)/eco_detail.png ECO_CHANGES=$(CURDIR)/$$(@D)/eco_changes.rpt \
+	    PICTURE_DETAIL_PNG=$(CURDIR)/$$(@D)/eco_detail.png ECO_CHANGES=$(CURDIR)/$$(ECO_CHANGES_$(1)) \
 	    PICTURE_WIDTH=$$(PICTURE_WIDTH) openroad -gui -no_init flow/common/eco_picture.tcl \
 	    > $$(@D)/picture.log 2>&1 || (tail -20 $$(@D)/picture.log; exit 1)
 	@test -s $$(@D)/eco_detail.png || { echo "no detail picture"; exit 1; }
@@ -171,11 +181,13 @@ eco-picture-$(1): doc/images/$(ECO_LEVEL)_eco_$(1).png doc/images/$(ECO_LEVEL)_e
 endef
 
 # A change that names its levels places spare cells there (flow/spares.mk);
-# any other is a functional change of the top.
+# any other is a functional change of the top, made in metal through the
+# spares where the change says so (flow/metal.mk).
 $(foreach change,$(ECOS),$(eval $(call eco_copy_rules,$(change))))
 $(foreach change,$(ECOS),$(if $(ECO_LEVELS_$(change)),\
     $(foreach level,$(ECO_LEVELS_$(change)),$(eval $(call eco_spares_rules,$(change),$(level)))),\
     $(eval $(call eco_patch_rules,$(change)))))
+$(foreach change,$(ECOS),$(if $(ECO_METAL_$(change)),$(eval $(call eco_metal_rules,$(change)))))
 
 # ----------------------------------------------------------------------------
 # Newest release

@@ -67,10 +67,23 @@ set core     [$block getCoreArea]
 set blocks   {}
 set cells    {}
 set spares   {}
+# A spare that a change has taken into use drives a net, and counts as
+# the design's own cell from then on.
+proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+            && ![string match spare_c*_low [[$iterm getNet] getName]]
+            && ![string match spare_c*_high [[$iterm getNet] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend blocks $inst
-    } elseif {[string match spare_* [$inst getName]]} {
+    } elseif {[string match spare_* [$inst getName]] && ![spare_in_use $inst]} {
         lappend spares $inst
     } else {
         lappend cells $inst

@@ -11,13 +11,14 @@ foreach lef [concat $kit_cell_lefs $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# New cells are read from the ECO stage's change report.
+# New cells, or the spares that a metal-only change took, are read from
+# the stage's change report.
 set block [ord::get_db_block]
 set marked 0
 set x_low  ""
 foreach line [split [read [open $::env(ECO_CHANGES)]] \n] {
-    set words [split $line " "]
-    if {[lindex $words 0] ne "added"} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] ni {added taken}} {
         continue
     }
     set inst [$block findInst [lindex $words 1]]

@@ -12,7 +12,8 @@ HANDOFF_CORNERS    := slow typical fast
 HANDOFF_TOLERANCE  ?= 5
 
 # Release 1.0 is the released layout of every level. A later release takes
-# its top from an ECO's build folder and the partitions and PHY as released.
+# its top from an ECO's build folder, and its partitions from the change
+# that placed their spares, or as released.
 HANDOFF_DIR        := $(BUILD_DIR)/handoff
 HANDOFF_CHECK_DIR  := $(BUILD_DIR)/handoff_check
 HANDOFF_RELEASES   :=
@@ -263,7 +264,7 @@ endef
 $(eval $(call handoff_release,1.0,$(BUILD_DIR)/sumas_irc,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR),$(FLAT_TIMING_DIR)))
 
 # Each ECO's release, in order, from its own build folder
-handoff_eco_release = $(call handoff_release,$(ECO_RELEASE_$(1)),$(ECO_BUILD_$(1)),$(BUILD_DIR)/handoff_$(ECO_RELEASE_$(1)),$(BUILD_DIR)/handoff_check_$(ECO_RELEASE_$(1)),$(ECO_DIR_$(1))/flat_timing,$(if $(ECO_LEVELS_$(1)),$(ECO_DIR_$(1))))
+handoff_eco_release = $(call handoff_release,$(ECO_RELEASE_$(1)),$(ECO_BUILD_$(1)),$(BUILD_DIR)/handoff_$(ECO_RELEASE_$(1)),$(BUILD_DIR)/handoff_check_$(ECO_RELEASE_$(1)),$(ECO_DIR_$(1))/flat_timing,$(if $(ECO_LEVELS_$(1)),$(ECO_DIR_$(1)),$(if $(ECO_PARTITIONS_$(1)),$(ECO_ROOT)/$(ECO_PARTITIONS_$(1)))))
 
 $(foreach change,$(ECOS),$(eval $(call handoff_eco_release,$(change))))
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # spares.py
-# Spare cell list of one layout
+# Free spare cell list of one layout
 # ============================================================================
 
 import argparse
@@ -14,6 +14,10 @@ SPARE_NAME = re.compile(r"^spare_c(\d{3})_\w+$")
 STATEMENT = re.compile(r"^-\s+(\S+)\s+(\S+)")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 UNITS = re.compile(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;")
+CONNECTION = re.compile(r"\(\s*(spare_\S+)\s+(\S+)\s*\)")
+
+# Tie outputs L and H stay on the cluster's tie nets, so they mark no use.
+OUTPUTS = {"Y", "QN"}
 
 
 def digest(path):
@@ -25,24 +29,37 @@ def digest(path):
 
 
 # ----------------------------------------------------------------------------
-# DEF components
+# DEF components and nets
 # ----------------------------------------------------------------------------
-# A component may run over several lines up to its semicolon.
+# A component or a net may run over several lines up to its semicolon.
 def spares(path):
     units = None
     rows = []
+    used = set()
     statement = ""
-    inside = False
+    section = None
+    seen = set()
     with open(path) as stream:
         for line in stream:
-            if not inside:
+            if section is None:
                 found = UNITS.match(line)
                 if found:
                     units = int(found.group(1))
-                inside = line.startswith("COMPONENTS")
+                elif line.startswith("COMPONENTS"):
+                    section = "components"
+                    seen.add(section)
+                elif line.startswith("NETS"):
+                    section = "nets"
+                    seen.add(section)
                 continue
-            if line.startswith("END COMPONENTS"):
-                break
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "nets":
+                if "spare_" in line:
+                    used.update(instance.replace("\\", "") for instance, pin in CONNECTION.findall(line)
+                                if pin in OUTPUTS)
+                continue
             statement += " " + line.strip()
             if not statement.rstrip().endswith(";"):
                 continue
@@ -62,13 +79,18 @@ def spares(path):
                 sys.exit(f"spares: {instance} is not placed")
             rows.append((int(name.group(1)), instance, found.group(2),
                          int(placement.group(2)), int(placement.group(3)), placement.group(4)))
-    if not inside:
+    if "components" not in seen:
         sys.exit(f"spares: {path} has no COMPONENTS section")
+    if "nets" not in seen:
+        sys.exit(f"spares: {path} has no NETS section")
     if units is None:
         sys.exit(f"spares: {path} has no UNITS DISTANCE MICRONS")
     if not rows:
         sys.exit(f"spares: {path} holds no spare cell")
-    return units, sorted(rows)
+    unknown = sorted(used - {row[1] for row in rows})
+    if unknown:
+        sys.exit(f"spares: {path} connects {len(unknown)} spare outputs of no component: {' '.join(unknown[:8])}")
+    return units, sorted(rows), used
 
 
 def main():
@@ -77,16 +99,17 @@ def main():
     parser.add_argument("csv_path", metavar="CSV")
     arguments = parser.parse_args()
 
-    units, rows = spares(arguments.def_path)
+    units, rows, used = spares(arguments.def_path)
+    free = [row for row in rows if row[1] not in used]
     with open(arguments.csv_path, "w", newline="") as out:
-        out.write(f"# Spare cells written by scripts/handoff/spares.py from {arguments.def_path} "
-                  f"(SHA-256 {digest(arguments.def_path)[:16]})\n")
+        out.write(f"# Free spare cells written by scripts/handoff/spares.py from {arguments.def_path} "
+                  f"(SHA-256 {digest(arguments.def_path)[:16]}), {len(free)} listed, {len(used)} in use left out\n")
         table = csv.writer(out, lineterminator="\n")
         table.writerow(["instance", "master", "x_um", "y_um", "orientation", "cluster"])
-        for cluster, instance, master, x, y, orientation in rows:
+        for cluster, instance, master, x, y, orientation in free:
             table.writerow([instance, master, f"{x / units:.3f}", f"{y / units:.3f}", orientation, cluster])
     clusters = len({row[0] for row in rows})
-    print(f"spares: {len(rows)} spare cells in {clusters} clusters, {arguments.csv_path}")
+    print(f"spares: {len(free)} free spare cells in {clusters} clusters, {len(used)} in use, {arguments.csv_path}")
 
 
 if __name__ == "__main__":

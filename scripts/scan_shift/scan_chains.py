@@ -210,8 +210,9 @@ def trace(modules, top, chain_count):
     scan_flops = []
     spare_flops = 0
     for index, (master, path, pins) in enumerate(cells):
-        # Spare flops stand apart, with every input on their cluster's tie net.
-        if path.rsplit("/", 1)[-1].startswith("spare_"):
+        # Spare flops stand apart, with every input on their cluster's tie
+        # net, until a change takes one into use and drives its output.
+        if path.rsplit("/", 1)[-1].startswith("spare_") and "QN" not in pins:
             if SCAN_FLOP.match(master):
                 spare_flops += 1
                 tie = pins.get("SI", "")

@@ -33,6 +33,9 @@ ROLES = {
 }
 COMPOSITION = Counter(ROLES.values())
 
+# Tie outputs L and H stay on the cluster's tie nets, so they mark no use.
+OUTPUTS = {"Y", "QN"}
+
 SPARE_PREFIX = "spare_"
 SPARE_NAME = re.compile(r"^spare_c(\d{3})_(\w+)$")
 REGISTER = re.compile(r"^(SDFH|DFF|DHL|DLL)")
@@ -40,6 +43,7 @@ REGISTER = re.compile(r"^(SDFH|DFF|DHL|DLL)")
 STATEMENT = re.compile(r"^-\s+(\S+)\s+(\S+)")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 UNITS = re.compile(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;")
+CONNECTION = re.compile(r"\(\s*(spare_\S+)\s+(\S+)\s*\)")
 MACRO = re.compile(r"^MACRO\s+(\S+)")
 SIZE = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;")
 
@@ -114,6 +118,26 @@ def placed_components(path):
             for instance, master, x, y, orientation in found]
 
 
+def connected_spares(path):
+    """Spare instances whose output pin is on a net of the DEF's NETS section."""
+    used = set()
+    seen = False
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                if line.startswith("NETS"):
+                    seen = inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if "spare_" in line:
+                used.update(instance.replace("\\", "") for instance, pin in CONNECTION.findall(line) if pin in OUTPUTS)
+    if not seen:
+        raise SpareError(f"{path} has no NETS section")
+    return used
+
+
 def centre(size, x, y, orientation):
     width, height = size
     if orientation in ("E", "W", "FE", "FW"):
@@ -161,6 +185,7 @@ def main():
         control = [re.compile(pattern) for pattern in arguments.control]
         sizes = lef_sizes(arguments.lef)
         placed = placed_components(arguments.def_path)
+        connected = connected_spares(arguments.def_path)
     except (SpareError, OSError, ValueError, re.error) as error:
         verdict(False, "layout", str(error))
         return close()
@@ -190,7 +215,8 @@ def main():
                 unnamed.append(instance)
                 continue
             spare_area += area
-            clusters.setdefault(parsed.group(1), []).append((parsed.group(2), master, centre(sizes[master], x, y, orientation)))
+            clusters.setdefault(parsed.group(1), []).append((parsed.group(2), master, centre(sizes[master], x, y, orientation),
+                                                             instance in connected))
             continue
         if layout.kind_of(master) != "cell":
             continue
@@ -204,27 +230,34 @@ def main():
         verdict(False, "clusters", "no spare cell in the layout")
         return close()
 
+    # Use
+    members = [member for group in clusters.values() for member in group]
+    used = sum(1 for _, _, _, taken in members if taken)
+    print(f"  {len(members)} spares, {used} used, {len(members) - used} free")
+
     # Count by master
-    by_master = Counter(master for members in clusters.values() for _, master, _ in members)
-    print(f"  {'master':<24}{'placed':>8}{'expected':>10}")
+    by_master = Counter(master for _, master, _, _ in members)
+    free_by_master = Counter(master for _, master, _, taken in members if not taken)
+    print(f"  {'master':<24}{'placed':>8}{'expected':>10}{'free':>8}")
     for master in sorted(set(by_master) | set(COMPOSITION)):
         expected = len(clusters) * COMPOSITION.get(master, 0)
-        print(f"  {master:<24}{by_master.get(master, 0):>8}{expected:>10}")
+        print(f"  {master:<24}{by_master.get(master, 0):>8}{expected:>10}{free_by_master.get(master, 0):>8}")
 
     # Complete clusters
     incomplete = []
     misnamed = []
     for number, members in sorted(clusters.items()):
-        held = Counter(master for _, master, _ in members)
+        held = Counter(master for _, master, _, _ in members)
         if held != COMPOSITION:
             missing = COMPOSITION - held
             extra = held - COMPOSITION
             text = ", ".join([f"{count} {master} missing" for master, count in sorted(missing.items())] +
                              [f"{count} {master} extra" for master, count in sorted(extra.items())])
             incomplete.append(f"c{number} ({text})")
-        roles = sorted(role for role, _, _ in members)
-        if roles != sorted(ROLES) or any(ROLES.get(role) != master for role, master, _ in members):
+        roles = sorted(role for role, _, _, _ in members)
+        if roles != sorted(ROLES) or any(ROLES.get(role) != master for role, master, _, _ in members):
             misnamed.append(f"c{number}")
+    absent = sorted(connected - {instance for instance, _, _, _, _ in placed})
     numbers = sorted(int(number) for number in clusters)
     gaps = [f"c{number:03d}" for number in range(numbers[0], numbers[-1] + 1) if f"{number:03d}" not in clusters]
     detail = f"{len(clusters)} clusters, c{numbers[0]:03d} to c{numbers[-1]:03d}"
@@ -234,7 +267,9 @@ def main():
         detail += f"; incomplete: {'; '.join(incomplete[:6])}"
     if gaps:
         detail += f"; numbers missing: {' '.join(gaps[:8])}"
-    verdict(not incomplete and not gaps, "clusters", detail)
+    if absent:
+        detail += f"; on a net but not a component: {' '.join(absent[:8])}"
+    verdict(not incomplete and not gaps and not absent, "clusters", detail)
     verdict(not misnamed, "names", "every spare is spare_cNNN_ROLE with the role's master" if not misnamed
             else f"roles or masters other than the cluster's list in {' '.join(misnamed[:8])}")
 
@@ -250,13 +285,13 @@ def main():
     # Register distance
     centres = {}
     for number, members in clusters.items():
-        centres[number] = (sum(point[0] for _, _, point in members) / len(members),
-                           sum(point[1] for _, _, point in members) / len(members))
+        centres[number] = (sum(point[0] for _, _, point, _ in members) / len(members),
+                           sum(point[1] for _, _, point, _ in members) / len(members))
 
-    def farthest(chosen):
+    def farthest(chosen, targets):
         worst = None
         for instance, (x, y) in chosen:
-            distance, number = min((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in centres.items())
+            distance, number = min((abs(x - cx) + abs(y - cy), number) for number, (cx, cy) in targets.items())
             if worst is None or distance > worst[0]:
                 worst = (distance, instance, number)
         return worst
@@ -270,9 +305,20 @@ def main():
         if not chosen:
             verdict(False, check, f"no {'register' if check == 'registers' else 'control register'} found")
             continue
-        distance, instance, number = farthest(chosen)
+        distance, instance, number = farthest(chosen, centres)
         verdict(distance <= bound, check,
                 f"{len(chosen)} registers, farthest {instance} {distance:.2f} um from cluster c{number} (at most {bound:g})")
+
+    # Distance to a free flop, a figure only
+    free_flops = {number: centres[number] for number, members in clusters.items()
+                  if any(role == "flop_0" and not taken for role, _, _, taken in members)}
+    if not free_flops:
+        print("  free flops: no cluster has a free flop")
+    elif registers:
+        distance, instance, number = farthest(registers, free_flops)
+        print(f"  free flops: {len(free_flops)} of {len(clusters)} clusters, farthest register {instance} "
+              f"{distance:.2f} um from cluster c{number} ({'within' if distance <= arguments.distance else 'beyond'} "
+              f"{arguments.distance:g}, not checked)")
 
     return close()
 

@@ -76,6 +76,7 @@ FLOW_CHECKS += targets
 # each level's spare cell layout of release 1.3. Bounds are those of the
 # Sumas-IRC specification, section Spare cells.
 SPARES_BUILD             ?= $(BUILD_DIR)/eco/spares
+SPARES_PARTS             ?= $(SPARES_BUILD)
 SPARES_SHARE_LOW         := 1.0
 SPARES_SHARE_HIGH        := 2.0
 
@@ -94,8 +95,8 @@ SPARES_CONTROL_sumas_irc           := ^u_register_file\. ^u_slot_timer\. ^u_ring
 SPARES_CELL_LEFS         := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARES_LEFS_irc_lane     := $(SPARES_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SPARES_LEFS_irc_solver   := $(SPARES_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-SPARES_LEFS_sumas_irc    := $(SPARES_CELL_LEFS) $(SPARES_BUILD)/irc_lane/irc_lane.lef \
-                            $(SPARES_BUILD)/irc_solver/irc_solver.lef views/phy/frontend_phy.lef
+SPARES_LEFS_sumas_irc     = $(SPARES_CELL_LEFS) $(SPARES_PARTS)/irc_lane/irc_lane.lef \
+                            $(SPARES_PARTS)/irc_solver/irc_solver.lef views/phy/frontend_phy.lef
 
 # $(1) level, $(2) DEF
 spares_check = $(TARGETS_PYTHON) $(TARGETS_DIR)/spares.py --level $(1) --def $(2) \
