@@ -117,3 +117,19 @@ sumas_irc_spares,setup_slack_ns,0.099663
 sumas_irc_spares,synth_cells,5565
 sumas_irc_spares,timed_endpoints,10470
 sumas_irc_spares,wire_length_um,107547
+sumas_irc_strobe_spacing,bench_join_lead_cycles,39321
+sumas_irc_strobe_spacing,bench_latency_cycles,13
+sumas_irc_strobe_spacing,bench_symbol_cycles,27648
+sumas_irc_strobe_spacing,cell_area_um2,1458.99
+sumas_irc_strobe_spacing,core_area_um2,64966.1
+sumas_irc_strobe_spacing,die_area_um2,64966.1
+sumas_irc_strobe_spacing,excepted_endpoints,320
+sumas_irc_strobe_spacing,exceptions,14
+sumas_irc_strobe_spacing,hold_slack_ns,0.011253
+sumas_irc_strobe_spacing,max_delays_ns,1
+sumas_irc_strobe_spacing,period_ns,1.0172
+sumas_irc_strobe_spacing,power_mw,171.371
+sumas_irc_strobe_spacing,setup_slack_ns,0.099546
+sumas_irc_strobe_spacing,synth_cells,5554
+sumas_irc_strobe_spacing,timed_endpoints,10478
+sumas_irc_strobe_spacing,wire_length_um,107742
