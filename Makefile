@@ -228,41 +228,63 @@ early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
 
-# Whole runs, the two partitions side by side and the top once both have
-# finished, so that the top's levels check finds their reports complete;
-# then each ECO's run on its own layout of the top, in release order, and
-# the project's own checks that the included makefiles list: scan shift,
-# four-state, flat timing and the targets that sign-off does not measure,
-# of the released levels and of each ECO. Every one runs, and any failure
-# fails the target at the end. After a change that moves the main figures,
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole runs, first those of the partitions side by side; then the top and
+# each ECO's top, a few at once, since each top's levels check needs the
+# partitions' reports complete; then the project's own checks that the
+# included makefiles list, side by side: scan shift, four-state, flat timing
+# and the targets that sign-off does not measure, of the released levels and
+# of each ECO. Each run and check writes its log and exit status under
+# build/signoff, every one runs, and any failure fails the target at the
+# end. After a change that moves the main figures, SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_INPUTS := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def $(BUILD_DIR)/$(level)/final.gds)
 ECO_INPUTS     := $(foreach change,$(ECOS),$(ECO_OUTPUTS_$(change)) $(ECO_SRC_$(change))/design.json)
 ECO_SIGNOFFS   := $(foreach change,$(ECOS),$(ECO_SIGNOFF_$(change)))
 PARTITION_SIGNOFFS := $(PARTITIONS) $(foreach change,$(ECOS),$(ECO_PARTITION_SIGNOFFS_$(change)))
+TOP_SIGNOFFS   := sumas_irc $(ECO_SIGNOFFS)
+SIGNOFF_DIR    := $(BUILD_DIR)/signoff
+CHECK_LOG_DIR  := $(SIGNOFF_DIR)/checks
+
+# ECO_CHECKS is filled further down, so this list is expanded late.
+PROJECT_CHECKS  = $(FLOW_CHECKS) $(ECO_CHECKS)
+SIGNOFF_STATUS  = $(foreach name,$(PARTITION_SIGNOFFS) $(TOP_SIGNOFFS),$(SIGNOFF_DIR)/$(name).status) \
+                  $(foreach check,$(PROJECT_CHECKS),$(CHECK_LOG_DIR)/$(check).status)
+
+# A top's whole run with -j 4 peaks at about 14 GB of memory, so three fit
+# in 48 GiB. The project checks need at most 4 GB each.
+SIGNOFF_TOPS_AT_ONCE   ?= 3
+SIGNOFF_CHECKS_AT_ONCE ?= 8
+
+# $(1) configurations, $(2) runs at once
+signoff_runs = printf '%s\n' $(1) | xargs -P $(2) -I {} sh -c \
+    'signoff run signoff/{}.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/{}.log 2>&1; \
+     echo $$? > $(SIGNOFF_DIR)/{}.status'
 
 # The top's committed views are compared with their builds.
 signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTED) $(ECO_INPUTS)
 	@test -n "$(FLOW_CHECKS)" || { echo "no project checks are listed"; exit 1; }
-	@mkdir -p $(BUILD_DIR)/signoff
-	@failed=0; \
-	for level in $(PARTITION_SIGNOFFS); do \
-	    { signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff/$$level.log 2>&1; \
-	      echo $$? > $(BUILD_DIR)/signoff/$$level.status; } & \
-	done; \
-	wait; \
-	for level in $(PARTITION_SIGNOFFS); do \
-	    tail -1 $(BUILD_DIR)/signoff/$$level.log; \
-	    [ "$$(cat $(BUILD_DIR)/signoff/$$level.status)" = 0 ] || failed=$$((failed + 1)); \
-	done; \
-	for name in sumas_irc $(ECO_SIGNOFFS); do \
-	    signoff run signoff/$$name.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
-	done; \
-	for check in $(FLOW_CHECKS) $(ECO_CHECKS); do \
+	@mkdir -p $(CHECK_LOG_DIR)
+	@rm -f $(SIGNOFF_STATUS)
+
+	@$(call signoff_runs,$(PARTITION_SIGNOFFS),$(words $(PARTITION_SIGNOFFS)))
+	@for name in $(PARTITION_SIGNOFFS); do tail -1 $(SIGNOFF_DIR)/$$name.log; done
+
+	@$(call signoff_runs,$(TOP_SIGNOFFS),$(SIGNOFF_TOPS_AT_ONCE))
+	@for name in $(TOP_SIGNOFFS); do tail -1 $(SIGNOFF_DIR)/$$name.log; done
+
+	@printf '%s\n' $(PROJECT_CHECKS) | xargs -P $(SIGNOFF_CHECKS_AT_ONCE) -I {} sh -c \
+	    '$(MAKE) --no-print-directory {} > $(CHECK_LOG_DIR)/{}.log 2>&1; echo $$? > $(CHECK_LOG_DIR)/{}.status'
+	@for check in $(PROJECT_CHECKS); do \
 	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "== $$check FAILED"; }; \
+	    cat $(CHECK_LOG_DIR)/$$check.log; \
+	    [ "$$(cat $(CHECK_LOG_DIR)/$$check.status)" = 0 ] || echo "== $$check FAILED"; \
+	done
+
+	@failed=0; \
+	for status in $(SIGNOFF_STATUS); do \
+	    [ "$$(cat $$status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	echo "signoff: $$failed of $(words $(PARTITION_SIGNOFFS) sumas_irc $(ECO_SIGNOFFS) $(FLOW_CHECKS) $(ECO_CHECKS)) runs and checks failed"; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STATUS)) runs and checks failed"; \
 	[ $$failed -eq 0 ]
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -378,11 +400,29 @@ CI_STEPS := $(foreach level,$(LEVELS),ci-design-$(level)) $(foreach change,$(ECO
             $(foreach level,$(LEVELS),ci-early-$(level)) \
             ci-floorplan-check
 
+CI_LOG_DIR       := $(BUILD_DIR)/ci
+CI_STEPS_AT_ONCE ?= 4
+
+# Steps that lay out or read a level run one after another in one job, the
+# top's early run last since its synthesis reads both partitions' views.
+# Each step's make rewrites the stage stamps of the layout that it needs,
+# and two makes must never write one stamp at once.
+CI_LAYOUT_STEPS := ci-place-irc_lane ci-equivalence-irc_lane ci-early-irc_lane ci-floorplan-check \
+                   ci-early-irc_solver ci-early-sumas_irc
+CI_DESIGN_STEPS := ci-design-sumas_irc ci-design-irc_solver $(filter-out ci-design-sumas_irc ci-design-irc_solver \
+                   $(CI_LAYOUT_STEPS),$(CI_STEPS))
+
+# The layout job and the design runs, longest first, go side by side, each
+# step with its output in its own log. The logs are printed in the order of
+# CI_STEPS.
 ci: | $(BUILD_DIR)
+	@rm -rf $(CI_LOG_DIR)
+	@$(MAKE) --no-print-directory -j $(CI_STEPS_AT_ONCE) ci-run-layout $(addprefix ci-run-,$(CI_DESIGN_STEPS))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    echo "== $$step ($$(cat $(CI_LOG_DIR)/$$step.seconds 2>/dev/null) s)"; \
+	    cat $(CI_LOG_DIR)/$$step.log; \
+	    if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "== $$step FAILED"; \
@@ -390,6 +430,21 @@ ci: | $(BUILD_DIR)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+.PHONY: ci-run-layout $(addprefix ci-run-,$(CI_STEPS))
+
+ci-run-layout:
+	@for step in $(CI_LAYOUT_STEPS); do \
+	    $(MAKE) --no-print-directory ci-run-$$step; \
+	done
+
+# A failing step stops none of the others.
+$(addprefix ci-run-,$(CI_STEPS)): ci-run-%: | $(BUILD_DIR)
+	@mkdir -p $(CI_LOG_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $* > $(CI_LOG_DIR)/$*.log 2>&1; \
+	echo $$? > $(CI_LOG_DIR)/$*.status; \
+	echo $$(($$(date +%s) - start)) > $(CI_LOG_DIR)/$*.seconds
 
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
