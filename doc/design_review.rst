@@ -27,8 +27,9 @@ had no part in the change. U1 and U2 are surviving mutants that no port can
 show in any mode, with the argument. Q1 to Q4 come from a review of Release
 1.0. Q5 to Q7 were found by the testbenches written for Release 1.1 from the
 specification and the interface, the slot timer's own bench and the run
-link_losses. T1 to T4 come from a review of Release 1.1, and W1 to W3 from
-a review of Release 1.2. The table gives
+link_losses. T1 to T4 come from a review of Release 1.1, W1 to W3 from
+a review of Release 1.2, and X1 to X3 from a review of Release 1.3. The
+table gives
 each failing case, its severity, the fix or the reason for none, and the test
 or run that covers it.
 
@@ -201,9 +202,11 @@ W1     a strobe 1 to 3 cycles after a strobe that made   serious   the interface
        flip, which brings back the set before, with no             before its slot's cutoff; the slot timer of      differences and five flip delays;
        status bit (a difference of 4 and a strobe 2                Releases 1.0 to 1.3 does not, and a mask of      it fails on the 1.3 copy (listed
        cycles after, among others)                                 ``set_done`` for the 3 cycles after a strobe     in signoff/pending) and on the
-                                                                   that made a flip pending, built from the spare   RTL of 1.0, 1.1 and 1.2
-                                                                   cells of Release 1.3, is the candidate for the
-                                                                   next release's metal-only change
+                                                                   that made a flip pending, built from the spare   RTL of 1.0, 1.1 and 1.2, and
+                                                                   cells of Release 1.3, is the candidate for the   passes on Release 1.4; sign-off's
+                                                                   next release's metal-only change; Release 1.4    flip-guard fault of the 1.4
+                                                                   adds that guard in metal through 14 spares       configuration
+                                                                   (specification, sections 7.5 and 16.7)
 W2     the interface placed the flip in the cycle in     minor     section 9.1 gives cycle s + 2 for a strobe high  bench run north_stall, with first
        which the top samples the strobe, which names               at the pin in cycle s, the edge at which the     samples 1, 2 and 3 cycles after
        neither a pin nor an edge                                   bank changes, and the cycle at the PHY pins of   the strobe; the slot timer bench,
@@ -214,6 +217,18 @@ W3     sign-off's slot timer fault planted its mutant    minor     each release'
        the 1.1 and 1.2 configurations never showed                 of the slot timer bench on that copy, whose      and 1.2 copies the idle run fails
        their own benches catching it                               runs a caller can restrict                       with the mutant and passes
                                                                                                                     without it
+X1     continuous integration took 1,966 s while other   minor     the layout steps run one after another in one    ``make ci``, which prints each
+       work used the machine, against a bound of about             job beside the design runs, four at once and     step's seconds; release record
+       20 minutes                                                  longest first; 540 s for 13 steps in a fresh     of 1.4
+                                                                   clone on an otherwise idle machine
+X2     one ``make signoff`` from an empty build took     minor     the tops' runs go three at once, since one       run K, one ``make signoff`` with
+       4 h 53 min, with the tops run one after another,            peaks at 14.0 GB with 4 threads, and the         the release bars from a clean
+       and Release 1.4 adds a fifth top                            project checks eight at once; no run or check    checkout (release record of 1.4)
+                                                                   is left out
+X3     the spares' 40 um reach and the reconnection of   minor     Release 1.4 uses both: its longest spare wire    runs record of the 1.4 change,
+       a spare flop to a clock leaf and a chain had                is 28.2 um with 3.1 ps of wire delay at SS, and  sign-off's frozen and goal items,
+       never been used                                             its spare flops arrive within 0.4 ps of their    and the scan shift check of 1.4
+                                                                   leaves' mean and join chain 22
 =====  ================================================  ========  ===============================================  ==================================
 
 2 Open items
@@ -228,6 +243,6 @@ rail, which its abstract states and its owner must hold (specification,
 section 12). Finding Q5 is closed in Release 1.2 only: the slot timer of
 Releases 1.0 and 1.1 still loads its count and its end flag from different
 settings when they change one cycle before it takes a strobe, as the
-interface, section 9.10, states. Finding W1 is open in every release up to
-1.3, whose slot timer still makes a second flip after strobes 1 to 3 cycles
-apart, as the interface, section 9.11, states.
+interface, section 9.10, states. Finding W1 is closed in Release 1.4 only:
+the slot timer of Releases 1.0 to 1.3 still makes a second flip after
+strobes 1 to 3 cycles apart, as the interface, section 9.11, states.

@@ -843,3 +843,70 @@ File                                       1.2 (bytes)      1.3 (bytes)
 The netlists are shorter because they list fillers too, and each spare
 took the place of several. The top's LEF and constraints differ in their
 header line, which names the layout.
+
+15 Release 1.4
+==============
+
+Release 1.4 changes the outcome of a slot strobe 1 to 3 cycles after a
+strobe that made a flip pending. Such a strobe now counts ``set_done`` as
+low, so it makes no second flip and, in a slot whose cutoff has risen,
+sets ``STATUS`` bit 5 (Sumas-IRC interface, section 9.11). A strobe 4 or
+more cycles after the one before has the outcome of every earlier release.
+The change is made in the metal and via layers alone: the top's base
+layers are those of Release 1.3, and 14 of its spare cells are connected
+to build the new logic. The lane and the solver are those of Release 1.3,
+and the outline, pins, bumps and supplies of sections 2 and 3 do not
+change. ``make handoff-1.4`` writes the hand-off into
+``build/handoff_1.4/``, and the top's LEF, Liberty and SDC are committed
+under ``views/sumas_irc_1.4/``.
+
+The figures of this section come from the working build of run ECO6 and
+its hand-off (``make handoff-1.4`` and ``make handoff-difference``), with
+the layouts of run J for the earlier releases.
+
+15.1 Spare cells used
+---------------------
+
+The spares taken into use are listed in the runs record of the change. They
+come from clusters ``spare_c012`` and ``spare_c009`` beside the slot
+timer: two SDFHx1, two AO22x1, three NAND2x1, three NOR2x1 and four INVx1.
+A used spare keeps its instance name and drives a net, and it leaves the
+level's spare list, whose first line gives the count left out. The spares
+that stay free are listed below.
+
+=======  ========  ======  ====  ==============================
+Level    Clusters  Spares  Used  Free, in the list
+=======  ========  ======  ====  ==============================
+lane     17        238     0     238
+solver   62        868     0     868
+top      15        210     14    196
+=======  ========  ======  ====  ==============================
+
+15.2 Scan chains
+----------------
+
+The two spare flops that hold the new registers join chain 22 after
+``u_register_file.link_losses[4]``, so the chain grows from 700 to 702
+flops and keeps its polarity. The other 23 chains are unchanged, and the
+die holds 24 chains of 15,195 flops. The tester's patterns for chain 22
+must follow the Release 1.4 chain report.
+
+15.3 Timing model
+-----------------
+
+The top's LEF of Release 1.4 differs from that of Release 1.3 only in its
+header line, which names the layout. The Liberty models have the same
+arcs. The largest change of any table value is 1.58 ps at SS
+(``scan_in[22]`` hold at ``clk``) and 0.84 ps at FF (the same arc), both on
+the chain that the spare flops joined. Power at the workload stays
+171.37 mW.
+
+15.4 Hand-off files
+-------------------
+
+The hand-off holds 42 files, as in Release 1.3. The partitions' GDS, LEFs,
+Liberty models, netlists, SPEF and SDC, and the PHY's files, are identical
+to those of Release 1.3. The top's GDS, LEF, Liberty models, netlists,
+SPEF and SDC, the flat timing reports, the model check, the scan chain
+report and the spare lists differ. The lists of the lane and the solver
+differ only in their first line, which now gives the count of used spares.
