@@ -63,6 +63,7 @@ J      2026-12-24  top 1.2    sign-off      +99.7     0         +11.2      0    
 J      2026-12-24  lane       1.3 sign-off  +36.6     0         +11.5      0         0      4,700         2026-12-24_release_1_3.rst
 J      2026-12-24  solver     1.3 sign-off  +17.5     0         +10.0      0         0      19,198        2026-12-24_release_1_3.rst
 J      2026-12-24  top        1.3 sign-off  +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_3.rst
+ECO6   2026-12-24  top        1.4 sign-off  +99.5     0         +11.3      0         0      64,966        2026-12-24_eco_strobe_spacing.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -94,7 +95,9 @@ the first placement of the top's spare cells, with every channel closed to
 them, and ECO5 sign-off's runs of the three levels with their spares
 (Release 1.3) in a working build. Run J is the sign-off of every release,
 1.0 to 1.3, from one clean build with the release bars; its "1.3 sign-off"
-rows are the levels with their spares.
+rows are the levels with their spares. Run ECO6 is sign-off's run of the strobe
+spacing fix of Release 1.4, made in metal through the top's spares, in a
+working build.
 
 2 Verification runs
 ===================
@@ -118,5 +121,9 @@ V3     2026-12-23  top         the 1.3 slot timer run spacing fails on     2026-
                                first strobe 1 cycle after a flip; each
                                release's copy with the running-reset
                                mutant fails its idle run
+V4     2026-12-24  top         the slot timer run spacing passes on the    2026-12-24_eco_strobe_spacing.rst
+                               1.4 copy and every other bench run still
+                               passes; the flip-guard fault fails only
+                               spacing
 =====  ==========  ==========  ==========================================  ============================
 
