@@ -23,7 +23,9 @@ only the top, each as a functional ECO on the layout of the release before;
 sections 12 and 13 give what changed for chip integration, and run I signed
 off all three releases from one clean build. Release 1.3 adds spare cells
 to every level and changes no function (section 14); run J signed off all
-four releases from one clean build.
+four releases from one clean build. Release 1.4 fixes the slot strobe
+outcome of interface section 9.11 in metal alone through the top's spares
+(section 15); run K signed off all five releases from one clean build.
 
 Every figure below that comes from a report names its run. Run G is a clean
 build of all three levels with its whole sign-off run, and its layout is the
@@ -862,7 +864,9 @@ under ``views/sumas_irc_1.4/``.
 
 The figures of this section come from the working build of run ECO6 and
 its hand-off (``make handoff-1.4`` and ``make handoff-difference``), with
-the layouts of run J for the earlier releases.
+the layouts of run J for the earlier releases. Run K rebuilt every release
+from a clean checkout to the same final DEFs, byte for byte, and signed
+them off; the hand-off was not rebuilt in its build folder.
 
 15.1 Spare cells used
 ---------------------

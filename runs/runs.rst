@@ -64,6 +64,15 @@ J      2026-12-24  lane       1.3 sign-off  +36.6     0         +11.5      0    
 J      2026-12-24  solver     1.3 sign-off  +17.5     0         +10.0      0         0      19,198        2026-12-24_release_1_3.rst
 J      2026-12-24  top        1.3 sign-off  +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_3.rst
 ECO6   2026-12-24  top        1.4 sign-off  +99.5     0         +11.3      0         0      64,966        2026-12-24_eco_strobe_spacing.rst
+K      2026-12-24  lane       sign-off      +36.6     0         +11.6      0         0      4,700         2026-12-24_release_1_4.rst
+K      2026-12-24  solver     sign-off      +17.5     0         +10.0      0         0      19,198        2026-12-24_release_1_4.rst
+K      2026-12-24  top        sign-off      +108.2    0         +12.9      0         0      64,966        2026-12-24_release_1_4.rst
+K      2026-12-24  top 1.1    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_4.rst
+K      2026-12-24  top 1.2    sign-off      +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_4.rst
+K      2026-12-24  lane       1.3 sign-off  +36.6     0         +11.5      0         0      4,700         2026-12-24_release_1_4.rst
+K      2026-12-24  solver     1.3 sign-off  +17.5     0         +10.0      0         0      19,198        2026-12-24_release_1_4.rst
+K      2026-12-24  top        1.3 sign-off  +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_4.rst
+K      2026-12-24  top        1.4 sign-off  +99.5     0         +11.3      0         0      64,966        2026-12-24_release_1_4.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -97,7 +106,8 @@ them, and ECO5 sign-off's runs of the three levels with their spares
 1.0 to 1.3, from one clean build with the release bars; its "1.3 sign-off"
 rows are the levels with their spares. Run ECO6 is sign-off's run of the strobe
 spacing fix of Release 1.4, made in metal through the top's spares, in a
-working build.
+working build. Run K is the sign-off of every release, 1.0 to 1.4, from one
+clean build with the release bars, the tops three at once.
 
 2 Verification runs
 ===================

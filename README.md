@@ -8,70 +8,73 @@ is implemented in the ASAP7 kit at 983.04 MHz as a top level with four
 combining lane partitions, one solver partition, 13 SRAMs and the front-end
 die-to-die PHY hard macro.
 
-**Release 1.3**, the newest, built at commit aa4bf02 with the figures of
-run J, adds clusters of spare cells to the lane, the solver and the top, so
-that a later fix can be made in metal alone (Sumas-IRC specification,
-section 16). It is an ECO on each level's released layout: 17 clusters of
-14 cells in the lane, 62 in the solver and 15 at the top, 1.4% to 1.6% of
-each level's cell area, with every register within 20, 16 and 40 um of a
-cluster. No start cell moves, every input of a spare is tied low, and
-timing, IR drop and the scan chains are those of Release 1.2. Run J is one
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty
-build folder: it rebuilt every release and, with the release bars, gave
-SIGNOFF PASS for the lane, the solver, the tops of 1.0, 1.1 and 1.2, and
-the three 1.3 levels, all on that one build, and the project's checks
+**Release 1.4**, the newest, fixes the slot timer's outcome for a strobe 1
+to 3 cycles after a strobe that made a flip pending (review finding W1):
+such a strobe now counts `set_done` as low, so it makes no second flip
+(Sumas-IRC interface, section 9.11). The fix is a flip guard of two
+registers (specification, section 7.5), made in metal alone on the Release
+1.3 top through 14 of its spare cells, from two clusters beside the slot
+timer (specification, section 16.7). No cell, filler or tie cell moves,
+30 nets are rerouted, and timing, IR drop and power are those of Release
+1.3. The lane and the solver are those of Release 1.3. Run K is one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+2c5df2f with an empty build folder, 3 h 0 min: it rebuilt every release
+and, with the release bars, gave SIGNOFF PASS for all nine configurations
+(the lane, the solver, their 1.3 copies and the tops of 1.0 to 1.4) on that
+one build, the 1.4 top with frozen base layers, placement, pins and clock
+tree and no cell added, removed, moved or resized, and the project's checks
 passed on every release.
 
-Closed in 1.3: the spare cells with their target check and hand-off lists;
-the 1.2 review's findings W2 (the flip's cycle by pin and edge, interface
-section 9.1) and W3 (each release's slot timer fault in its own copy).
-Open in 1.3: finding W1, a strobe 1 to 3 cycles after a strobe that made a
-flip pending flips again (interface, section 9.11); the slot timer bench's
-run spacing shows it and is listed in `signoff/pending` as the candidate
-for the metal-only change of the next release. Releases 1.0 and 1.1 keep
-the slot timer settings fault; `scan_en` is held in both modes and not
-timed by the model check; the PHY rail's 2% holds only for a PHY whose own
-grid joins the pads of each rail (specification, section 12); one control
-mutant of the top survives sign-off's draw, which mutates only the
-flattened top, and the slot timer's bench catches it, and two of the
-solver's change nothing that any port shows (integration datasheet,
-section 11). The records are `runs/2026-12-23_eco_spares.rst` and
-`runs/2026-12-24_release_1_3.rst`.
+Closed in 1.4: finding W1, shown by the slot timer bench's run spacing,
+which passes on the 1.4 copy; the 1.3 review's findings X1 (continuous
+integration takes 540 s, its steps side by side), X2 (`make signoff` runs
+the tops three at once) and X3 (the spares' reach and the reconnection of a
+spare flop used and measured). Nothing is open for Release 1.4. Releases
+1.0 to 1.3 keep their slot timer faults (listed in `signoff/pending`);
+`scan_en` is held in both modes and not timed by the model check; the PHY
+rail's 2% holds only for a PHY whose own grid joins the pads of each rail
+(specification, section 12); one control mutant of the top survives
+sign-off's draw, which mutates only the flattened top, and the slot timer's
+bench catches it, and two of the solver's change nothing that any port
+shows (integration datasheet, section 11). The records are
+`runs/2026-12-24_eco_strobe_spacing.rst` and
+`runs/2026-12-24_release_1_4.rst`.
 
-![Top level of Release 1.3, each spare cluster framed](doc/images/sumas_irc_spares.png)
+![Top level of Release 1.4, the taken spares framed](doc/images/sumas_irc_eco_strobe_spacing.png)
 
 ## Targets and results
 
-The targets are the specification's. The results are those of Release 1.3,
-from run J (the whole sign-off runs and the project's checks of one clean
-build). Timing, drop and power of Release 1.3 are those of Release 1.2, and
-its lanes and solver differ from those of every earlier release only by
-their spares.
+The targets are the specification's. The results are those of Release 1.4,
+from run K (the whole sign-off runs and the project's checks of one clean
+build). Its lanes and solver are those of Release 1.3, which differ from
+those of every earlier release only by their spares, and its top differs
+from the 1.3 top only in metal; drop and power are those of Release 1.3.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +36.6 ps lane, +17.5 ps solver, +99.7 ps top | run J |
-| Hold at FF and SS | 0 ps | sign-off WNS +11.5 ps lane, +10.0 ps solver, +11.2 ps top | run J |
-| Flat timing across the levels and the PHY | 0 ps | setup +8.3 ps at SS, hold +11.0 ps at FF, both modes | run J, `make eco-checks` |
-| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.5 to +22.3 ps after the top's at SS, +3.2 to +32.4 ps at FF | run J, `make eco-checks` |
-| Throughput | 27,648 cycles a symbol | 27,648 | run J, bench run workload |
-| PHY pins to north port latency | 16 cycles | 13 | run J, bench run workload |
-| Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | run J, bench run join_lead |
+| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +36.6 ps lane, +17.5 ps solver, +99.5 ps top | run K |
+| Hold at FF and SS | 0 ps | sign-off WNS +11.6 ps lane, +10.0 ps solver, +11.3 ps top | run K |
+| Flat timing across the levels and the PHY | 0 ps | setup +8.3 ps at SS, hold +11.0 ps at FF, both modes | run K, `make eco-checks` |
+| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.5 to +22.3 ps after the top's at SS, +3.2 to +32.4 ps at FF | run K, `make eco-checks` |
+| Throughput | 27,648 cycles a symbol | 27,648 | run K, bench run workload |
+| PHY pins to north port latency | 16 cycles | 13 | run K, bench run workload |
+| Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | run K, bench run join_lead |
 | Accuracy against floating-point MMSE-IRC | -60 dB output error | worst output error -71.4 dB, SINR loss 0.001 dB | `python3 model/compare_float.py tests/cases` |
-| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9% | run J |
-| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 100%, 95% | run J |
-| SLVT share | 25% of cells | 0% of 99,413 cells (97,383 without the spares) | run J, `make eco-checks` |
-| Partition utilization | 54% | lane 56.7%, solver 56.0% routed (54.3%, 54.1% placed in run E) | run J |
-| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run J |
-| Plain channels | 12 um | 10.61 um | run J |
-| PHY halo and keep-out | 4 um, no routing below M7 | clean | run J, `make eco-checks` |
-| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.86% at most, a lane and the top added | run J |
-| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run J |
-| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,692, top 5,565 (synthesis); 9,133 placed in the top, with scan, tree and repair buffers; spares apart from these | run J |
-| Spare cells (specification, section 16) | 1% to 2% of each level's cell area; every register within 20, 16 and 40 um of a cluster, control registers within half | lane 238 (1.64%, 18.3 um), solver 868 (1.40%, 15.8 um), top 210 (1.61%, 37.8 um); 2,030 on the die | run J, `make eco-checks` |
+| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9% | run K |
+| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 100%, 95% | run K |
+| SLVT share | 25% of cells | 0% of 99,413 cells (97,383 without the spares) | run K, `make eco-checks` |
+| Partition utilization | 54% | lane 56.7%, solver 56.0% routed (54.3%, 54.1% placed in run E) | run K |
+| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run K |
+| Plain channels | 12 um | 10.61 um | run K |
+| PHY halo and keep-out | 4 um, no routing below M7 | clean | run K, `make eco-checks` |
+| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.86% at most, a lane and the top added | run K |
+| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run K |
+| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,692, top 5,554 (synthesis of 1.4; 5,565 of 1.3); 9,133 placed in the top, with scan, tree and repair buffers; spares apart from these | run K |
+| Spare cells (specification, section 16) | 1% to 2% of each level's cell area; every register within 20, 16 and 40 um of a cluster, control registers within half | lane 238 (1.64%, 18.3 um), solver 868 (1.40%, 15.8 um), top 210 (1.61%, 37.8 um), of which 14 used by Release 1.4 and 196 free; 2,030 on the die | run K, `make eco-checks` |
 
 ## Releases
 
+- **1.4** (commit 2c5df2f, run K): the strobe spacing fix in metal alone through 14 of the top's spares; records `runs/2026-12-24_eco_strobe_spacing.rst`, `runs/2026-12-24_release_1_4.rst`; hand-off changes in the integration datasheet, section 15.
 - **1.3** (commit aa4bf02, run J): spare cells in every level's released layout; records `runs/2026-12-23_eco_spares.rst`, `runs/2026-12-24_release_1_3.rst`; hand-off changes in the integration datasheet, section 14.
 - **1.2** (commit f9d215c, run I): the slot timer settings ECO on the 1.1 layout; records `runs/2026-12-23_eco_slot_settings.rst`, `runs/2026-12-23_release_1_2.rst`; hand-off changes in the integration datasheet, section 13.
 - **1.1** (commit fcae67a, run H): the register `LINK_LOSSES` as an ECO on the 1.0 layout; records `runs/2026-12-23_eco_link_losses.rst`, `runs/2026-12-23_release_1_1.rst`; integration datasheet, section 12.
@@ -90,17 +93,17 @@ core grid.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks of every level, the lane through placement, equivalence of that netlist with the RTL, early constraint checks of every level (the top's after the partitions are laid out, since its synthesis reads their views), the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of every level and of each release's patched copy, the lane through placement, equivalence of that netlist with the RTL, early constraint checks of every level (the top's after the partitions are laid out, since its synthesis reads their views), the floorplan check; the layout steps run one after another beside the design runs, four at once (`CI_STEPS_AT_ONCE`), each step's log under `build/ci/`, printed in order with its seconds |
 | `make gds-LEVEL`, `make views` | one level through clock tree, routing, fill and GDS; the partitions' LEF and Liberty views, one corner a session |
 | `make synth` | synthesizes every level into `build/`; the top's synthesis reads the partitions' slow views, so it lays out the partitions first |
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
-| `make bench` | every bench on the released RTL and on each release's patched copy, in both simulators: the top's runs (10, 11 and 12), the lane's five and the slot timer's seven, eight on the 1.3 copy; the slot timer's runs settings and random fail on the 1.0 and 1.1 RTL and its run spacing on the 1.3 copy, all listed in `signoff/pending`, so the target reports them and passes |
+| `make bench` | every bench on the released RTL and on each release's patched copy, in both simulators: the top's runs (10, 11 and 12), the lane's five and the slot timer's seven, eight on the 1.3 and 1.4 copies; the slot timer's runs settings and random fail on the 1.0 and 1.1 RTL and its run spacing on the 1.3 copy, all listed in `signoff/pending`, so the target reports them and passes; every run passes on the 1.4 copy |
 | `make model` | the two protocol models (Rumur, outside CI) |
-| `make signoff` | the whole sign-off runs, the partitions and the 1.3 partitions (`signoff/irc_lane_spares.toml`, `signoff/irc_solver_spares.toml`) side by side, then the top, then each ECO's top (`signoff/sumas_irc_link_losses.toml`, `signoff/sumas_irc_slot_settings.toml`, `signoff/sumas_irc_spares.toml`), then the project's own checks below on the 1.0 levels and on each ECO's levels; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
+| `make signoff` | the whole sign-off runs, the partitions and the 1.3 partitions (`signoff/irc_lane_spares.toml`, `signoff/irc_solver_spares.toml`) side by side, then the top and each ECO's top (`signoff/sumas_irc_link_losses.toml`, `signoff/sumas_irc_slot_settings.toml`, `signoff/sumas_irc_spares.toml`, `signoff/sumas_irc_strobe_spacing.toml`) three at once (`SIGNOFF_TOPS_AT_ONCE`, one top's run takes up to 14 GB), then the project's own checks below on the 1.0 levels and on each ECO's levels, eight at once; each run's and check's log and status are in `build/signoff/`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `make fourstate`, `make scan_shift`, `make flat_timing`, `make targets` | the project's own four-state, scan shift, flat timing and target checks, on the final netlists and layouts |
-| `make handoff` | the hand-off files of Release 1.0 in `build/handoff/` from the final layouts of every level, and of each later release in `build/handoff_1.1/` to `build/handoff_1.3/` from its ECO's top with the same PHY and the partitions of Release 1.0, or of 1.3 with their spares: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; 1.3 also holds the partitions' GDS and a list of every level's spares; `make handoff-1.0` to `make handoff-1.3` write one of them, `make handoff-difference` compares each top model with the release before |
-| `make eco-NAME`, `make eco`, `make eco-checks-NAME`, `make eco-checks` | one ECO (`eco/NAME/`: `link_losses` for 1.1, `slot_settings` for 1.2, `spares` for 1.3) on each level's layout of the release before, in `build/eco/NAME/LEVEL/`, or all in turn (`make eco-spares-LEVEL` places one level's spares); the project's scan shift, four-state, flat timing and target checks on an ECO's levels with the PHY, and for 1.3 the spare check `make targets-spares` (`make targets-spares-bad` shows it failing on a layout without one cluster and one without one cell) |
-| `make handoff-views` | writes the top's LEF, Liberty and SDC of Release 1.0 and of the newest release again into `views/sumas_irc/` and `views/sumas_irc_1.3/`, which sign-off compares with the build beside the committed `views/sumas_irc_1.2/`; needed after every new layout |
+| `make handoff` | the hand-off files of Release 1.0 in `build/handoff/` from the final layouts of every level, and of each later release in `build/handoff_1.1/` to `build/handoff_1.4/` from its ECO's top with the same PHY and the partitions of Release 1.0, or of 1.3 with their spares: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; 1.3 and 1.4 also hold the partitions' GDS and a list of every level's free spares; `make handoff-1.0` to `make handoff-1.4` write one of them, `make handoff-difference` compares each top model with the release before |
+| `make eco-NAME`, `make eco`, `make eco-checks-NAME`, `make eco-checks` | one ECO (`eco/NAME/`: `link_losses` for 1.1, `slot_settings` for 1.2, `spares` for 1.3, `strobe_spacing` for 1.4, made in metal through the top's spares) on each level's layout of the release before, in `build/eco/NAME/LEVEL/`, or all in turn (`make eco-spares-LEVEL` places one level's spares); the project's scan shift, four-state, flat timing and target checks on an ECO's levels with the PHY, and for 1.3 and 1.4 the spare check `make targets-spares` (`make targets-spares-bad` shows it failing on a layout without one cluster and one without one cell) |
+| `make handoff-views` | writes the top's LEF, Liberty and SDC of Release 1.0 and of the newest release again into `views/sumas_irc/` and `views/sumas_irc_1.4/`, which sign-off compares with the build beside the committed `views/sumas_irc_1.2/` and `views/sumas_irc_1.3/`; needed after every new layout |
 
 `build/` is a local folder (a link to a cache folder on the development
 machine). The sign-off command `signoff` is a tool that the project needs; its
