@@ -112,3 +112,13 @@ name    = "slot_timer_flip_guard_1.4"
 build   = "make build/eco/strobe_spacing/src/design.json && patch -p1 -d build/eco/strobe_spacing/src < tests/cases/faults/slot_timer_flip_guard_1.4.patch"
 command = "make bench-verilator-irc_slot_timer-strobe_spacing BENCH_COPY_RUNS_irc_slot_timer_strobe_spacing=spacing"
 says    = "1.4 irc_slot_timer spacing: FAIL"
+
+# The flip guard without its reset term, which a core reset then leaves
+# stepping on. Only the guard_reset run of the slot timer's bench on the 1.4
+# copy catches it, with set_done still high in the first cycle after a short
+# reset of the timer alone.
+[[fault]]
+name    = "slot_timer_guard_reset_1.4"
+build   = "make build/eco/strobe_spacing/src/design.json && patch -p1 -d build/eco/strobe_spacing/src < tests/cases/faults/slot_timer_guard_reset_1.4.patch"
+command = "make bench-verilator-irc_slot_timer-strobe_spacing BENCH_COPY_RUNS_irc_slot_timer_strobe_spacing=guard_reset"
+says    = "1.4 irc_slot_timer guard_reset: FAIL"
