@@ -25,7 +25,7 @@ ECO_PORTS ?= scan_out\[\d+\]
 
 ECO_COPY_SOURCES := $(sort $(wildcard rtl/*/*.v tb/*.sv tb/models/*.v designs/*.json)) design.json \
                     flow/common/eco_design.py
-ECO_STAGE_INPUTS := $(call route_inputs,$(ECO_LEVEL)) flow/common/run_eco.tcl
+ECO_STAGE_INPUTS := $(call route_inputs,$(ECO_LEVEL)) flow/common/run_eco.tcl flow/common/eco_flops.tcl
 
 .PHONY: eco eco-picture signoff-eco
 

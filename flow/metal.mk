@@ -9,7 +9,7 @@
 # stage keeps every cell, filler and tie cell where it was. The top reads
 # the partitions of the change that ECO_PARTITIONS_NAME gives.
 
-METAL_STAGE_INPUTS = $(call route_inputs,$(1)) flow/common/run_metal_eco.tcl $(ROUTER_ECO_STEPS)
+METAL_STAGE_INPUTS = $(call route_inputs,$(1)) flow/common/run_metal_eco.tcl flow/common/eco_flops.tcl $(ROUTER_ECO_STEPS)
 
 # $(1) change
 define eco_metal_rules

@@ -11,6 +11,7 @@ set eco_name  $::env(ECO_NAME)
 set ::clock_tree_built 1
 source $level_dir/setup.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/eco_flops.tcl
 router_extraction_rules $kit_dir/rcx_patterns.rules
 source $level_dir/route.tcl
 
@@ -184,15 +185,6 @@ source $::env(ECO_PATCH)
 # ----------------------------------------------------------------------------
 # A gate or buffer whose output drives nothing any more goes, and so on
 # back through its inputs. Registers, clock gates, macros and port nets stay.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc is_dead {net} {
     if {[llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
         return 0
@@ -319,87 +311,22 @@ foreach name $new_cells {
 # Clock and scan enable of the new flops
 # ----------------------------------------------------------------------------
 # A new flop takes the clock leaf net and the scan enable net of the
-# nearest start flop that the core clock reaches through buffers alone.
-proc ungated_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst   [$driver getInst]
-        set master [$inst getMaster]
-        if {[string match ICG* [$master getName]] || [$master isSequential] || [$master isBlock]} {
-            return ""
-        }
-        set inputs [lmap iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else continue
-        }]
-        if {[llength $inputs] != 1} {
-            return ""
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
-
-set clock_port $::env(ECO_CLOCK)
-set leaf_flops {}
-set root_of    [dict create]
-foreach inst [$block getInsts] {
-    if {![dict exists $start_status [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {![dict exists $root_of [$net getName]]} {
-        dict set root_of [$net getName] [ungated_root $net]
-    }
-    if {[dict get $root_of [$net getName]] eq $clock_port} {
-        lappend leaf_flops $inst
-    }
-}
+# nearest start flop that the core clock reaches through buffers alone. A
+# leaf takes at most a few new flops, so that its latency barely moves.
+set clock_port  $::env(ECO_CLOCK)
+set start_insts [lmap inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {set inst} else continue
+}]
+set leaf_flops [clock_leaf_flops $start_insts $clock_port]
 if {[llength $leaf_flops] == 0} {
     error "eco: no start flop on $clock_port through buffers alone"
 }
 
-proc distance {inst x y} {
-    lassign [$inst getLocation] inst_x inst_y
-    return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-}
-
-proc nearest {candidates x y} {
-    set best ""
-    foreach inst $candidates {
-        set gap [distance $inst $x $y]
-        if {$best eq "" || $gap < $best_gap} {
-            set best     $inst
-            set best_gap $gap
-        }
-    }
-    return $best
-}
-
-# A leaf takes at most a few new flops, so that its latency barely moves.
 set leaf_share   4
+set flop_insts   [lmap name $new_flops {$block findInst $name}]
 set clock_leaves [dict create]
-foreach name $new_flops {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    set open_flops {}
-    foreach candidate $leaf_flops {
-        set leaf [[[$candidate findITerm CLK] getNet] getName]
-        if {![dict exists $clock_leaves $leaf] || [llength [dict get $clock_leaves $leaf]] < $leaf_share} {
-            lappend open_flops $candidate
-        }
-    }
-    set neighbour [nearest $open_flops $x $y]
-    set clock_net [[$neighbour findITerm CLK] getNet]
-    [$inst findITerm CLK] connect $clock_net
-    [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+foreach name $new_flops joined [join_clock_leaves $flop_insts $leaf_flops origin_of $leaf_share] {
+    set clock_net [[[lindex $joined 0] findITerm CLK] getNet]
     dict lappend clock_leaves [$clock_net getName] $name
     lappend touched_nets [$clock_net getName]
 }
@@ -410,68 +337,11 @@ dict for {net flops} $clock_leaves {
 # ----------------------------------------------------------------------------
 # Scan chain
 # ----------------------------------------------------------------------------
-# The new flops join the nearest chain of the core clock after a start
-# flop whose scan output feeds exactly one scan input. A synchronizer's
-# first stage keeps its second stage next to it.
-proc scan_successor {inst} {
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend found $iterm
-        }
-    }
-    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
-}
-
+# The new flops join the nearest chain of the core clock.
 set host ""
 if {[llength $new_flops] > 0} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach name $new_flops {
-        lassign [[$block findInst $name] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set centre_x [expr {round($sum_x / max(1, [llength $new_flops]))}]
-    set centre_y [expr {round($sum_y / max(1, [llength $new_flops]))}]
-
-    set hosts {}
-    foreach inst $leaf_flops {
-        if {![regexp {\.stage1(\$|$)} [$inst getName]] && [scan_successor $inst] ne ""} {
-            lappend hosts $inst
-        }
-    }
-    set host      [nearest $hosts $centre_x $centre_y]
-    set successor [scan_successor $host]
-
-    set order     {}
-    set remaining [lmap name $new_flops {$block findInst $name}]
-    set last      $host
-    while {[llength $remaining] > 0} {
-        lassign [$last getLocation] x y
-        set next      [nearest $remaining $x $y]
-        set remaining [lsearch -all -inline -not -exact $remaining $next]
-        lappend order $next
-        set last $next
-    }
-
-    $successor disconnect
-    set net [[$host findITerm QN] getNet]
-    lappend touched_nets [$net getName]
-    foreach inst $order {
-        [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-            [$inst findITerm QN] connect $net
-        }
-        lappend touched_nets [$net getName]
-    }
-    $successor connect $net
+    lassign [join_scan_chain $flop_insts $leaf_flops origin_of] host successor order chain_nets
+    lappend touched_nets {*}$chain_nets
     puts "eco: scan chain takes [llength $order] new flops after [$host getName], before [[$successor getInst] getName]"
 }
 global_connect

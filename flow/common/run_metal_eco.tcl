@@ -11,6 +11,7 @@ set eco_name  $::env(ECO_NAME)
 set ::clock_tree_built 1
 source $level_dir/setup.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/eco_flops.tcl
 router_extraction_rules $kit_dir/rcx_patterns.rules
 source $level_dir/route.tcl
 source $::env(ROUTER_ECO_STEPS)
@@ -45,16 +46,6 @@ proc spare_function {master_name} {
     } {
         if {[string match $pattern $master_name]} {
             return $function
-        }
-    }
-    return ""
-}
-
-# The output pin of a cell, or the driver of a net
-proc driver_of {object} {
-    foreach iterm [$object getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
         }
     }
     return ""
@@ -103,11 +94,6 @@ foreach line [split [read $patch] \n] {
     }
 }
 close $patch
-
-proc location_of {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Each logical cell's anchors: the layout cells and other logical cells on
 # its nets.
@@ -164,7 +150,7 @@ proc anchor_place {anchor} {
         if {$inst eq "NULL"} {
             error "metal: no cell $name in the layout"
         }
-        return [location_of $inst]
+        return [centre_of $inst]
     }
     if {[dict exists $::place $name]} {
         return [dict get $::place $name]
@@ -209,7 +195,7 @@ foreach name $order {
     set function [dict get $logical $name]
     set best ""
     foreach inst [expr {[dict exists $free_spares $function] ? [dict get $free_spares $function] : {}}] {
-        lassign [location_of $inst] sx sy
+        lassign [centre_of $inst] sx sy
         set gap [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "" || $gap < $best_gap} {
             set best     $inst
@@ -221,7 +207,7 @@ foreach name $order {
     }
     dict set free_spares $function [lsearch -all -inline -not -exact [dict get $free_spares $function] $best]
     dict set taken $name $best
-    dict set place $name [location_of $best]
+    dict set place $name [centre_of $best]
     set unplaced [lsearch -all -inline -not -exact $unplaced $name]
     puts [format "metal: %-44s %-6s takes %-22s %6.1f um from its target" $name $function [$best getName] \
         [expr {double($best_gap) / $dbu}]]
@@ -324,75 +310,18 @@ foreach line $commands {
 # ----------------------------------------------------------------------------
 # A spare flop takes the clock leaf net and the scan enable net of the
 # nearest start flop that the clock reaches through buffers alone.
-proc ungated_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst   [$driver getInst]
-        set master [$inst getMaster]
-        if {[string match ICG* [$master getName]] || [$master isSequential] || [$master isBlock]} {
-            return ""
-        }
-        set inputs [lmap iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {set iterm} else continue
-        }]
-        if {[llength $inputs] != 1} {
-            return ""
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
-
 set new_flops [lmap name [dict keys $logical] {
     if {[dict get $logical $name] eq "flop"} {dict get $taken $name} else continue
 }]
-set leaf_flops {}
-set root_of    [dict create]
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] || [$inst findITerm SI] eq "NULL"} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    if {![dict exists $root_of [$net getName]]} {
-        dict set root_of [$net getName] [ungated_root $net]
-    }
-    if {[dict get $root_of [$net getName]] eq $::env(ECO_CLOCK)} {
-        lappend leaf_flops $inst
-    }
-}
-
-proc nearest {candidates at} {
-    lassign $at x y
-    set best ""
-    foreach inst $candidates {
-        lassign [location_of $inst] ix iy
-        set gap [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$best eq "" || $gap < $best_gap} {
-            set best     $inst
-            set best_gap $gap
-        }
-    }
-    return $best
-}
+set start_insts [lmap inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {set inst} else continue
+}]
+set leaf_flops [clock_leaf_flops $start_insts $::env(ECO_CLOCK)]
 
 set clock_leaves [dict create]
-foreach inst $new_flops {
-    set neighbour [nearest $leaf_flops [location_of $inst]]
-    set clock_net [[$neighbour findITerm CLK] getNet]
-    set sinks     [llength [$clock_net getITerms]]
-    [$inst findITerm CLK] connect $clock_net
-    [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+foreach joined [join_clock_leaves $new_flops $leaf_flops centre_of 0] {
+    lassign $joined inst neighbour sinks
+    set clock_net [[$inst findITerm CLK] getNet]
     dict lappend clock_leaves [$clock_net getName] [$inst getName]
     lappend touched_nets [$clock_net getName] [[[$neighbour findITerm SE] getNet] getName]
     puts "metal: [$inst getName] joins clock leaf [$clock_net getName] of [$neighbour getName], $sinks pins before"
@@ -401,61 +330,11 @@ foreach inst $new_flops {
 # ----------------------------------------------------------------------------
 # Scan chain
 # ----------------------------------------------------------------------------
-# The spare flops join the nearest chain of the clock after a start flop
-# whose scan output feeds exactly one scan input. A synchronizer's first
-# stage keeps its second stage next to it.
-proc scan_successor {inst} {
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-        return ""
-    }
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend found $iterm
-        }
-    }
-    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
-}
-
+# The spare flops join the nearest chain of the clock.
 set host ""
 if {[llength $new_flops] > 0} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $new_flops {
-        lassign [location_of $inst] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set centre [list [expr {round($sum_x / [llength $new_flops])}] [expr {round($sum_y / [llength $new_flops])}]]
-    set hosts {}
-    foreach inst $leaf_flops {
-        if {![regexp {\.stage1(\$|$)} [$inst getName]] && [scan_successor $inst] ne ""} {
-            lappend hosts $inst
-        }
-    }
-    set host      [nearest $hosts $centre]
-    set successor [scan_successor $host]
-
-    set chain_order {}
-    set remaining   $new_flops
-    set last        $host
-    while {[llength $remaining] > 0} {
-        set next      [nearest $remaining [location_of $last]]
-        set remaining [lsearch -all -inline -not -exact $remaining $next]
-        lappend chain_order $next
-        set last $next
-    }
-
-    $successor disconnect
-    set net [[$host findITerm QN] getNet]
-    lappend touched_nets [$net getName]
-    foreach inst $chain_order {
-        [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
-        lappend touched_nets [$net getName]
-    }
-    $successor connect $net
+    lassign [join_scan_chain $new_flops $leaf_flops centre_of] host successor chain_order chain_nets
+    lappend touched_nets {*}$chain_nets
     puts "metal: scan chain takes [llength $chain_order] spare flops after [$host getName], before [[$successor getInst] getName]"
 }
 
@@ -601,8 +480,8 @@ dict for {name inst} $taken {
             continue
         }
         foreach other [$net getITerms] {
-            lassign [location_of [$other getInst]] ox oy
-            lassign [location_of $inst] sx sy
+            lassign [centre_of [$other getInst]] ox oy
+            lassign [centre_of $inst] sx sy
             set far [expr {max($far, abs($ox - $sx) + abs($oy - $sy))}]
         }
     }
@@ -683,8 +562,8 @@ set driver [driver_of $longest]
 set far    ""
 foreach iterm [$longest getITerms] {
     if {[$iterm isInputSignal]} {
-        lassign [location_of [$iterm getInst]] lx ly
-        lassign [location_of [$driver getInst]] dx dy
+        lassign [centre_of [$iterm getInst]] lx ly
+        lassign [centre_of [$driver getInst]] dx dy
         set gap [expr {abs($lx - $dx) + abs($ly - $dy)}]
         if {$far eq "" || $gap > $far_gap} {
             set far     $iterm
