@@ -88,12 +88,17 @@ endef
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
+# Release 1.3 was delivered before any spare was used, with lists whose
+# first line gives no counts. Its lists keep that line, so that the
+# release rebuilds as delivered.
+HANDOFF_SPARES_HEADER_1.3 := plain
+
 # $(1) release, $(2) level, $(3) level's build folder, $(4) hand-off folder
 define handoff_spares
 HANDOFF_FILES_$(1) += $(4)/spares/$(2)_spares.csv
 $(4)/spares/$(2)_spares.csv: $(3)/final.def $(HANDOFF_SCRIPTS)/spares.py
 	@mkdir -p $$(@D)
-	python3 -B $(HANDOFF_SCRIPTS)/spares.py $$< $$@
+	python3 -B $(HANDOFF_SCRIPTS)/spares.py --header $(or $(HANDOFF_SPARES_HEADER_$(1)),counts) $$< $$@
 endef
 
 # ============================================================================

@@ -97,13 +97,25 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("csv_path", metavar="CSV")
+    parser.add_argument("--header", choices=("counts", "plain"), default="counts",
+                        help="first line with the counts of listed and used spares, or without them")
     arguments = parser.parse_args()
 
     units, rows, used = spares(arguments.def_path)
     free = [row for row in rows if row[1] not in used]
+    source = (f"scripts/handoff/spares.py from {arguments.def_path} "
+              f"(SHA-256 {digest(arguments.def_path)[:16]})")
+
+    # Plain first line, for lists without used spares
+    if arguments.header == "plain":
+        if used:
+            sys.exit(f"spares: {arguments.def_path} has {len(used)} spares in use, which a plain header does not tell")
+        header = f"# Spare cells written by {source}\n"
+    else:
+        header = f"# Free spare cells written by {source}, {len(free)} listed, {len(used)} in use left out\n"
+
     with open(arguments.csv_path, "w", newline="") as out:
-        out.write(f"# Free spare cells written by scripts/handoff/spares.py from {arguments.def_path} "
-                  f"(SHA-256 {digest(arguments.def_path)[:16]}), {len(free)} listed, {len(used)} in use left out\n")
+        out.write(header)
         table = csv.writer(out, lineterminator="\n")
         table.writerow(["instance", "master", "x_um", "y_um", "orientation", "cluster"])
         for cluster, instance, master, x, y, orientation in free:
