@@ -1381,3 +1381,179 @@ A fix in AND and OR form needs inverters and NAND-NOR pairs where the set
 has no AND gate: each AND3 of the change took three spares, and the
 AO32 with three distinct inputs in its first term took three. An AND2 and
 an AO32 in each cluster would have saved four of the fourteen.
+
+17 Leakage recovery (added in Release 1.5)
+==========================================
+
+Release 1.5 swaps standard cells of every level from LVT to their RVT twins
+where the slack allows it. In the kit the twins share the LEF size, pins and
+obstructions, and differ only in the threshold-voltage implant layers, so
+the swap moves no cell and changes no wire, via or fill: it changes the
+implant masks alone. The RTL, the netlists' connections and the clock trees
+stay as they are. The figures below are those of the released layouts
+that the swap starts from, and its results are given in the run record.
+
+17.1 Power at the workload
+--------------------------
+
+Sign-off's power of Release 1.4 (run K) at the sustained workload, at its
+TT corner, is listed below. Each level's groups are its own: the top's macro
+power holds the four lanes, the solver and the PHY. The groups of each row
+are given twice, once by kind (internal, switching, leakage) and once by
+cell group (clock, sequential, combinational, macro).
+
+=========  =======  =========  ==========  =========  =======  ===========  ==============  =======
+Level      Total    Internal   Switching   Leakage    Clock    Sequential   Combinational   Macro
+           (mW)     (mW)       (mW)        (mW)       (mW)     (mW)         (mW)            (mW)
+=========  =======  =========  ==========  =========  =======  ===========  ==============  =======
+lane       18.08    8.87       2.95        0.261      0.76     2.31         3.42            11.59
+solver     37.32    14.73      0.92        0.661      0.66     1.02         0.77            34.87
+top        171.37   1.03       0.72        0.002      0.60     0.72         0.41            169.64
+=========  =======  =========  ==========  =========  =======  ===========  ==============  =======
+
+The kinds leave out the power that sign-off charges to a macro as a fixed
+figure: the SRAMs' 6 mW in a lane and 21 mW in the solver (section 12),
+and at the top the partitions' and the PHY's loads. The SRAMs dominate
+each partition's power, and their leakage (257.8 uW in a lane and
+644.5 uW in the solver, from their typical view at every corner) is nearly
+all of the partitions' leakage at TT.
+
+17.2 Leakage by flavor and class
+--------------------------------
+
+The standard cells' leakage of each level's released layout is listed
+below by cell class and threshold flavor at SS (0.63 V, 100 C), TT and FF,
+in uW. Clock cells are the clock gates and every cell that drives a clock
+net. Spares and the SRAMs are listed apart. Fillers and taps leak nothing
+in the kit's views. The figures come from the stage's leakage report
+(``flow/common/leakage_report.tcl``) on the Release 1.3 partitions and the
+Release 1.4 top.
+
+======  ==================  =======  =========  ========  ========  ========
+Level   Class               Cells    Area      SS        TT        FF
+                                     (um2)     (uW)      (uW)      (uW)
+======  ==================  =======  =========  ========  ========  ========
+lane    flop, LVT                79       30.9      2.85      0.30      0.16
+        flop, RVT             1,432      522.5      5.63      0.42      0.27
+        clock, LVT              135       22.1      3.99      0.38      0.19
+        clock, RVT                1        0.7      0.01      0.00      0.00
+        other logic, LVT      1,980      247.9     15.46      1.60      0.87
+        other logic, RVT      7,006      781.2      7.90      0.57      0.53
+        spare, RVT              204       24.8      0.25      0.02      0.02
+        SRAM                      2    1,404.5    257.80    257.80    257.80
+        standard cells                             36.09      3.29      2.05
+solver  flop, LVT               315      117.9      8.80      0.93      0.51
+        flop, RVT             6,607    2,410.4     24.16      1.79      1.19
+        clock, LVT              386       64.5      8.58      0.89      0.49
+        other logic, LVT      7,876      884.7     59.57      6.16      3.35
+        other logic, RVT     30,465    3,374.2     35.25      2.57      2.21
+        spare, RVT              744       90.4      0.92      0.09      0.07
+        SRAM                      5    5,617.9    644.50    644.50    644.50
+        standard cells                            137.28     12.42      7.82
+top     flop, LVT                17        6.3      0.44      0.05      0.03
+        flop, RVT             2,210      806.8      8.52      0.64      0.43
+        clock, LVT              200       31.5      5.85      0.56      0.29
+        other logic, LVT        103        9.6      0.63      0.06      0.03
+        other logic, RVT      6,603      581.6      7.89      0.56      0.37
+        spare, RVT              180       21.9      0.22      0.02      0.02
+        standard cells                             23.55      1.89      1.17
+======  ==================  =======  =========  ========  ========  ========
+
+No level holds an SLVT cell. The kit's FF corner lies at 0 C, so it leaks
+less than TT at 25 C. The hot corner's standard-cell leakage is about ten
+times that at TT, and the LVT logic is the largest part of it in both
+partitions: a fifth of the lane's logic cells are LVT and give two thirds
+of its logic leakage.
+
+17.3 Swap rule
+--------------
+
+A cell is swapped only to a twin that the library lists as its equal in
+function, area, site and footprint, and whose LEF has the same size,
+symmetry, site, pins, pin shapes and obstructions, with only the layers
+that the technology types as implant left out of the comparison. Both are
+queried from the loaded libraries and masters, never from the cell's name.
+Every LVT master in use has such a twin.
+
+The following cells keep their flavor:
+
+- Clock tree cells (the clock gates and every buffer or inverter that
+  drives a clock net), since the partitions' insertion delay and the skew
+  at the partitions' clock pins are budgeted in section 3.1.
+- Spare cells, which are RVT already (section 16.1).
+- Every cell on a path from an input port or to an output port of the
+  level, and the registers at the ends of such paths. These are the cones
+  from the ports through combinational cells up to the first register or
+  macro. The level's timing model therefore keeps its arcs, and the
+  partition budgets of section 11.2, the top's port budgets and the paths
+  of flat timing that cross a partition's ports are unchanged.
+
+Flops off the port paths are swapped under the same slack rule as other
+cells. An SDFHx1's clock pin takes 0.448 fF as RVT against 0.461 fF as LVT
+at SS, 3% less, so a swapped flop lightens its clock leaf slightly and
+moves no tree cell. Its clock-to-output delay grows from 70 to 93 ps at SS
+(a 10 ps input transition into 2.9 fF), which the slack rule charges to
+every path that the flop starts. The stage reports the largest change of
+any register's clock arrival.
+
+17.4 Margins
+------------
+
+Sign-off's bar is zero slack with the clock uncertainty and 5% OCV
+included, and a swap that drove every endpoint to it would leave nothing
+for the next change. After the swap every endpoint keeps at least the
+setup slack at SS listed below, in both modes, or its start slack where
+that was lower.
+
+=============================================  ========  ==========================================
+Endpoints                                      Margin    Reason
+=============================================  ========  ==========================================
+control registers of section 16.3              170 ps    a spare at the reach of section 16.2
+                                                         adds up to 167 ps to the path it joins
+every other register and macro pin             30 ps     20 ps that a change's touched paths keep
+                                                         in the ECO stage, plus 9.2 ps by which
+                                                         flat timing read the solver's worst path
+                                                         below the solver's own timing in run K
+paths from and to a level's ports              start     their cells keep their flavor
+                                                         (section 17.3)
+=============================================  ========  ==========================================
+
+The control registers are those where later changes are likeliest, so the
+cones that end at them keep room for one spare gate at its reach. Flat
+timing across the levels read +8.3 ps in run K against the solver's own
++17.5 ps; an endpoint below a margin keeps exactly its start slack, so the
+flat result cannot fall through the solver's worst paths, and a partition
+endpoint at 30 ps reads about 20 ps in flat timing.
+
+Every endpoint keeps at least 10 ps of hold slack at FF and SS in both
+modes, the flow's hold margin, or its start slack where that was lower. No
+pin may break a slew, capacitance or fanout limit that it met before.
+
+17.5 Expected saving
+--------------------
+
+The candidates are the LVT cells that section 17.3 does not keep. If every
+candidate were swapped, the Liberty leakage of the twins at SS would save
+the figures below. The slack rule keeps the cells on the tighter paths, so
+the saving reached is smaller.
+
+======================  ============  =========  ==========  ===================  =====================
+Level                   LVT cells     Kept on    Candidates  Saving if all were   Share of the level's
+                        off the       port                   swapped, SS (uW)     standard-cell
+                        clock tree    paths                                       leakage at SS
+======================  ============  =========  ==========  ===================  =====================
+lane (each of 4)        2,059         244        1,815       11.44                32%
+solver                  8,191         830        7,361       41.00                30%
+top                     120           29         91          0.35                 1.5%
+die                                                          87.11
+======================  ============  =========  ==========  ===================  =====================
+
+The die's figure counts the lane four times. At TT and FF the saving
+scales with the LVT leakage of section 17.2, about a tenth and a
+twentieth of the SS figure.
+
+Against the power at the workload the saving is small. The die draws
+171.37 mW at TT (section 17.1), and even the whole 87 uW at SS is 0.05% of
+that. The power of Sumas-IRC is in its SRAMs and its switching logic, so
+a swap by flavor only tidies a closed design, and the larger items are
+named with the results in the run record.
