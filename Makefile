@@ -55,7 +55,9 @@ include eco/link_losses/eco.mk
 include eco/slot_settings/eco.mk
 include eco/spares/eco.mk
 include eco/strobe_spacing/eco.mk
+include eco/leakage/eco.mk
 include flow/spares.mk
+include flow/power.mk
 include flow/metal.mk
 include flow/eco.mk
 include scripts/handoff/handoff.mk

@@ -180,12 +180,13 @@ doc/images/$(ECO_LEVEL)_eco_$(1)_detail.png: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_d
 eco-picture-$(1): doc/images/$(ECO_LEVEL)_eco_$(1).png doc/images/$(ECO_LEVEL)_eco_$(1)_detail.png
 endef
 
-# A change that names its levels places spare cells there (flow/spares.mk);
+# A change that names its levels places spare cells there (flow/spares.mk)
+# or, where it says so, swaps their cells' threshold flavor (flow/power.mk);
 # any other is a functional change of the top, made in metal through the
 # spares where the change says so (flow/metal.mk).
 $(foreach change,$(ECOS),$(eval $(call eco_copy_rules,$(change))))
 $(foreach change,$(ECOS),$(if $(ECO_LEVELS_$(change)),\
-    $(foreach level,$(ECO_LEVELS_$(change)),$(eval $(call eco_spares_rules,$(change),$(level)))),\
+    $(foreach level,$(ECO_LEVELS_$(change)),$(eval $(call $(if $(ECO_SWAP_$(change)),eco_swap_rules,eco_spares_rules),$(change),$(level)))),\
     $(eval $(call eco_patch_rules,$(change)))))
 $(foreach change,$(ECOS),$(if $(ECO_METAL_$(change)),$(eval $(call eco_metal_rules,$(change)))))
 

@@ -12,6 +12,53 @@
 SPARES_STAGE_INPUTS = $(call route_inputs,$(1)) flow/$(1)/spares.tcl flow/common/run_spares.tcl $(ROUTER_ECO_STEPS)
 SPARES_PICTURE      := flow/common/spares_picture.tcl
 
+# Files that follow a level's final database in any change that lays out
+# its own levels: netlist, extraction, the start's synthesis, GDS and the
+# partitions' views. $(1) change, $(2) level, $(3) prefix of the stage's
+# variables that name the start, the LEFs and the partitions' GDS
+define eco_level_files
+$(ECO_ROOT)/$(1)/$(2)/final.def: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
+$(ECO_ROOT)/$(1)/$(2)/final.v: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
+$(ECO_ROOT)/$(1)/$(2)/final.spef: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
+
+# The level's synthesis is the start's; sign-off and the project's checks
+# find it beside the layout.
+$(ECO_ROOT)/$(1)/$(2)/synth.v: $$($(3)_START_$(1)_$(2))/synth.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(ECO_ROOT)/$(1)/$(2)/final.gds: $(ECO_ROOT)/$(1)/$(2)/final.def flow/common/merge_gds.py $$($(3)_PARTS_$(1)_$(2))
+	klayout -b -r flow/common/merge_gds.py \
+	    -rd design_def=$(CURDIR)/$$< -rd out=$(CURDIR)/$$@ -rd top=$(2) \
+	    -rd lyt=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='fakeram_.*|frontend_phy' \
+	    -rd lefs="$$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	        $$(foreach vt,R L SL,$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) $$($(3)_LEFS_$(1)_$(2))" \
+	    -rd gds="$$(KIT_GDS) $$(addprefix $(CURDIR)/,$$($(3)_PARTS_$(1)_$(2)))" \
+	    > $$(@D)/gds.log 2>&1 || (tail -20 $$(@D)/gds.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# One session a corner, as for the released views; the fast view comes
+# last and the others follow from it.
+ifneq ($(2),sumas_irc)
+$(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib: $(ECO_ROOT)/$(1)/$(2)/final.odb $(BUILD_DIR)/$(2)/views.inputs
+	for corner in $$(FLOW_CORNERS); do \
+	    env $$(call flow_env,$(2)) BUILD_DIR=$(CURDIR)/$$(@D) SDC=$$(abspath $$(call flow_view_sdc,$(2))) \
+	        START_DB=$(CURDIR)/$$< CORNER=$$$$corner \
+	        $$(ROUTER) -exit flow/common/run_views.tcl > $$(@D)/$(2)_$$$$corner.log 2>&1 \
+	        || (tail -20 $$(@D)/$(2)_$$$$corner.log; exit 1); \
+	done
+
+$(ECO_ROOT)/$(1)/$(2)/$(2).lef: $(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib ;
+$(ECO_ROOT)/$(1)/$(2)/$(2)_slow.lib: $(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib ;
+$(ECO_ROOT)/$(1)/$(2)/$(2)_typical.lib: $(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib ;
+$(ECO_ROOT)/$(1)/$(2)/$(2)_latency_slow.rpt: $(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib ;
+
+$(3)_VIEW_FILES_$(1)_$(2) := $(addprefix $(ECO_ROOT)/$(1)/$(2)/$(2),.lef _slow.lib _typical.lib _fast.lib)
+endif
+endef
+
 # $(1) change, $(2) level
 define eco_spares_rules
 SPARES_BUILD_$(1)_$(2) := $(ECO_ROOT)/$(1)/$(2)
@@ -40,47 +87,9 @@ $(ECO_ROOT)/$(1)/$(2)/final.odb: $$(SPARES_START_$(1)_$(2))/final.odb $(ECO_ROOT
 	    || (tail -20 $$(@D)/spares.log; exit 1)
 	@grep '^spares: ' $$(@D)/spares.log
 
-$(ECO_ROOT)/$(1)/$(2)/final.def: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
-$(ECO_ROOT)/$(1)/$(2)/final.v: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
-$(ECO_ROOT)/$(1)/$(2)/final.spef: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
 $(ECO_ROOT)/$(1)/$(2)/spares.rpt: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
 
-# The level's synthesis is the start's; sign-off and the project's checks
-# find it beside the layout.
-$(ECO_ROOT)/$(1)/$(2)/synth.v: $$(SPARES_START_$(1)_$(2))/synth.v
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(ECO_ROOT)/$(1)/$(2)/final.gds: $(ECO_ROOT)/$(1)/$(2)/final.def flow/common/merge_gds.py $$(SPARES_PARTS_$(1)_$(2))
-	klayout -b -r flow/common/merge_gds.py \
-	    -rd design_def=$(CURDIR)/$$< -rd out=$(CURDIR)/$$@ -rd top=$(2) \
-	    -rd lyt=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='fakeram_.*|frontend_phy' \
-	    -rd lefs="$$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	        $$(foreach vt,R L SL,$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) $$(SPARES_LEFS_$(1)_$(2))" \
-	    -rd gds="$$(KIT_GDS) $$(addprefix $(CURDIR)/,$$(SPARES_PARTS_$(1)_$(2)))" \
-	    > $$(@D)/gds.log 2>&1 || (tail -20 $$(@D)/gds.log; exit 1)
-
-# ----------------------------------------------------------------------------
-# Partition views
-# ----------------------------------------------------------------------------
-# One session a corner, as for the released views; the fast view comes
-# last and the others follow from it.
-ifneq ($(2),sumas_irc)
-$(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib: $(ECO_ROOT)/$(1)/$(2)/final.odb $(BUILD_DIR)/$(2)/views.inputs
-	for corner in $$(FLOW_CORNERS); do \
-	    env $$(call flow_env,$(2)) BUILD_DIR=$(CURDIR)/$$(@D) SDC=$$(abspath $$(call flow_view_sdc,$(2))) \
-	        START_DB=$(CURDIR)/$$< CORNER=$$$$corner \
-	        $$(ROUTER) -exit flow/common/run_views.tcl > $$(@D)/$(2)_$$$$corner.log 2>&1 \
-	        || (tail -20 $$(@D)/$(2)_$$$$corner.log; exit 1); \
-	done
-
-$(ECO_ROOT)/$(1)/$(2)/$(2).lef: $(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib ;
-$(ECO_ROOT)/$(1)/$(2)/$(2)_slow.lib: $(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib ;
-$(ECO_ROOT)/$(1)/$(2)/$(2)_typical.lib: $(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib ;
-$(ECO_ROOT)/$(1)/$(2)/$(2)_latency_slow.rpt: $(ECO_ROOT)/$(1)/$(2)/$(2)_fast.lib ;
-
-SPARES_VIEW_FILES_$(1)_$(2) := $(addprefix $(ECO_ROOT)/$(1)/$(2)/$(2),.lef _slow.lib _typical.lib _fast.lib)
-endif
+$(call eco_level_files,$(1),$(2),SPARES)
 
 # ----------------------------------------------------------------------------
 # Pictures
