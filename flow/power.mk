@@ -29,12 +29,16 @@ SWAP_LEFS_$(1)_$(2)    := $(if $(filter sumas_irc,$(2)),$$(addprefix $(CURDIR)/,
 SWAP_PARTS_$(1)_$(2)   := $$(patsubst %/,%/final.gds,$$(dir $$(SWAP_VIEWS_$(1)_$(2))))
 SWAP_SIGNOFF_$(1)_$(2) := $(ECO_ROOT)/$(1)/$(2)/start_signoff
 SWAP_START_ROOT_$(1)    := $(ECO_ROOT)/$(ECO_SWAP_START_PARTITIONS_$(1))
+SWAP_START_FILES_$(1)_$(2) := $$(SWAP_START_$(1)_$(2))/final.def $$(SWAP_START_$(1)_$(2))/final.gds \
+                              $(if $(filter sumas_irc,$(2)),$(ECO_SRC_$(ECO_PREVIOUS_$(1)))/design.json \
+                                  $(foreach block,$(PARTITIONS),$(addprefix $(ECO_ROOT)/$(ECO_SWAP_START_PARTITIONS_$(1))/$(block)/,\
+                                      final.gds $(block).lef $(block)_slow.lib $(block)_typical.lib $(block)_fast.lib)))
 ECO_LAST_$(2)          := $(ECO_ROOT)/$(1)/$(2)
 
 # ----------------------------------------------------------------------------
 # Sign-off parasitics of the start layout
 # ----------------------------------------------------------------------------
-$(ECO_ROOT)/$(1)/$(2)/start_signoff/parasitics/SS.spef: $$(SWAP_START_$(1)_$(2))/final.def \
+$(ECO_ROOT)/$(1)/$(2)/start_signoff/parasitics/SS.spef: $$(SWAP_START_FILES_$(1)_$(2)) \
         signoff/$(ECO_SWAP_START_SIGNOFF_$(2)).toml
 	@mkdir -p $(ECO_ROOT)/$(1)/$(2)
 	signoff run signoff/$(ECO_SWAP_START_SIGNOFF_$(2)).toml -j $$(THREADS) --only parasitics \
@@ -73,7 +77,7 @@ $(call eco_level_files,$(1),$(2),SWAP)
 # ----------------------------------------------------------------------------
 # Leakage by class and flavor, start and final, one corner a session
 # ----------------------------------------------------------------------------
-$(ECO_ROOT)/$(1)/$(2)/leakage_start/leakage_fast.tsv: $$(SWAP_START_$(1)_$(2))/final.odb \
+$(ECO_ROOT)/$(1)/$(2)/leakage_start/leakage_fast.tsv: $$(SWAP_START_$(1)_$(2))/final.odb $$(SWAP_START_FILES_$(1)_$(2)) \
         flow/common/leakage_report.tcl $$(call SWAP_STAGE_INPUTS,$(2))
 	@mkdir -p $$(@D)
 	for corner in $$(FLOW_CORNERS); do \
