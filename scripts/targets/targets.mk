@@ -157,3 +157,80 @@ targets-spares-bad:
 	done; \
 	echo "targets spares bad: $$failed of 2 damaged layouts passed the check"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# GDS layers
+# ----------------------------------------------------------------------------
+# Two GDS files of one level, such as a release and its threshold flavour
+# swap, compared layer by layer over the whole flattened hierarchy. Only
+# the threshold implant layers may differ.
+GDS_LAYERS_OLD     ?=
+GDS_LAYERS_NEW     ?=
+GDS_LAYERS_TOP     ?=
+GDS_LAYERS_THREADS ?= 4
+GDS_LAYERS_TILE    ?= 40
+GDS_LAYERS_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LAYERS_CELLS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1) old GDS, $(2) new GDS, $(3) top cell
+gds_layers_check = $(TARGETS_PYTHON) $(TARGETS_DIR)/gds_layers.py --old $(1) --new $(2) --top $(3) \
+                   --tech $(GDS_LAYERS_TECH) $(addprefix --cells ,$(GDS_LAYERS_CELLS)) \
+                   --threads $(GDS_LAYERS_THREADS) --tile $(GDS_LAYERS_TILE)
+
+.PHONY: targets-gds-layers targets-gds-layers-twins targets-gds-layers-bad
+
+targets-gds-layers:
+	@if [ -z "$(GDS_LAYERS_OLD)" ] || [ -z "$(GDS_LAYERS_NEW)" ] || [ -z "$(GDS_LAYERS_TOP)" ]; then \
+	    echo "targets gds layers: FAIL (give GDS_LAYERS_OLD, GDS_LAYERS_NEW and GDS_LAYERS_TOP)"; \
+	    exit 1; \
+	fi
+	@$(call gds_layers_check,$(GDS_LAYERS_OLD),$(GDS_LAYERS_NEW),$(GDS_LAYERS_TOP))
+
+# ----------------------------------------------------------------------------
+# GDS layer check on changed copies
+# ----------------------------------------------------------------------------
+# A copy of the lane's spare cell GDS with a few LVT cells given their RVT
+# twin must pass, with threshold layers differing. The same copy with one
+# more cell moved by a few sites must fail.
+GDS_LAYERS_BAD_LEVEL ?= irc_lane
+GDS_LAYERS_BAD_START ?= $(SPARES_BUILD)/$(GDS_LAYERS_BAD_LEVEL)/final.gds
+GDS_LAYERS_BAD_SWAP  ?= 5
+GDS_LAYERS_BAD_MOVE  ?= 4
+GDS_LAYERS_BAD_DIR   := $(BUILD_DIR)/targets/gds_layers
+
+# ASAP7 placement site width, um
+GDS_LAYERS_SITE      := 0.054
+
+# $(1) copy, $(2) options of the copy
+gds_layers_variant = $(TARGETS_PYTHON) $(TARGETS_DIR)/gds_variant.py --gds $(GDS_LAYERS_BAD_START) \
+                     --top $(GDS_LAYERS_BAD_LEVEL) --out $(1) --site $(GDS_LAYERS_SITE) $(2)
+
+targets-gds-layers-twins:
+	@mkdir -p $(GDS_LAYERS_BAD_DIR)
+	@test -f $(GDS_LAYERS_BAD_START) || { echo "targets gds layers twins: FAIL (no $(GDS_LAYERS_BAD_START))"; exit 1; }
+	@copy=$(GDS_LAYERS_BAD_DIR)/$(GDS_LAYERS_BAD_LEVEL).twins.gds; \
+	$(call gds_layers_variant,$$copy,--swap $(GDS_LAYERS_BAD_SWAP)) \
+	    || { echo "targets gds layers twins: FAIL (no copy made)"; exit 1; }; \
+	$(call gds_layers_check,$(GDS_LAYERS_BAD_START),$$copy,$(GDS_LAYERS_BAD_LEVEL)) > $$copy.log; \
+	status=$$?; \
+	cat $$copy.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^differing layers: ' $$copy.log || grep -qx 'differing layers: none' $$copy.log; then \
+	    echo "targets gds layers twins: FAIL (the check failed $$copy or found no layer differing)"; \
+	    exit 1; \
+	fi; \
+	echo "targets gds layers twins: PASS"
+
+targets-gds-layers-bad:
+	@mkdir -p $(GDS_LAYERS_BAD_DIR)
+	@test -f $(GDS_LAYERS_BAD_START) || { echo "targets gds layers bad: FAIL (no $(GDS_LAYERS_BAD_START))"; exit 1; }
+	@copy=$(GDS_LAYERS_BAD_DIR)/$(GDS_LAYERS_BAD_LEVEL).moved.gds; \
+	$(call gds_layers_variant,$$copy,--swap $(GDS_LAYERS_BAD_SWAP) --move $(GDS_LAYERS_BAD_MOVE)) \
+	    || { echo "targets gds layers bad: FAIL (no copy made)"; exit 1; }; \
+	$(call gds_layers_check,$(GDS_LAYERS_BAD_START),$$copy,$(GDS_LAYERS_BAD_LEVEL)) > $$copy.log; \
+	status=$$?; \
+	cat $$copy.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL gds_layers/$(GDS_LAYERS_BAD_LEVEL)/layers: .*beyond the threshold layers' $$copy.log; then \
+	    echo "targets gds layers bad: FAIL (the check passed $$copy or did not fail at its layers)"; \
+	    exit 1; \
+	fi; \
+	echo "targets gds layers bad: PASS (the check failed the moved cell)"
