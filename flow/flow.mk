@@ -214,6 +214,25 @@ doc/images/%_routed.png: $(BUILD_DIR)/%/routed.png
 	@mkdir -p $(@D)
 	convert $< -resize $(DOC_PICTURE)x -colors 64 $@
 
+# Any level's DEF with its cells coloured by threshold flavour, as
+# build/flavours/PATH.png from FLAVOUR_BUILD/PATH/final.def, where the last
+# folder of PATH names the level. The top's partitions are drawn from the
+# LEF files in FLAVOUR_PARTS. The viewer marks cells in its window mode
+# alone, so the picture is drawn in that mode off screen.
+FLAVOUR_BUILD   ?= $(BUILD_DIR)
+FLAVOUR_PARTS   ?= $(FLAVOUR_BUILD)
+FLAVOUR_PICTURE := flow/common/flavour_picture.tcl
+flavour_lefs     = $(if $(filter sumas_irc,$(1)),$(foreach block,$(PARTITIONS),$(abspath $(FLAVOUR_PARTS)/$(block)/$(block).lef)) \
+                       $(CURDIR)/views/phy/frontend_phy.lef,$(MACRO_LEFS_$(1)))
+
+$(BUILD_DIR)/flavours/%.png: $(FLAVOUR_BUILD)/%/final.def $(FLAVOUR_PICTURE)
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_LEFS="$(call flavour_lefs,$(notdir $*))" PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -gui -no_init -exit $(FLAVOUR_PICTURE) \
+	    > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+	@grep '^flavour picture: ' $(basename $@).log
+
 # ----------------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------------
