@@ -310,7 +310,8 @@ ECO_PARTITION_KINDS := $(foreach block,$(PARTITIONS),scan_shift-$(block) foursta
 define eco_check_rules
 ECO_PART_DIR_$(1)  := $(if $(ECO_LEVELS_$(1)),$(ECO_DIR_$(1)),$(if $(ECO_PARTITIONS_$(1)),$(ECO_ROOT)/$(ECO_PARTITIONS_$(1)),$(BUILD_DIR)))
 ECO_KINDS_$(1)     := $(ECO_CHECK_KINDS) $(if $(ECO_LEVELS_$(1)),$(ECO_PARTITION_KINDS)) \
-                      $(if $(ECO_METAL_$(1)),targets-spares-$(ECO_METAL_$(1)))
+                      $(if $(ECO_METAL_$(1)),targets-spares-$(ECO_METAL_$(1))) \
+                      $(if $(ECO_SWAP_$(1)),$(addprefix gds-layers-,$(ECO_LEVELS_$(1))))
 ECO_CHECK_SIM_$(1) = SIM_CHECKS_DIR=$$(ECO_DIR_$(1))/checks \
     SIM_NETLISTS_irc_lane=$$(ECO_PART_DIR_$(1))/irc_lane/final.v \
     SIM_NETLISTS_irc_solver=$$(ECO_PART_DIR_$(1))/irc_solver/final.v \
@@ -381,6 +382,12 @@ $$(foreach block,$$(PARTITIONS),eco-$(1)-targets-layout-$$(block)): eco-$(1)-tar
 
 eco-$(1)-targets-spares:
 	@$$(MAKE) --no-print-directory targets-spares SPARES_BUILD=$$(ECO_DIR_$(1))
+
+# A swap of threshold flavors may change the implant layers alone, so
+# each level's GDS is compared with its start's layer by layer.
+$$(foreach level,$$(ECO_LEVELS_$(1)),eco-$(1)-gds-layers-$$(level)): eco-$(1)-gds-layers-%:
+	@$$(MAKE) --no-print-directory targets-gds-layers GDS_LAYERS_OLD=$$(SWAP_START_$(1)_$$*)/final.gds \
+	    GDS_LAYERS_NEW=$$(ECO_DIR_$(1))/$$*/final.gds GDS_LAYERS_TOP=$$*
 
 eco-$(1)-targets-spares-$(ECO_METAL_$(1)):
 	@$$(MAKE) --no-print-directory targets-spares-$(ECO_METAL_$(1)) SPARES_BUILD=$$(ECO_DIR_$(1)) \
