@@ -229,6 +229,21 @@ X3     the spares' 40 um reach and the reconnection of   minor     Release 1.4 u
        a spare flop to a clock leaf and a chain had                is 28.2 um with 3.1 ps of wire delay at SS, and  sign-off's frozen and goal items,
        never been used                                             its spare flops arrive within 0.4 ps of their    and the scan shift check of 1.4
                                                                    leaves' mean and join chain 22
+Y1     the flip guard's reset is made in logic and       minor     run guard_reset of the 1.4 slot timer bench      run guard_reset on the 1.4 and
+       showed only in a four-state simulation; no                  resets the timer for 1 to 3 cycles from each of  1.5 copies in both simulators;
+       bench run reset the core while the guard was                s + 1 to s + 4 after a flipping strobe in s,     sign-off's fault
+       set, and at the top the term changes no outcome             with ``set_done`` reset with it or kept          ``slot_timer_guard_reset_1.4``,
+       since ``set_done`` is low in the first cycle                outside, and strobes in the first cycle after;   which only that run catches in
+       after a core reset                                          the interface, section 9.8, states               two states
+                                                                   ``set_done`` low in that cycle
+Y2     a rebuilt Release 1.3 hand-off no longer equaled  minor     the spare lists of Release 1.3 keep their first  ``make handoff-1.3`` and
+       the delivered one: the 1.4 spare script changed             line without counts, and those of 1.4 and later  ``make handoff-1.4`` on run K's
+       the lists' first line                                       give the counts of listed and used spares        layouts; runs record of the 1.5
+                                                                                                                    change
+Y3     the metal-only change stage repeated the clock    minor     one copy in ``flow/common/eco_flops.tcl``,       the 1.1, 1.2, 1.3 and 1.4 top
+       leaf and scan chain procedures of the ECO stage             which both stages source                         stages rebuilt to run K's DEFs
+                                                                                                                    byte for byte; runs record of the
+                                                                                                                    1.5 change
 =====  ================================================  ========  ===============================================  ==================================
 
 2 Open items

@@ -612,6 +612,13 @@ and accepted from the second cycle. The first ``rx_credit`` can be returned in
 that first cycle. A ``slot_strobe`` in that cycle is the first boundary after
 the reset, and from Release 1.4 no strobe before the reset changes its
 outcome, since the reset clears the slot timer's flip guard (section 9.11).
+The solver leaves a core reset in the same cycle as the slot timer, so
+``set_done`` is low in that cycle and the strobe makes no flip. The slot
+timer reads the ``set_done`` of that cycle as it does for any strobe that
+finds the guard clear: if it were high, as when the slot timer alone is
+reset in a bench, the strobe would make the flip pending, whatever strobe
+came before the reset. It sets no ``STATUS`` bit in either case, since no
+cutoff has been raised.
 After the ring reset ends, the outcome for a frame in the first cycle is
 given in section 9.5.
 

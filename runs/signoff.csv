@@ -11,6 +11,18 @@ irc_lane,setup_slack_ns,0.036645
 irc_lane,synth_cells,9327
 irc_lane,timed_endpoints,6504
 irc_lane,wire_length_um,59957.5
+irc_lane_leakage,cell_area_um2,1631.53
+irc_lane_leakage,core_area_um2,4552.6
+irc_lane_leakage,die_area_um2,4699.51
+irc_lane_leakage,excepted_endpoints,0
+irc_lane_leakage,exceptions,2
+irc_lane_leakage,hold_slack_ns,0.011541
+irc_lane_leakage,period_ns,1.0172
+irc_lane_leakage,power_mw,18.0507
+irc_lane_leakage,setup_slack_ns,0.030118
+irc_lane_leakage,synth_cells,9327
+irc_lane_leakage,timed_endpoints,6504
+irc_lane_leakage,wire_length_um,60088.7
 irc_lane_spares,cell_area_um2,1631.53
 irc_lane_spares,core_area_um2,4552.6
 irc_lane_spares,die_area_um2,4699.51
@@ -38,6 +50,18 @@ irc_solver,setup_slack_ns,0.017524
 irc_solver,synth_cells,40692
 irc_solver,timed_endpoints,28878
 irc_solver,wire_length_um,271412
+irc_solver_leakage,cell_area_um2,6950.5
+irc_solver_leakage,core_area_um2,18895.9
+irc_solver_leakage,die_area_um2,19198.1
+irc_solver_leakage,excepted_endpoints,0
+irc_solver_leakage,exceptions,2
+irc_solver_leakage,hold_slack_ns,0.010018
+irc_solver_leakage,period_ns,1.0172
+irc_solver_leakage,power_mw,37.3074
+irc_solver_leakage,setup_slack_ns,0.017746
+irc_solver_leakage,synth_cells,40692
+irc_solver_leakage,timed_endpoints,28878
+irc_solver_leakage,wire_length_um,271932
 irc_solver_spares,bench_join_lead_cycles,39321
 irc_solver_spares,bench_latency_cycles,13
 irc_solver_spares,bench_symbol_cycles,27648
@@ -69,6 +93,19 @@ sumas_irc,setup_slack_ns,0.108241
 sumas_irc,synth_cells,5498
 sumas_irc,timed_endpoints,10406
 sumas_irc,wire_length_um,105872
+sumas_irc_leakage,cell_area_um2,1458.99
+sumas_irc_leakage,core_area_um2,64966.1
+sumas_irc_leakage,die_area_um2,64966.1
+sumas_irc_leakage,excepted_endpoints,320
+sumas_irc_leakage,exceptions,14
+sumas_irc_leakage,hold_slack_ns,0.011253
+sumas_irc_leakage,max_delays_ns,1
+sumas_irc_leakage,period_ns,1.0172
+sumas_irc_leakage,power_mw,171.256
+sumas_irc_leakage,setup_slack_ns,0.048022
+sumas_irc_leakage,synth_cells,5554
+sumas_irc_leakage,timed_endpoints,10478
+sumas_irc_leakage,wire_length_um,107742
 sumas_irc_link_losses,bench_join_lead_cycles,39321
 sumas_irc_link_losses,bench_latency_cycles,13
 sumas_irc_link_losses,bench_symbol_cycles,27648
