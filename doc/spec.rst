@@ -1473,7 +1473,11 @@ function, area, site and footprint, and whose LEF has the same size,
 symmetry, site, pins, pin shapes and obstructions, with only the layers
 that the technology types as implant left out of the comparison. Both are
 queried from the loaded libraries and masters, never from the cell's name.
-Every LVT master in use has such a twin.
+Every LVT master in use has such a twin. In the kit's GDS an LVT cell
+differs from its RVT twin by one rectangle on the LVT layer (98/0) equal
+to its boundary, and in nothing else, for all 212 cells, so a level's GDS
+after the swap may differ from its start's on that layer alone, which the
+project's GDS layer check verifies at every level.
 
 The following cells keep their flavor:
 

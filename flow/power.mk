@@ -101,7 +101,21 @@ ECO_OUTPUTS_$(1) += $(addprefix $(ECO_ROOT)/$(1)/$(2)/,final.def final.gds final
                     $(ECO_ROOT)/$(1)/$(2)/leakage_start/leakage_fast.tsv \
                     $(ECO_ROOT)/$(1)/$(2)/leakage_final/leakage_fast.tsv $$(SWAP_VIEW_FILES_$(1)_$(2))
 
-.PHONY: eco-$(1)-$(2)
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Cells coloured by flavor (flow/flow.mk); the top's partitions are those
+# of the change.
+$(BUILD_DIR)/flavours/$(ECO_ROOT:$(BUILD_DIR)/%=%)/$(1)/$(2).png: FLAVOUR_PARTS := $(ECO_ROOT)/$(1)
+
+doc/images/$(2)_$(1).png: $(BUILD_DIR)/flavours/$(ECO_ROOT:$(BUILD_DIR)/%=%)/$(1)/$(2).png
+	convert $$< -resize $$(DOC_PICTURE)x -colors 64 $$@
+
+.PHONY: eco-$(1)-$(2) eco-picture-$(1)-$(2)
+
+eco-picture-$(1)-$(2): doc/images/$(2)_$(1).png
+
+eco-picture-$(1): eco-picture-$(1)-$(2)
 
 eco-$(1)-$(2): $(addprefix $(ECO_ROOT)/$(1)/$(2)/,final.def final.gds final.v final.spef synth.v swap.rpt) \
                $(ECO_ROOT)/$(1)/$(2)/leakage_start/leakage_fast.tsv \
