@@ -914,3 +914,69 @@ to those of Release 1.3. The top's GDS, LEF, Liberty models, netlists,
 SPEF and SDC, the flat timing reports, the model check, the scan chain
 report and the spare lists differ. The lists of the lane and the solver
 differ only in their first line, which now gives the count of used spares.
+
+16 Release 1.5
+==============
+
+Release 1.5 changes the threshold-voltage flavor of standard cells at every
+level, from LVT to RVT, where the slack allows it (Sumas-IRC specification,
+section 17). The twins have the same size, pins and obstructions, so no
+cell moves and no wire, via or fill changes: the GDS differs from Release
+1.4 on the LVT implant layer (98/0) alone, at every level. The RTL, the
+netlists' connections, the clock trees, the scan chains, the spare cells
+and the outline, pins, bumps and supplies of sections 2 and 3 are those of
+Release 1.4. ``make handoff-1.5`` writes the hand-off into
+``build/handoff_1.5/``, and the top's LEF, Liberty and SDC are committed
+under ``views/sumas_irc_1.5/``.
+
+The figures of this section come from the working build of the change
+(run ECO7) and its hand-off.
+
+16.1 Cells and leakage
+----------------------
+
+The cells that changed flavor are listed below by level. The leakage is the
+standard cells' own at SS (0.63 V, 100 C), from the stage's leakage report;
+the SRAMs' leakage is unchanged.
+
+=========  ======  ======================  ======================  ==================
+Level      Swaps   LVT cells, before and   Standard-cell leakage   Power at the
+                   after                   at SS, before and       workload at TT,
+                                           after (uW)              before and after
+                                                                   (mW)
+=========  ======  ======================  ======================  ==================
+lane       760     2,194 and 1,434         36.09 and 31.64         18.08 and 18.05
+solver     4,234   8,577 and 4,343         137.28 and 111.51       37.32 and 37.31
+top        83      320 and 237             23.55 and 23.19         171.37 and 171.26
+=========  ======  ======================  ======================  ==================
+
+On the die, with four lanes, the standard cells leak 305.2 uW at SS before
+and 261.3 uW after, and 4.8 uW less at TT. The top's power at the workload,
+which holds the partitions' and the PHY's, falls from 171.37 to 171.26 mW.
+No flop and no clock tree cell changed flavor, so every register's clock
+arrival, the partitions' insertion delays (132.3 and 226.3 ps at SS) and
+the skew between the levels' port registers are those of Release 1.4.
+
+16.2 Timing model
+-----------------
+
+The top's LEF of Release 1.5 differs from that of Release 1.4 only in its
+header line, which names the layout, and the partitions' LEFs are
+identical to those of Release 1.3. The Liberty models have the same arcs.
+The cells on paths from and to every level's ports keep their flavor, so
+the largest change of a port's arc in the top's model is 0.41 ps at SS
+(``scan_out[16]``, output delay) and 0.21 ps at FF. The model's minimum
+period of ``clk`` grows by 35.5 ps at SS, since the top's internal paths
+gave up slack to the swap (setup WNS +48.0 ps, from +99.5 ps); it stays
+below the period. The model check against flat timing passes, 0 of 12
+sessions failed.
+
+16.3 Hand-off files
+-------------------
+
+The hand-off holds 42 files, as in Release 1.4. The PHY's files and the
+partitions' LEFs are identical to those of Release 1.4. Every level's GDS,
+netlist and SPEF, the Liberty models, the top's LEF header and SDC, the flat
+timing reports and the model check differ. The spare lists differ only in
+their first line, which names the layout, and the scan chain report is
+identical to that of Release 1.4.

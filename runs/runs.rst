@@ -73,6 +73,9 @@ K      2026-12-24  lane       1.3 sign-off  +36.6     0         +11.5      0    
 K      2026-12-24  solver     1.3 sign-off  +17.5     0         +10.0      0         0      19,198        2026-12-24_release_1_4.rst
 K      2026-12-24  top        1.3 sign-off  +99.7     0         +11.2      0         0      64,966        2026-12-24_release_1_4.rst
 K      2026-12-24  top        1.4 sign-off  +99.5     0         +11.3      0         0      64,966        2026-12-24_release_1_4.rst
+ECO7   2026-12-24  lane       1.5 sign-off  +30.1     0         +11.5      0         0      4,700         2026-12-24_eco_leakage.rst
+ECO7   2026-12-24  solver     1.5 sign-off  +17.7     0         +10.0      0         0      19,198        2026-12-24_eco_leakage.rst
+ECO7   2026-12-24  top        1.5 timing    +48.0     0         +11.3                         64,966        2026-12-24_eco_leakage.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -107,7 +110,10 @@ them, and ECO5 sign-off's runs of the three levels with their spares
 rows are the levels with their spares. Run ECO6 is sign-off's run of the strobe
 spacing fix of Release 1.4, made in metal through the top's spares, in a
 working build. Run K is the sign-off of every release, 1.0 to 1.4, from one
-clean build with the release bars, the tops three at once.
+clean build with the release bars, the tops three at once. Run ECO7 is the
+threshold-voltage swap of Release 1.5 at every level in a working build:
+sign-off's whole runs of the lane and the solver, and for the top
+sign-off's timing, power and area checks.
 
 2 Verification runs
 ===================
@@ -135,5 +141,10 @@ V4     2026-12-24  top         the slot timer run spacing passes on the    2026-
                                1.4 copy and every other bench run still
                                passes; the flip-guard fault fails only
                                spacing
+V5     2026-12-24  top         the slot timer run guard_reset passes on    2026-12-24_eco_leakage.rst
+                               the 1.4 copy in both simulators and on
+                               the 1.3 RTL; the guard-reset fault fails
+                               only guard_reset in two states and five
+                               more slot timer runs in four states
 =====  ==========  ==========  ==========================================  ============================
 

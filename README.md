@@ -8,39 +8,37 @@ is implemented in the ASAP7 kit at 983.04 MHz as a top level with four
 combining lane partitions, one solver partition, 13 SRAMs and the front-end
 die-to-die PHY hard macro.
 
-**Release 1.4**, the newest, fixes the slot timer's outcome for a strobe 1
-to 3 cycles after a strobe that made a flip pending (review finding W1):
-such a strobe now counts `set_done` as low, so it makes no second flip
-(Sumas-IRC interface, section 9.11). The fix is a flip guard of two
-registers (specification, section 7.5), made in metal alone on the Release
-1.3 top through 14 of its spare cells, from two clusters beside the slot
-timer (specification, section 16.7). No cell, filler or tie cell moves,
-30 nets are rerouted, and timing, IR drop and power are those of Release
-1.3. The lane and the solver are those of Release 1.3. Run K is one
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-2c5df2f with an empty build folder, 3 h 0 min: it rebuilt every release
-and, with the release bars, gave SIGNOFF PASS for all nine configurations
-(the lane, the solver, their 1.3 copies and the tops of 1.0 to 1.4) on that
-one build, the 1.4 top with frozen base layers, placement, pins and clock
-tree and no cell added, removed, moved or resized, and the project's checks
-passed on every release.
+**Release 1.5**, the newest, recovers leakage at every level by swapping
+standard cells from LVT to their RVT twins where the slack allows it
+(specification, section 17). The twins share size, pins and obstructions,
+so no cell moves and no wire, via or fill changes: each level's GDS differs
+from its start's on the LVT implant layer alone. The lane swaps 760 cells,
+the solver 4,234 and the top 83; clock tree cells, spares and the cells on
+paths to and from every level's ports keep their flavor, every endpoint
+keeps 30 ps of setup slack at SS (170 ps into control registers) or its
+start slack, and the partitions' timing models keep their arcs. The die's
+standard cells leak 305.2 uW at SS before and 261.3 uW after, 4.8 uW less
+at TT, against 171.37 mW of power at the workload, which falls to
+171.26 mW: leakage is a small part of Sumas-IRC's power, most of which is
+in its SRAMs and switching logic (runs record of the change, section 7).
+The figures are those of the working build of run ECO7, whose earlier
+releases are run K's byte for byte.
 
-Closed in 1.4: finding W1, shown by the slot timer bench's run spacing,
-which passes on the 1.4 copy; the 1.3 review's findings X1 (continuous
-integration takes 540 s, its steps side by side), X2 (`make signoff` runs
-the tops three at once) and X3 (the spares' reach and the reconnection of a
-spare flop used and measured). Nothing is open for Release 1.4. Releases
-1.0 to 1.3 keep their slot timer faults (listed in `signoff/pending`);
-`scan_en` is held in both modes and not timed by the model check; the PHY
-rail's 2% holds only for a PHY whose own grid joins the pads of each rail
-(specification, section 12); one control mutant of the top survives
-sign-off's draw, which mutates only the flattened top, and the slot timer's
-bench catches it, and two of the solver's change nothing that any port
-shows (integration datasheet, section 11). The records are
-`runs/2026-12-24_eco_strobe_spacing.rst` and
-`runs/2026-12-24_release_1_4.rst`.
+Closed in 1.5: the 1.4 review's findings Y1 (bench run guard_reset resets
+the slot timer while the flip guard is set, and a fault that only it
+catches), Y2 (a rebuilt 1.3 hand-off equals the delivered one) and Y3 (one
+copy of the ECO stages' flop procedures, and the 1.1 to 1.4 DEFs rebuilt
+byte for byte). Open: run L, the one `make signoff` from a clean checkout
+that signs off Release 1.5 with the earlier releases, has not yet been
+recorded; sign-off of the 1.5 partitions and the project's checks on every
+1.5 level pass in the working build. Releases 1.0 to 1.3 keep their slot
+timer faults (listed in `signoff/pending`); `scan_en` is held in both modes
+and not timed by the model check; the PHY rail's 2% holds only for a PHY
+whose own grid joins the pads of each rail (specification, section 12);
+sign-off's mutant draws leave the known survivors (integration datasheet,
+section 11). The record is `runs/2026-12-24_eco_leakage.rst`.
 
-![Top level of Release 1.4, the taken spares framed](doc/images/sumas_irc_eco_strobe_spacing.png)
+![Top level of Release 1.5, cells by threshold flavor](doc/images/sumas_irc_leakage.png)
 
 ## Targets and results
 
@@ -49,6 +47,11 @@ from run K (the whole sign-off runs and the project's checks of one clean
 build). Its lanes and solver are those of Release 1.3, which differ from
 those of every earlier release only by their spares, and its top differs
 from the 1.3 top only in metal; drop and power are those of Release 1.3.
+Release 1.5 moves only these figures, in the working build of run ECO7:
+setup WNS at SS +30.1 ps lane, +17.7 ps solver, +48.0 ps top; flat timing
++8.5 ps setup at SS and +11.0 ps hold at FF; power at the workload
+171.26 mW; SLVT still 0%. Hold, skew, drop in the partitions and every
+other row stand as listed.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -74,6 +77,7 @@ from the 1.3 top only in metal; drop and power are those of Release 1.3.
 
 ## Releases
 
+- **1.5** (working build of run ECO7): leakage recovery by threshold-voltage swap at every level, a change of the implant masks alone; record `runs/2026-12-24_eco_leakage.rst`; hand-off changes in the integration datasheet, section 16.
 - **1.4** (commit 2c5df2f, run K): the strobe spacing fix in metal alone through 14 of the top's spares; records `runs/2026-12-24_eco_strobe_spacing.rst`, `runs/2026-12-24_release_1_4.rst`; hand-off changes in the integration datasheet, section 15.
 - **1.3** (commit aa4bf02, run J): spare cells in every level's released layout; records `runs/2026-12-23_eco_spares.rst`, `runs/2026-12-24_release_1_3.rst`; hand-off changes in the integration datasheet, section 14.
 - **1.2** (commit f9d215c, run I): the slot timer settings ECO on the 1.1 layout; records `runs/2026-12-23_eco_slot_settings.rst`, `runs/2026-12-23_release_1_2.rst`; hand-off changes in the integration datasheet, section 13.
