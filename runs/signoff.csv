@@ -50,6 +50,9 @@ irc_solver,setup_slack_ns,0.017524
 irc_solver,synth_cells,40692
 irc_solver,timed_endpoints,28878
 irc_solver,wire_length_um,271412
+irc_solver_leakage,bench_join_lead_cycles,39321
+irc_solver_leakage,bench_latency_cycles,13
+irc_solver_leakage,bench_symbol_cycles,27648
 irc_solver_leakage,cell_area_um2,6950.5
 irc_solver_leakage,core_area_um2,18895.9
 irc_solver_leakage,die_area_um2,19198.1
@@ -93,6 +96,9 @@ sumas_irc,setup_slack_ns,0.108241
 sumas_irc,synth_cells,5498
 sumas_irc,timed_endpoints,10406
 sumas_irc,wire_length_um,105872
+sumas_irc_leakage,bench_join_lead_cycles,39321
+sumas_irc_leakage,bench_latency_cycles,13
+sumas_irc_leakage,bench_symbol_cycles,27648
 sumas_irc_leakage,cell_area_um2,1458.99
 sumas_irc_leakage,core_area_um2,64966.1
 sumas_irc_leakage,die_area_um2,64966.1
