@@ -76,6 +76,7 @@ K      2026-12-24  top        1.4 sign-off  +99.5     0         +11.3      0    
 ECO7   2026-12-24  lane       1.5 sign-off  +30.1     0         +11.5      0         0      4,700         2026-12-24_eco_leakage.rst
 ECO7   2026-12-24  solver     1.5 sign-off  +17.7     0         +10.0      0         0      19,198        2026-12-24_eco_leakage.rst
 ECO7   2026-12-24  top        1.5 timing    +48.0     0         +11.3                         64,966        2026-12-24_eco_leakage.rst
+L      2026-12-24  lane       1.5 sign-off  +30.1     0         +11.5      0         0      4,700         2026-12-24_release_1_5.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -113,7 +114,9 @@ working build. Run K is the sign-off of every release, 1.0 to 1.4, from one
 clean build with the release bars, the tops three at once. Run ECO7 is the
 threshold-voltage swap of Release 1.5 at every level in a working build:
 sign-off's whole runs of the lane and the solver, and for the top
-sign-off's timing, power and area checks.
+sign-off's timing, power and area checks. Run L is the sign-off of every
+release, 1.0 to 1.5, from one clean build with the release bars; its 1.5
+solver and top failed as its record states.
 
 2 Verification runs
 ===================

@@ -28,15 +28,21 @@ Closed in 1.5: the 1.4 review's findings Y1 (bench run guard_reset resets
 the slot timer while the flip guard is set, and a fault that only it
 catches), Y2 (a rebuilt 1.3 hand-off equals the delivered one) and Y3 (one
 copy of the ECO stages' flop procedures, and the 1.1 to 1.4 DEFs rebuilt
-byte for byte). Open: run L, the one `make signoff` from a clean checkout
-that signs off Release 1.5 with the earlier releases, has not yet been
-recorded; sign-off of the 1.5 partitions and the project's checks on every
-1.5 level pass in the working build. Releases 1.0 to 1.3 keep their slot
+byte for byte). Open: Release 1.5 is not yet signed off as a whole. Run L,
+one `make signoff` with the release bars from a clean checkout of commit
+420be8c, rebuilt every release to the same DEFs and passed ten of twelve
+configurations, the 1.0 to 1.4 releases and the 1.5 lane among them; the
+1.5 solver failed only its record check (bench rows missing from
+`runs/signoff.csv`, since added), and the 1.5 top, which passed its frozen,
+timing, rebuilt and fault checks, failed power, IR, levels, goals and record
+because a rerun of the solver had emptied the solver's report while the top
+read it (`runs/2026-12-24_release_1_5.rst`). The 1.5 solver's and top's runs
+with the release bars are still to be made. Releases 1.0 to 1.3 keep their slot
 timer faults (listed in `signoff/pending`); `scan_en` is held in both modes
 and not timed by the model check; the PHY rail's 2% holds only for a PHY
 whose own grid joins the pads of each rail (specification, section 12);
 sign-off's mutant draws leave the known survivors (integration datasheet,
-section 11). The record is `runs/2026-12-24_eco_leakage.rst`.
+section 11). The records are `runs/2026-12-24_eco_leakage.rst` and `runs/2026-12-24_release_1_5.rst`.
 
 ![Top level of Release 1.5, cells by threshold flavor](doc/images/sumas_irc_leakage.png)
 
