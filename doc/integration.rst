@@ -343,7 +343,8 @@ as to any cell.
 Configuration and status are reached over a 16-bit register ring on
 ``ring_clk``. A frame is three words (operation, hop count and address, then
 32 bits of data), and the block answers a request whose hop count is zero
-within 8 ``ring_clk`` cycles and forwards the rest. The eight 32-bit
+with word 0 of the response in the ninth ``ring_clk`` cycle after the
+request's last word, and forwards the rest. The eight 32-bit
 registers lie in the core domain behind a toggle handshake. Frames, node
 behaviour and the register map are given in the Sumas-IRC interface,
 sections 7 and 8.

@@ -324,21 +324,25 @@ is zero by replacing the frame with a response. The response keeps hop count
 Request                                                        Operation  Data
 =============================================================  =========  ===================
 read of a register                                             2          the read data
-write of a read-write or W1C register                          2          the written data
+write of a read-write or W1C register                          2          the request's data
 write of a read-only register (``ID``, ``STATE``,              3          0, and the write
 ``CREDITLESS``, ``SYMBOL_COUNT``, ``LINK_LOSSES``)                        has no effect
 unknown address                                                3          0
 request taken by the core side while the core is in reset      3          0
 =============================================================  =========  ===================
 
-The response frame leaves the node at most 8 ``ring_clk`` cycles after the
-request's last word. Between the request and its response the node sends
+The node puts word 0 of the response on ``ring_out_data`` in the ninth
+``ring_clk`` cycle after the cycle that carries the request's last word, in
+every phase of the two clocks, and later for a frame held after a ring reset
+(section 9.5). A write's response carries the request's 32 data bits, not
+the bits that the register keeps. Between the request and its response the node sends
 idle cycles. At most one frame is outstanding on the ring, so the controller
 sends a frame only after the previous response has returned.
 
-The node realigns on every idle cycle. Frames that arrive while the node
-holds a request, from the request's word 0 until one cycle after its
-response, are dropped without an answer. Words beyond the third of a frame
+The node realigns on every idle cycle. A frame whose word 0 arrives while
+the node holds a request, up to 8 ``ring_clk`` cycles after the request's
+last word, is dropped without an answer. A frame whose word 0 arrives from
+the ninth cycle, in which the response's word 0 leaves, is taken. Words beyond the third of a frame
 are dropped up to the next idle cycle, and so is the rest of a frame that was
 in progress when the node left reset. A frame addressed to the node that an
 idle cycle cuts short gets no answer.
@@ -444,8 +448,9 @@ new bank. The first sample may also follow in any later cycle, and it is
 combined with the new set, since the lanes absorb a bank change at the start
 of a symbol (section 4). A flip whose strobe meets a symbol in progress,
 including one whose first sample is at the PHY pins in cycle s, waits for
-that symbol's last sample or a link loss. No credit is returned while a flip
-is pending, and the 8-cycle wait before the next symbol's credits starts
+that symbol's last sample or a link loss. While a flip is pending, credits
+are returned only for the remaining samples of the symbol in progress, and
+the 8-cycle wait before the next symbol's credits starts
 again after the flip.
 
 9.2 Messages against the cutoff
@@ -498,10 +503,15 @@ the node's request toggle without an access, so a ring reset never replays
 the last access, and a register written or cleared before the reset is not
 written again.
 
-After the reset the node waits for the block's round trip, about 6
-``ring_clk`` cycles, before it issues a request to the core. A frame that
-arrives meanwhile, also one that starts in the first cycle after the reset
-ends, is held and answered late, provided that the cycle before it was idle.
+A ring reset reaches the node three ``ring_clk`` edges after ``ring_rst_n``
+falls at the pin (two synchronizer stages and the node's own register), and
+it ends for the node three edges after ``ring_rst_n`` rises. After the reset
+the node waits for the block's round trip, about 6 ``ring_clk`` cycles,
+before it issues a request to the core. A frame that arrives meanwhile is
+held and answered late, provided that the cycle before it was idle. A frame
+whose word 0 is at the pins in the first cycle with ``ring_rst_n`` high is
+held in this way, and a frame that starts while ``ring_rst_n`` is low is
+dropped.
 The node samples ``ring_in_valid`` also during reset. The controller detects
 a lost response by its own timeout and repeats the frame.
 
@@ -608,9 +618,10 @@ for them four edges after ``rst_n`` rises. ``est_ready``,
 ``layer_valid`` and ``rx_credit`` are low from the next cycle until the reset
 ends. In the first cycle after the core reset ends, ``est_ready`` and
 ``layer_valid`` are still low, and a beat offered then is held by its source
-and accepted from the second cycle. The first ``rx_credit`` can be returned in
-that first cycle. A ``slot_strobe`` in that cycle is the first boundary after
-the reset, and from Release 1.4 no strobe before the reset changes its
+and accepted from the second cycle. ``rx_credit`` is first high 9 cycles
+after that first cycle, at the end of the 8-cycle wait of the Sumas-IRC
+specification, section 5.3, which the reset loads. A ``slot_strobe`` in the
+first cycle is the first boundary after the reset, and from Release 1.4 no strobe before the reset changes its
 outcome, since the reset clears the slot timer's flip guard (section 9.11).
 The solver leaves a core reset in the same cycle as the slot timer, so
 ``set_done`` is low in that cycle and the strobe makes no flip. The slot

@@ -300,7 +300,8 @@ time is limited to the free part of the buffer.
 After the last sample of a symbol has been captured, the ingress waits 8
 cycles before it returns credits for the next symbol. A flip that is pending
 at the end of the symbol is applied then, and the 8-cycle wait starts again
-after any flip. No credit is returned while a flip is pending. The samples
+after any flip. While a flip is pending, credits are returned only for the
+remaining samples of the symbol in progress. The samples
 that the link delivers meanwhile wait in the PHY's buffer. The boundary costs
 about 11 to 12 cycles (the 8-cycle wait and a credit round trip of about 3),
 an estimate, which the gap between symbols absorbs.
@@ -505,8 +506,9 @@ replacing join, n = 9            2,818       a trim, then a bordering step, of e
 replacing join, n = 12           3,913
 leave, n = 12 before it          1,211       one trim of each valid bundle
 leave, n = 11 before it          1,043
-weight set, n = 8                6,390       6 bundles x 32 ports x 8 layers x n positions of
-weight set, n = 12               9,588       complex products on two complex MACs, and fill
+weight set, n = 8                6,420       24 bundle and lane passes, each 1 cycle to
+weight set, n = 12               9,588       select the bundle, n + 2 row loads and 32 x n port
+                                             cycles, then the drain
 ===============================  ==========  ====================================================
 
 A join's 48 data beats come before its count, at one beat in 8 cycles
