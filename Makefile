@@ -58,6 +58,7 @@ include eco/strobe_spacing/eco.mk
 include eco/leakage/eco.mk
 include flow/spares.mk
 include flow/power.mk
+include flow/function.mk
 include flow/metal.mk
 include flow/eco.mk
 include scripts/handoff/handoff.mk
@@ -320,7 +321,8 @@ ECO_LAYOUTS_$(1)   := sumas_irc=$$(ECO_BUILD_$(1))/final.def \
     $(if $(ECO_LEVELS_$(1))$(ECO_PARTITIONS_$(1)),$$(foreach block,$$(PARTITIONS),$$(block)=$$(ECO_PART_DIR_$(1))/$$(block)/final.def))
 ECO_RUNS_$(1)      := sumas_irc=$$(BUILD_DIR)/signoff/$$(ECO_SIGNOFF_$(1)) \
     $(foreach name,$(ECO_PARTITION_SIGNOFFS_$(or $(ECO_PARTITIONS_$(1)),$(1))),\
-        $(name:_$(or $(ECO_PARTITIONS_$(1)),$(1))=)=$$(BUILD_DIR)/signoff/$(name))
+        $(name:_$(or $(ECO_PARTITIONS_$(1)),$(1))=)=$$(BUILD_DIR)/signoff/$(name)) \
+    $(ECO_CARRIED_RUNS_$(1))
 
 ECO_CHECKS += $$(addprefix eco-$(1)-,$$(ECO_KINDS_$(1)))
 

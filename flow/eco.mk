@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.mk
-# Functional ECOs of the top on its released layouts
+# Functional ECOs on the released layouts
 # ============================================================================
 
 # Each change (its name, release, patches, sign-off configuration and the
@@ -66,6 +66,7 @@ ECO_START_$(1)   := $(if $(ECO_PREVIOUS_$(1)),$(ECO_ROOT)/$(ECO_PREVIOUS_$(1))/$
 ECO_FROZEN_$(1)  := signoff/$(ECO_SIGNOFF_$(1)).frozen.toml
 ECO_FILES_$(1)   := $(addprefix $(ECO_ROOT)/$(1)/src/,$(sumas_irc_FILES))
 ECO_LAST_$(ECO_LEVEL) := $(ECO_ROOT)/$(1)/$(ECO_LEVEL)
+ECO_CHANGED_$(ECO_LEVEL) := $(1)
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched copy
@@ -180,13 +181,17 @@ doc/images/$(ECO_LEVEL)_eco_$(1)_detail.png: $(ECO_ROOT)/$(1)/$(ECO_LEVEL)/eco_d
 eco-picture-$(1): doc/images/$(ECO_LEVEL)_eco_$(1).png doc/images/$(ECO_LEVEL)_eco_$(1)_detail.png
 endef
 
-# A change that names its levels places spare cells there (flow/spares.mk)
-# or, where it says so, swaps their cells' threshold flavor (flow/power.mk);
-# any other is a functional change of the top, made in metal through the
-# spares where the change says so (flow/metal.mk).
+# A change that names its levels places spare cells there (flow/spares.mk),
+# or, where it says so, swaps their cells' threshold flavor (flow/power.mk)
+# or changes the logic of some of them and carries the others over
+# (flow/function.mk); any other is a functional change of the top, made in
+# metal through the spares where the change says so (flow/metal.mk).
+eco_level_kind = $(if $(ECO_FUNCTIONAL_$(1)),$(if $(filter $(2),$(ECO_FUNCTIONAL_$(1))),eco_function_rules,eco_carry_rules),\
+                     $(if $(ECO_SWAP_$(1)),eco_swap_rules,eco_spares_rules))
+
 $(foreach change,$(ECOS),$(eval $(call eco_copy_rules,$(change))))
 $(foreach change,$(ECOS),$(if $(ECO_LEVELS_$(change)),\
-    $(foreach level,$(ECO_LEVELS_$(change)),$(eval $(call $(if $(ECO_SWAP_$(change)),eco_swap_rules,eco_spares_rules),$(change),$(level)))),\
+    $(foreach level,$(ECO_LEVELS_$(change)),$(eval $(call $(call eco_level_kind,$(change),$(level)),$(change),$(level)))),\
     $(eval $(call eco_patch_rules,$(change)))))
 $(foreach change,$(ECOS),$(if $(ECO_METAL_$(change)),$(eval $(call eco_metal_rules,$(change)))))
 

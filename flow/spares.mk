@@ -15,17 +15,20 @@ SPARES_PICTURE      := flow/common/spares_picture.tcl
 # Files that follow a level's final database in any change that lays out
 # its own levels: netlist, extraction, the start's synthesis, GDS and the
 # partitions' views. $(1) change, $(2) level, $(3) prefix of the stage's
-# variables that name the start, the LEFs and the partitions' GDS
+# variables that name the start, the LEFs and the partitions' GDS, $(4)
+# set where the level has a synthesis of its own
 define eco_level_files
 $(ECO_ROOT)/$(1)/$(2)/final.def: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
 $(ECO_ROOT)/$(1)/$(2)/final.v: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
 $(ECO_ROOT)/$(1)/$(2)/final.spef: $(ECO_ROOT)/$(1)/$(2)/final.odb ;
 
-# The level's synthesis is the start's; sign-off and the project's checks
-# find it beside the layout.
+# Otherwise the level's synthesis is the start's; sign-off and the
+# project's checks find it beside the layout.
+ifeq ($(4),)
 $(ECO_ROOT)/$(1)/$(2)/synth.v: $$($(3)_START_$(1)_$(2))/synth.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
+endif
 
 $(ECO_ROOT)/$(1)/$(2)/final.gds: $(ECO_ROOT)/$(1)/$(2)/final.def flow/common/merge_gds.py $$($(3)_PARTS_$(1)_$(2))
 	klayout -b -r flow/common/merge_gds.py \

@@ -269,10 +269,82 @@ def smt_expression(expression, names):
     return emit(ast.parse(expression.strip(), mode="eval").body)
 
 
-def prove_equal(pairs, netlists, functions, work):
+def write_blif(index, netlist, nets, functions, leaves):
+    """The cones of some nets of one netlist, over the shared leaf inputs."""
+    names = {}
+    lines = []
+    covers = {}
+
+    def name_of(net):
+        if net in names:
+            return names[net]
+        leaf = leaf_of(netlist, net)
+        if leaf is not None:
+            names[net] = leaves.setdefault(leaf, f"l{len(leaves)}")
+            return names[net]
+        name, pin = netlist.driver[net]
+        master = netlist.instances[name][0]
+        inputs = [(input_pin, name_of(input_net)) for input_pin, input_net in netlist.inputs[name]]
+        names[net] = f"m{index}n{len(names)}"
+        if is_tie(master):
+            lines.append(f".names {names[net]}" + ("\n1" if master.startswith("TIEHI") else ""))
+            return names[net]
+        key = (master, pin, tuple(input_pin for input_pin, _ in inputs))
+        if key not in covers:
+            code = compile(functions[master][pin].strip(), master, "eval")
+            rows = []
+            for row in range(1 << len(inputs)):
+                values = {input_pin: (row >> bit) & 1 for bit, (input_pin, _) in enumerate(inputs)}
+                if eval(code, {}, values) & 1:
+                    rows.append("".join(str((row >> bit) & 1) for bit in range(len(inputs))) + (" 1" if inputs else "1"))
+            covers[key] = rows
+        lines.append(".names " + " ".join([input_name for _, input_name in inputs] + [names[net]]))
+        lines.extend(covers[key])
+        return names[net]
+
+    outputs = []
+    for number, net in enumerate(nets):
+        source = name_of(net)
+        lines.append(f".names {source} o{number}\n1 1")
+        outputs.append(f"o{number}")
+    return lines, outputs
+
+
+def abc_equal(pairs, netlists, functions, work):
+    """True when ABC's combinational equivalence check proves every pair equal."""
+    sys.setrecursionlimit(100000)
+    leaves = {}
+    bodies = []
+    for side in (0, 1):
+        index = pairs[0][side][0]
+        lines, outputs = write_blif(index, netlists[index], [pair[side][1] for pair in pairs], functions, leaves)
+        bodies.append((lines, outputs))
+    paths = []
+    for side, (lines, outputs) in enumerate(bodies):
+        path = f"{work}.{side}.blif"
+        with open(path, "w") as handle:
+            handle.write(f".model side{side}\n.inputs {' '.join(sorted(leaves.values()))}\n")
+            handle.write(f".outputs {' '.join(outputs)}\n")
+            handle.write("\n".join(lines) + "\n.end\n")
+        paths.append(path)
+    try:
+        result = subprocess.run(["yosys-abc", "-c", f"cec -T 1200 -C 100000 {paths[0]} {paths[1]}"],
+                                capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired):
+        return False
+    return "Networks are equivalent" in result.stdout
+
+
+def prove_equal(pairs, netlists, functions, work, jobs=1):
     """For each pair of (netlist index, net), 'equal', 'different' or 'unknown'."""
     if not pairs:
         return []
+
+    # A large set of pairs goes first to one combinational equivalence check,
+    # which proves the usual case at once; the SMT solver then judges each
+    # pair only where that check fails.
+    if len(pairs) > 1000 and abc_equal(pairs, netlists, functions, work):
+        return ["equal"] * len(pairs)
     lines = ["(set-option :timeout 20000)"]
     declared = {}
     leaves = {}
@@ -303,21 +375,36 @@ def prove_equal(pairs, netlists, functions, work):
     checks = []
     for first, second in pairs:
         checks.append((name_of(*first), name_of(*second)))
-    for left, right in checks:
-        lines.append("(push 1)")
-        lines.append(f"(assert (not (= {left} {right})))")
-        lines.append("(check-sat)")
-        lines.append("(pop 1)")
-    path = f"{work}.smt2"
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines) + "\n")
-    try:
-        result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True, timeout=1800)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        sys.exit(f"eco_patch: the SMT solver did not run: {error}")
-    answers = result.stdout.split()
-    if len(answers) != len(checks) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
-        sys.exit(f"eco_patch: unexpected solver output: {result.stdout[:200]} {result.stderr[:200]}")
+
+    # The checks are shared out over several solver processes, each with
+    # every definition.
+    jobs = max(1, min(jobs, len(checks)))
+    shares = [checks[index::jobs] for index in range(jobs)]
+    processes = []
+    for index, share in enumerate(shares):
+        path = f"{work}.smt2" if jobs == 1 else f"{work}.{index}.smt2"
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+            for left, right in share:
+                handle.write(f"(push 1)\n(assert (not (= {left} {right})))\n(check-sat)\n(pop 1)\n")
+        try:
+            processes.append(subprocess.Popen(["z3", "-smt2", path], stdout=subprocess.PIPE,
+                                              stderr=subprocess.PIPE, text=True))
+        except OSError as error:
+            sys.exit(f"eco_patch: the SMT solver did not run: {error}")
+    answers = [None] * len(checks)
+    for index, process in enumerate(processes):
+        try:
+            output, errors = process.communicate(timeout=1800)
+        except subprocess.TimeoutExpired as error:
+            for other in processes:
+                other.kill()
+            sys.exit(f"eco_patch: the SMT solver did not run: {error}")
+        share_answers = output.split()
+        if len(share_answers) != len(shares[index]) \
+                or any(answer not in ("sat", "unsat", "unknown") for answer in share_answers):
+            sys.exit(f"eco_patch: unexpected solver output: {output[:200]} {errors[:200]}")
+        answers[index::jobs] = share_answers
     return [{"unsat": "equal", "sat": "different", "unknown": "unknown"}[answer] for answer in answers]
 
 # ----------------------------------------------------------------------------
@@ -369,6 +456,7 @@ def main():
                         help="netlist whose nets the new cones may reuse")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--jobs", type=int, default=1, help="SMT solver processes at once")
     arguments = parser.parse_args()
 
     directions = lef_directions(arguments.lef)
@@ -437,15 +525,21 @@ def main():
         if name not in layout.instances:
             sys.exit(f"eco_patch: removed register {name} is not in the layout")
 
+    # A sink whose cone has the same gates over the same leaves in both
+    # netlists needs no proof; a large partition has thousands of them.
+    signatures = Signatures()
+    released_signature, _ = signatures.of_netlist(released)
+    patched_signature, _ = signatures.of_netlist(patched)
+
     cut_over = []
     to_prove = []
     for name, pin, net, released_net in candidates:
         if patched_value[net] != released_value[released_net]:
             cut_over.append((name, pin, net))
-        else:
+        elif patched_signature[net] != released_signature[released_net]:
             to_prove.append((name, pin, net, released_net))
     verdicts = prove_equal([((1, net), (0, released_net)) for _, _, net, released_net in to_prove],
-                           netlists, functions, arguments.tcl + ".sinks")
+                           netlists, functions, arguments.tcl + ".sinks", arguments.jobs)
     for (name, pin, net, released_net), verdict in zip(to_prove, verdicts):
         if verdict == "unknown":
             sys.exit(f"eco_patch: no proof for {name}/{pin}")
@@ -502,7 +596,7 @@ def main():
         to_check = [(net, match) for net, match in matches
                     if leaf_of(patched, net) is None or leaf_of(patched, net) != leaf_of(source_netlist, match)]
         verdicts = prove_equal([((1, net), (0, match)) for net, match in to_check],
-                               source_netlists, functions, arguments.tcl + ".cones")
+                               source_netlists, functions, arguments.tcl + ".cones", arguments.jobs)
         failed = False
         for pair, verdict in zip(to_check, verdicts):
             if verdict != "equal":
@@ -565,6 +659,7 @@ def main():
         handle.write(f"released cells          {len(released.instances)}\n")
         handle.write(f"patched cells           {len(patched.instances)}\n")
         handle.write(f"sinks compared          {len(candidates)}\n")
+        handle.write(f"sinks for the solver    {len(to_prove)}\n")
         handle.write(f"sinks proved unchanged  {len(candidates) - sum(1 for item in cut_over if item[0] not in new_registers)}\n")
         handle.write(f"new registers           {len(new_registers)}\n")
         handle.write(f"removed registers       {len(removed_registers)}\n")

@@ -419,6 +419,15 @@ if {[touched_misses global_route $setup_margin $hold_margin] > 0} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     unset_dont_touch $kept
+
+    # Repair may rebuild a new cone, and the cells that it took out leave
+    # the lists.
+    set new_cells    [lmap name $new_cells {
+        if {[$block findInst $name] ne "NULL"} {set name} else continue
+    }]
+    set touched_pins [concat {*}[lmap name $new_cells {
+        get_pins -of_objects [get_cells $name] -filter "direction == output"
+    }]]
     foreach inst [$block getInsts] {
         if {![dict exists $start_status [$inst getName]] && ![is_filler $inst]
             && [lsearch -exact $new_cells [$inst getName]] < 0} {
