@@ -66,7 +66,6 @@ ECO_START_$(1)   := $(if $(ECO_PREVIOUS_$(1)),$(ECO_ROOT)/$(ECO_PREVIOUS_$(1))/$
 ECO_FROZEN_$(1)  := signoff/$(ECO_SIGNOFF_$(1)).frozen.toml
 ECO_FILES_$(1)   := $(addprefix $(ECO_ROOT)/$(1)/src/,$(sumas_irc_FILES))
 ECO_LAST_$(ECO_LEVEL) := $(ECO_ROOT)/$(1)/$(ECO_LEVEL)
-ECO_CHANGED_$(ECO_LEVEL) := $(1)
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched copy

@@ -6,7 +6,9 @@
 # A change that lists levels in ECO_FUNCTIONAL_NAME changes the logic of
 # each of them on its newest layout of the chain, with the stage of
 # flow/eco.mk (flow/common/run_eco.tcl), partitions first. The netlist
-# difference is taken between the start's synthesis and the patched copy's.
+# difference is taken between the start's synthesis and the patched copy's,
+# and the new cones reuse only nets of the start layout's own netlist, since
+# layout repair may have rebuilt logic behind the synthesis's names.
 # The change's other levels (ECO_LEVELS_NAME) are carried over from their
 # newest layouts unchanged, so that the change's folder holds every level
 # and the top reads its partitions there.
@@ -23,10 +25,6 @@ FUNCTION_LEFS_$(1)_$(2)  := $(if $(filter sumas_irc,$(2)),$$(addprefix $(CURDIR)
 FUNCTION_PARTS_$(1)_$(2) := $$(patsubst %/,%/final.gds,$$(dir $$(FUNCTION_VIEWS_$(1)_$(2))))
 FUNCTION_SIGNOFF_$(1)_$(2) := $(if $(filter sumas_irc,$(2)),$(ECO_SIGNOFF_$(1)),$(filter $(2)_%,$(ECO_PARTITION_SIGNOFFS_$(1))))
 
-# A level that an earlier functional change reached no longer follows its
-# synthesis gate by gate, so the new cones reuse the layout's own nets.
-FUNCTION_REUSE_$(1)_$(2) := $(if $(ECO_CHANGED_$(2)),layout,released)
-ECO_CHANGED_$(2)         := $(1)
 ECO_LAST_$(2)            := $(ECO_ROOT)/$(1)/$(2)
 
 # ----------------------------------------------------------------------------
@@ -48,7 +46,7 @@ $(ECO_ROOT)/$(1)/$(2)/patch.tcl: $(ECO_ROOT)/$(1)/$(2)/synth.v $$(FUNCTION_START
 	    --layout $$(FUNCTION_START_$(1)_$(2))/final.v \
 	    $$(addprefix --lef ,$$(foreach vt,R L SL,$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) $$(MACRO_LEFS_$(2))) \
 	    $$(addprefix --liberty ,$$(KIT_ALL_SLOW_LIBS)) \
-	    --prefix eco_$(1) --skip-port '$$(ECO_PORTS)' --reuse $$(FUNCTION_REUSE_$(1)_$(2)) \
+	    --prefix eco_$(1) --skip-port '$$(ECO_PORTS)' --reuse layout --behind-port-buffers \
 	    --jobs $$(THREADS) --tcl $$@ --report $$(@D)/patch.rpt
 	@sed -n '2,12p' $$(@D)/patch.rpt
 

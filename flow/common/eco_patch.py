@@ -457,6 +457,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--jobs", type=int, default=1, help="SMT solver processes at once")
+    parser.add_argument("--behind-port-buffers", action="store_true",
+                        help="reuse the net behind an input port's buffer rather than the port's own")
     arguments = parser.parse_args()
 
     directions = lef_directions(arguments.lef)
@@ -496,6 +498,12 @@ def main():
                 continue
             serving.setdefault(value, []).append(net)
     source_netlists = (source_netlist, patched)
+
+    # Every port of a level meets a buffer first, so a new cone takes the
+    # net behind it where the caller asks for that.
+    if arguments.behind_port_buffers:
+        for nets in serving.values():
+            nets.sort(key=lambda net: source_netlist.driver[net][0] == "port")
 
     # ------------------------------------------------------------------------
     # Sinks whose function changed, and registers that are new
@@ -584,6 +592,10 @@ def main():
                 if name not in new_registers:
                     sys.exit(f"eco_patch: {name} feeds a new cone but is not in the layout")
                 source[net] = ("new", name, pin)
+                return
+            # A cell with two outputs, as a full adder, is copied once.
+            if name in new_gates:
+                source[net] = ("new", new_gates[name][0], pin)
                 return
             gate = f"{arguments.prefix}_gate_{len(new_gates)}"
             new_gates[name] = (gate, master)
