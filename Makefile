@@ -56,6 +56,7 @@ include eco/slot_settings/eco.mk
 include eco/spares/eco.mk
 include eco/strobe_spacing/eco.mk
 include eco/leakage/eco.mk
+include eco/pin_faults/eco.mk
 include flow/spares.mk
 include flow/power.mk
 include flow/function.mk
