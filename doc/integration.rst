@@ -981,3 +981,104 @@ netlist and SPEF, the Liberty models, the top's LEF header and SDC, the flat
 timing reports and the model check differ. The spare lists differ only in
 their first line, which names the layout, and the scan chain report is
 identical to that of Release 1.4.
+
+17 Release 1.6
+==============
+
+Release 1.6 mends four faults of Release 1.5 at the top's pins (Sumas-IRC
+interface, sections 3, 8.1, 9.6 and 9.8). The solver holds ``SCHUR_FLOOR``
+for each message from the cycle in which it takes the message. The ingress
+counts a credit pulse by the ``link_up`` of the pulse's own cycle, seeks
+``rx_first`` from the cycle in which it sees the link return, and discards
+a first sample that a drop of 1 to 8 cycles lets arrive inside the lanes'
+refetch wait. ``est_ready`` falls one edge ahead of the reset of the logic
+behind it. The change is made on the Release 1.5 layouts of the solver and
+the top with new cells. The lane, the outline, pins, bumps and supplies of
+sections 2 and 3, and every spare cell are those of Release 1.5.
+``make handoff-1.6`` writes the hand-off into ``build/handoff_1.6/``, and
+the top's LEF, Liberty and SDC are committed under ``views/sumas_irc_1.6/``.
+
+The figures of this section come from the working build of the change (run
+ECO8) and its hand-off.
+
+17.1 Pins
+---------
+
+The following outcomes at the pins differ from Release 1.5. Every other
+outcome is unchanged.
+
+==============================================  ==============================================
+Case                                            Release 1.6
+==============================================  ==============================================
+``SCHUR_FLOOR`` written during a message's      the message is applied with the floor of the
+apply                                           cycle in which the solver took it
+``rx_credit`` high in the cycle in which        one credit of the new link at both sides
+``link_up`` returns after a one-cycle drop
+``rst_n`` low at the pin from cycle f to        ``est_ready`` low from f + 4 to r + 4, and a
+r - 1                                           beat offered in r + 4 taken from r + 5
+a sample in the cycle in which ``link_up``      a first sample after a drop of 9 or more
+returns                                         cycles starts its symbol, counted in
+                                                ``CREDITLESS``, and any other sample is
+                                                discarded
+a first sample at the PHY pins 1 to 8 cycles    discarded, counted in ``CREDITLESS`` without
+after ``link_up`` first falls                   a credit, its credit returned with one
+==============================================  ==============================================
+
+17.2 Cells, scan and power
+--------------------------
+
+The solver gains 24 registers (``message_floor``) and the top 4, of which
+2 replace registers in place. The cells that the change added and removed
+are listed below with each level's figures.
+
+=========  ======  =======  =====================  =======================
+Level      Added   Removed  Setup WNS at SS, 1.5   Power at the workload
+                            and 1.6 (ps)           at TT, 1.5 and 1.6 (mW)
+=========  ======  =======  =====================  =======================
+solver     813     237      +17.7 and +27.7        37.31 and 37.38
+top        354     383      +48.0 and +55.9        171.26 and 171.33
+=========  ======  =======  =====================  =======================
+
+The 24 new solver flops join scan chain 17 after
+``u_sequencer.trim_bundle[0]``, which grows from 1,731 to 1,755 flops, so a
+load takes 1,755 shift cycles (17.6 us at 100 MHz). At the top, chain 22
+loses ``u_ingress.credit_counted`` and two registers that were replaced and
+gains four flops after ``u_ingress.state[0]``, so it grows from 702 to 703
+flops and now inverts. The die holds 24 chains of 15,220 flops. The
+tester's patterns for chains 17 and 22 must follow the Release 1.6 chain
+report.
+
+17.3 Timing model
+-----------------
+
+The top's LEF of Release 1.6 differs from that of Release 1.5 only in its
+header line, and the partitions' LEFs are identical to those of Release
+1.5. The Liberty models have the same arcs. The largest changes of the
+top's model are listed below against Release 1.5 (``make
+handoff-difference``). The model check against flat timing passes, 0 of 12
+sessions failed.
+
+==============  ================  ================  ==========================================
+Group           Largest change,   Largest change,   Arc
+                SS (ps)           FF (ps)
+==============  ================  ================  ==========================================
+estimates in    140.28            96.70             ``est_valid`` setup at ``clk``
+estimates out   12.55             5.81              ``est_ready`` from ``clk``
+scan out        52.76             38.01             ``scan_out[19]`` from ``clk``
+every other     at most 4.75      at most 2.22
+==============  ================  ================  ==========================================
+
+``est_valid`` now reaches ``est_ready``'s register through the gates of the
+change, and its setup slack at the pins is 118.3 ps at SS in the model
+check, against 238.1 ps in run G. The solver's ``scan_out[19]`` leaves a
+longer chain end.
+
+17.4 Hand-off files
+-------------------
+
+The hand-off holds 42 files, as in Release 1.5. The lane's GDS, LEF,
+Liberty, netlist and SPEF, the solver's LEF, and the PHY's files are
+identical to those of Release 1.5. The solver's and the top's GDS,
+netlists, SPEF and Liberty, the top's LEF header and SDC, the partitions'
+SDC headers, the spare lists' first lines, the scan chain report, the flat
+timing reports and the model check differ.

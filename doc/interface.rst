@@ -100,10 +100,11 @@ Pins                                           Arc       Figure
 The PHY receives samples from the die-to-die link at one port a cycle during
 the active part of a symbol and holds them in a receive buffer of 16,384
 samples. It sends a sample only while it holds a credit, and each
-``rx_credit`` pulse adds one credit. No credit counts while ``link_up`` is
-low, and when the link returns both sides restart their credit counts from
-zero. After a return the PHY may resume in mid-symbol. A reset of the PHY
-clears its credits and its buffer.
+``rx_credit`` pulse adds one credit. A pulse counts only if ``link_up`` is
+high in the pulse's own cycle. Both sides clear their counts while
+``link_up`` is low and count from zero when it returns, a pulse in the
+return cycle included. After a return the PHY may resume in mid-symbol. A
+reset of the PHY clears its credits and its buffer.
 
 4 Lane ports
 ============
@@ -378,7 +379,12 @@ as zero and ignore writes. Bits above the named field of every other
 register read as zero. The slot timer reads ``SLOT_PERIOD`` and
 ``CUTOFF_LEAD`` at each ``slot_strobe``, so a write applies from the first
 strobe after the cycle that serves it (section 9.10). The solver reads
-``SCHUR_FLOOR`` at the start of each message's apply. A request crosses into
+``SCHUR_FLOOR`` once for each message, in the cycle in which it takes the
+message for its apply, and applies the whole message with that value
+(changed in Release 1.6). A serving message, or a leave offered while the
+port is open, is taken in the second cycle after the one in which the
+``est_`` pins accept its last beat, so a write served in the first cycle
+after that beat is the last that applies to it. A request crosses into
 the core in the cycle in which the core sees its request toggle change, and
 the core serves it in the next cycle. A read returns the register values of
 the cycle in which it is served (stated to the cycle since Release 1.1).
@@ -525,10 +531,17 @@ Case                                                           Outcome
 =============================================================  ======================================================
 ``rx_credit`` high for n consecutive cycles                    n credits, counted from the edge at which the PHY
                                                                samples the pin
+``rx_credit`` high in the cycle in which ``link_up`` returns   one credit of the new link at both sides (changed in
+after a one-cycle drop                                         Release 1.6)
 a sample accepted while the PHY holds no credit by this count  accepted and combined, counted in ``CREDITLESS``,
                                                                ``STATUS`` bit 6 set
-a sample discarded while the ingress seeks ``rx_first``        neither counted nor flagged, and a credit it held is
-                                                               returned
+a sample without ``rx_first`` discarded while the ingress      neither counted nor flagged, and a credit it held is
+seeks ``rx_first``, also in the cycle in which ``link_up``     returned
+returns
+a sample with ``rx_first`` at the pins in cycle f + 1 to       discarded, and its symbol gives no north beats.
+f + 8, where ``link_up`` is first low in cycle f (a drop of    Without a credit it is counted in ``CREDITLESS`` and
+1 to 8 cycles)                                                 sets ``STATUS`` bit 6, with a credit its credit is
+                                                               returned and nothing is flagged (added in Release 1.6)
 ``rx_first`` on a sample outside the seek                      ignored, since the ingress counters set port, bundle
                                                                and ``sample_first``
 a sample between symbols                                       starts the next symbol
@@ -544,11 +557,26 @@ credit, so the collector is never full while the PHY keeps to its credits.
 A link loss ends the partial subcarrier and symbol. The partial subcarrier
 gives no north beats, and the subcarriers already complete are sent. Every
 link loss sends ``sample_restart`` to the lanes and applies a pending flip,
-and it sets ``STATUS`` bit 8 only if a symbol was in progress. No credit is
-returned while ``link_up`` is low.
-When the link returns, samples before the next ``rx_first`` are discarded
-and their credits are returned, and the next symbol starts from bundle 0 and
-port 0 with the weights it would have had without the loss.
+and it sets ``STATUS`` bit 8 only if a symbol was in progress. The ingress
+stops returning credits when it sees ``link_up`` fall, one cycle after the
+pin, so ``rx_credit`` can still pulse in the first two cycles of a low
+``link_up``, and such a pulse counts for neither side. When the link
+returns, samples before the next ``rx_first`` are discarded and their
+credits are returned, and the next symbol starts from bundle 0 and port 0
+with the weights it would have had without the loss. A first sample in the
+cycle in which ``link_up`` returns after a drop of 9 cycles or more starts
+its symbol, and since the PHY holds no credit then, it is counted in
+``CREDITLESS`` and sets ``STATUS`` bit 6 (changed in Release 1.6).
+
+A link loss starts the 8-cycle refetch wait of the Sumas-IRC specification,
+section 5.3, in the cycle in which the core sees the fall. A first sample
+captured in that wait would reach the lanes within the 8 cycles after
+``sample_restart`` that section 4 keeps free of samples, so it is
+discarded, as the table gives. A flip applied in those cycles, for a
+``slot_strobe`` in cycle s from f to f + 7, starts the wait again, and
+first samples are then discarded up to cycle s + 9 at the pins. A PHY that
+sends the first sample of a symbol with the credit of a one-cycle drop's
+return cycle therefore loses that symbol with no status bit.
 
 A north stall that holds a symbol across ``slot_strobe`` makes the flip wait
 until that symbol's last sample has been captured. The next symbol's
@@ -612,24 +640,31 @@ Release 1.4). Releases 1.0 to 1.3 take it for a new set (section 9.11).
 9.8 First cycle after a reset
 -----------------------------
 
-A core reset reaches the top's units four ``clk`` edges after ``rst_n`` falls
-at the pin, two in the synchronizer and two in the reset tree, and it ends
-for them four edges after ``rst_n`` rises. ``est_ready``,
-``layer_valid`` and ``rx_credit`` are low from the next cycle until the reset
-ends. In the first cycle after the core reset ends, ``est_ready`` and
-``layer_valid`` are still low, and a beat offered then is held by its source
-and accepted from the second cycle. ``rx_credit`` is first high 9 cycles
-after that first cycle, at the end of the 8-cycle wait of the Sumas-IRC
-specification, section 5.3, which the reset loads. A ``slot_strobe`` in the
-first cycle is the first boundary after the reset, and from Release 1.4 no strobe before the reset changes its
-outcome, since the reset clears the slot timer's flip guard (section 9.11).
-The solver leaves a core reset in the same cycle as the slot timer, so
-``set_done`` is low in that cycle and the strobe makes no flip. The slot
-timer reads the ``set_done`` of that cycle as it does for any strobe that
-finds the guard clear: if it were high, as when the slot timer alone is
-reset in a bench, the strobe would make the flip pending, whatever strobe
-came before the reset. It sets no ``STATUS`` bit in either case, since no
-cutoff has been raised.
+Let ``rst_n`` be low at the pin from cycle f and high again from cycle r.
+The top's units, the solver, the lanes and the PHY are in reset from cycle
+f + 4 to cycle r + 3, two edges in the synchronizer and two in the reset
+tree, and cycle r + 4 is the first cycle after the core reset. ``est_ready``
+is low from cycle f + 4 to cycle r + 4 (changed in Release 1.6). A beat
+taken in cycle f + 3 or earlier belongs to the message in progress, which
+the reset loses, and a beat offered in cycle r + 4 is held by its source and
+taken from cycle r + 5. ``layer_valid`` can still be high in cycle f + 4
+with a beat loaded before the reset, which a transfer in that cycle
+delivers, and it is low from cycle f + 5 until the first results after the
+reset. ``rx_credit`` can still be high in cycle f + 4, but the PHY samples
+that pulse at the edge at which its own reset clears its credits, so it is
+not counted, and it is low from cycle f + 5. ``rx_credit`` is first high in
+cycle r + 13, 9 cycles after that first cycle, at the end of the 8-cycle
+wait of the Sumas-IRC specification, section 5.3, which the reset loads. A
+``slot_strobe`` in the first cycle is the first boundary after the reset,
+and from Release 1.4 no strobe before the reset changes its outcome, since
+the reset clears the slot timer's flip guard (section 9.11). The solver
+leaves a core reset in the same cycle as the slot timer, so ``set_done`` is
+low in that cycle and the strobe makes no flip. The slot timer reads the
+``set_done`` of that cycle as it does for any strobe that finds the guard
+clear: if it were high, as when the slot timer alone is reset in a bench,
+the strobe would make the flip pending, whatever strobe came before the
+reset. It sets no ``STATUS`` bit in either case, since no cutoff has been
+raised.
 After the ring reset ends, the outcome for a frame in the first cycle is
 given in section 9.5.
 

@@ -153,9 +153,11 @@ without a control function carry no reset. Each domain has one reset
 synchronizer at the top. The core reset then reaches the lanes, the solver,
 the PHY and the top's own units through a tree of two register stages, with
 the same depth on every branch, so every unit leaves reset in the same cycle.
-Each port's ready or credit is driven from a register that is held by the
-reset of the logic behind it. No port accepts a transfer while the logic
-behind it is in reset.
+Each port's ready or credit is driven from a register. The register behind
+``est_ready`` is cleared from the first stage of the top branch as well, one
+edge ahead of the logic behind it (changed in Release 1.6), and the others
+are held by the reset of the logic behind them. No port accepts a transfer
+while the logic behind it is in reset.
 
 The effect of a reset of each domain alone is given below.
 
@@ -273,8 +275,9 @@ Flow control is end to end. The collector holds 4 subcarrier entries of
 32 samples, so 128 samples can be in flight. The ingress returns one
 ``rx_credit`` pulse for each sample whose results the collector can still
 store, and the PHY sends a sample only against a credit. A stalled north port
-therefore stops the PHY and no sample is lost inside the design. No credit is
-returned while ``link_up`` is low. A sample that arrives without a credit is
+therefore stops the PHY and no sample is lost inside the design. The ingress
+stops returning credits when it sees ``link_up`` fall, one cycle after the
+pin. A sample without a credit that the ingress takes into a symbol is
 accepted, counted and flagged, so the port count never slips. Such a sample
 also takes a collector slot, so the reserved count can exceed 128, and a
 lane result that then meets a full collector is dropped. The credit rules at
@@ -319,10 +322,18 @@ the weights of one set.
 When ``link_up`` falls, the ingress ends the partial subcarrier and symbol,
 releases the collector space reserved for them and pulses ``sample_restart``
 to the lanes. It sets a status bit only if a symbol was in progress. When the
-link returns, the ingress and the PHY restart their credit counts from zero.
-Samples that arrive before the next ``rx_first`` have no position in a symbol
-and are discarded, and their credits are returned so that the PHY's buffer
-drains. A pending flip is applied at the link loss, since the symbol has ended
+link returns, the ingress and the PHY restart their credit counts from zero,
+and a pulse that the ingress drove into the cycle in which ``link_up`` is
+high again, which only a one-cycle drop allows, counts for the new link at
+both sides (changed in Release 1.6). Samples that arrive before the next
+``rx_first`` have no position in a symbol and are discarded, and their
+credits are returned so that the PHY's buffer drains. The ingress seeks
+``rx_first`` from the cycle in which it sees the link return, so a first
+sample in that cycle starts its symbol. A first sample that would reach the
+lanes within the 8 cycles after ``sample_restart`` that they need to refetch
+(section 4.2), which only a drop of up to 8 cycles allows, is discarded
+instead (changed in Release 1.6). The outcomes at the pins are given in the
+Sumas-IRC interface, section 9.6. A pending flip is applied at the link loss, since the symbol has ended
 there. After a core reset the ingress also discards samples until
 ``rx_first``.
 
@@ -794,9 +805,13 @@ every port, scan shift                 one half of the 10 ns shift period       
 The placed partitions, with wires estimated from placement, show longer
 inside paths where logic stands ahead of the input register. The longest are
 325 ps from the lane's sample tags, 409 ps from ``est_data`` and 518 ps from
-``cfg_floor``, which enters the divider's clamp without a register. Only the
-last misses at 450 ps, so the solver's ``cfg_*`` inputs get 350 ps. The top's
-side of them comes from a static register, and 140 ps of margin suffice.
+``cfg_floor``, which entered the divider's clamp without a register up to
+Release 1.5. Only the last misses at 450 ps, so the solver's ``cfg_*`` inputs
+get 350 ps. The top's side of them comes from a static register, and 140 ps
+of margin suffice. From Release 1.6, ``cfg_floor`` ends at the 24-bit
+register ``message_floor``, which takes it in the cycle in which the update
+sequencer takes a message (``message_valid`` high) and holds it for every
+bordering and trimming step of that message. The 350 ps budget is kept.
 
 The shortest input delay is the fast clock to output of the nearest
 launching register with no wire, so the partition closes hold against the
@@ -934,7 +949,12 @@ core_reset        a core reset alone in mid-traffic and mid-message, a ring acce
                   until ``est_first``, an access on each port in the first cycle after it, and a one-cycle
                   core reset during a set write, after which ``STATUS`` reads 0; since Release 1.2 the
                   ring read crosses into the core in the first cycle after the reset, and one that crosses
-                  in the last cycle of a reset is refused
+                  in the last cycle of a reset is refused. From Release 1.6 it goes on, after both
+                  resets, with ``rst_n`` falling so that the reset reaches the estimate port at a
+                  message's header, its first beats, mid-message, its last beats, the next header and
+                  beat, a full port stage and the cycle in which the port reopens, for 1 to 64 cycles,
+                  with ``est_ready`` low from f + 4 to r + 4, no beat taken in reset, and the pair offered
+                  again taken from r + 5 and applied (part reset_ready)
 ring_reset        a ring reset alone in mid-frame, a crossed write applied, an access in the first cycle
                   after it, and a ``STATUS`` clear, then a status event, then a ring reset, with no clear
                   replayed; since Release 1.2 also a frame started in the last cycle of a ring reset,
@@ -946,13 +966,32 @@ link_losses       ``LINK_LOSSES`` after falls between symbols (``STATUS`` bit 8 
                   cycle after, a read served in the cycle of a fall, saturation at 65,535, a core reset
                   alone in mid-symbol with a fall during it, falls in the last cycle of a core reset and
                   in the first two after it, a read in the first cycle after it, and a link low across
-                  its end (added in Release 1.1)
+                  its end (added in Release 1.1). From Release 1.6 it goes on, after both
+                  resets, with 19 one-cycle drops of ``link_up`` with ``rx_credit`` in every pattern
+                  around the low cycle, each followed by two whole symbols, the PHY holding no credit
+                  after a symbol's last sample and never more than 128 (part credit_return), and with a
+                  sample in the cycle in which ``link_up`` returns: a first sample after drops of 9 to 19
+                  cycles starts its symbol and is counted, the next sample of an interrupted symbol is
+                  discarded, and a first sample after a drop of 1, 2 or 8 cycles, with the return
+                  cycle's credit or after a flip in the drop is discarded as interface 9.6 gives, every
+                  following symbol against the model and ``STATUS`` bit 7 clear (part link_return)
 slot_settings     writes of ``SLOT_PERIOD`` and ``CUTOFF_LEAD`` that cross into the core in every cycle
                   from 4 before to 1 after a strobe, each way between a difference of 64 and one of 2, 3,
                   4, 5, 6, 0 and -1,000, with the cycle of ``set_cutoff``, the flip at the next strobe
                   and ``STATUS``, symbols between the strobes, and strobes from 3 cycles before to 1
                   after the rise of ``set_cutoff`` with ``STATUS`` bit 5 (added in Release 1.2)
+floor_hold        writes of ``SCHUR_FLOOR`` served 203 and 1,202 cycles after a serving message's last
+                  beat, during a join's and a leave's apply and in the second cycle after a last beat
+                  change neither that message's weights nor ``STATUS`` bit 2, and writes among the beats
+                  or in the first cycle after them apply to it, every set against the model (added in
+                  Release 1.6, in the solver's list of runs)
 ================  ========================================================================================
+
+The bench takes twelve runs at most, which the top's list already holds, so
+the checks of Release 1.6 at the top's pins are parts of runs core_reset and
+link_losses, each started after both resets from a drained bench, and run
+floor_hold stands in the solver's list. Run floor_hold and each of the three
+parts fail on the RTL of Release 1.5.
 
 Run slot_settings sees each rise of ``set_cutoff`` at the pins as a fall of
 ``est_ready`` a fixed number of cycles later, while the parser discards a

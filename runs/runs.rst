@@ -77,6 +77,9 @@ ECO7   2026-12-24  lane       1.5 sign-off  +30.1     0         +11.5      0    
 ECO7   2026-12-24  solver     1.5 sign-off  +17.7     0         +10.0      0         0      19,198        2026-12-24_eco_leakage.rst
 ECO7   2026-12-24  top        1.5 timing    +48.0     0         +11.3                         64,966        2026-12-24_eco_leakage.rst
 L      2026-12-24  lane       1.5 sign-off  +30.1     0         +11.5      0         0      4,700         2026-12-24_release_1_5.rst
+ECO8   2026-12-25  lane       1.5 sign-off  +30.1     0         +11.5      0         0      4,700         2026-12-25_eco_pin_faults.rst
+ECO8   2026-12-25  solver     1.6 sign-off  +27.7     0         +10.2      0         0      19,198        2026-12-25_eco_pin_faults.rst
+ECO8   2026-12-25  top        1.6 sign-off  +55.9     0         +12.9      0         0      64,966        2026-12-25_eco_pin_faults.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -149,5 +152,10 @@ V5     2026-12-24  top         the slot timer run guard_reset passes on    2026-
                                the 1.3 RTL; the guard-reset fault fails
                                only guard_reset in two states and five
                                more slot timer runs in four states
+V6     2026-12-25  top         run floor_hold and the new parts of runs    2026-12-25_eco_pin_faults.rst
+                               core_reset and link_losses fail on the
+                               1.5 RTL and pass on the 1.6 copy, with
+                               every top run, the lane's five and the
+                               slot timer's nine
 =====  ==========  ==========  ==========================================  ============================
 

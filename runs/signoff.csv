@@ -65,6 +65,21 @@ irc_solver_leakage,setup_slack_ns,0.017746
 irc_solver_leakage,synth_cells,40692
 irc_solver_leakage,timed_endpoints,28878
 irc_solver_leakage,wire_length_um,271932
+irc_solver_pin_faults,bench_join_lead_cycles,39321
+irc_solver_pin_faults,bench_latency_cycles,13
+irc_solver_pin_faults,bench_symbol_cycles,27648
+irc_solver_pin_faults,cell_area_um2,7008.65
+irc_solver_pin_faults,core_area_um2,18895.9
+irc_solver_pin_faults,die_area_um2,19198.1
+irc_solver_pin_faults,excepted_endpoints,0
+irc_solver_pin_faults,exceptions,2
+irc_solver_pin_faults,hold_slack_ns,0.010174
+irc_solver_pin_faults,period_ns,1.0172
+irc_solver_pin_faults,power_mw,37.3773
+irc_solver_pin_faults,setup_slack_ns,0.027694
+irc_solver_pin_faults,synth_cells,40961
+irc_solver_pin_faults,timed_endpoints,28974
+irc_solver_pin_faults,wire_length_um,279605
 irc_solver_spares,bench_join_lead_cycles,39321
 irc_solver_spares,bench_latency_cycles,13
 irc_solver_spares,bench_symbol_cycles,27648
@@ -128,6 +143,22 @@ sumas_irc_link_losses,setup_slack_ns,0.09968
 sumas_irc_link_losses,synth_cells,5577
 sumas_irc_link_losses,timed_endpoints,10474
 sumas_irc_link_losses,wire_length_um,107421
+sumas_irc_pin_faults,bench_join_lead_cycles,39321
+sumas_irc_pin_faults,bench_latency_cycles,13
+sumas_irc_pin_faults,bench_symbol_cycles,27648
+sumas_irc_pin_faults,cell_area_um2,1457.52
+sumas_irc_pin_faults,core_area_um2,64966.1
+sumas_irc_pin_faults,die_area_um2,64966.1
+sumas_irc_pin_faults,excepted_endpoints,320
+sumas_irc_pin_faults,exceptions,14
+sumas_irc_pin_faults,hold_slack_ns,0.012865
+sumas_irc_pin_faults,max_delays_ns,1
+sumas_irc_pin_faults,period_ns,1.0172
+sumas_irc_pin_faults,power_mw,171.329
+sumas_irc_pin_faults,setup_slack_ns,0.055881
+sumas_irc_pin_faults,synth_cells,5510
+sumas_irc_pin_faults,timed_endpoints,10482
+sumas_irc_pin_faults,wire_length_um,109191
 sumas_irc_slot_settings,bench_join_lead_cycles,39321
 sumas_irc_slot_settings,bench_latency_cycles,13
 sumas_irc_slot_settings,bench_symbol_cycles,27648

@@ -78,7 +78,7 @@ max    = 383
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2000
+max    = 981
 
 # ----------------------------------------------------------------------------
 # Faults
