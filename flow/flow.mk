@@ -184,6 +184,8 @@ $(BUILD_DIR)/%.lef: $(BUILD_DIR)/%_fast.lib ;
 $(BUILD_DIR)/%_slow.lib: $(BUILD_DIR)/%_fast.lib ;
 $(BUILD_DIR)/%_typical.lib: $(BUILD_DIR)/%_fast.lib ;
 $(BUILD_DIR)/%_latency_slow.rpt: $(BUILD_DIR)/%_fast.lib ;
+$(BUILD_DIR)/%_latency_typical.rpt: $(BUILD_DIR)/%_fast.lib ;
+$(BUILD_DIR)/%_latency_fast.rpt: $(BUILD_DIR)/%_fast.lib ;
 
 # The top's views file is written from its functional file without the
 # outside driver, and with scan_en left free, so that its model also carries
