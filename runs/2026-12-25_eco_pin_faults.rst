@@ -184,10 +184,11 @@ check with twelve runs.
   working build.
 - Releases 1.0 to 1.5 keep the four faults.
 - The top's mutant draw left one survivor of its own besides the known 92:
-  ``u_solver.message_floor[9]`` stuck at 0. Run floor_hold, which holds
-  floors with that bit, is in the solver's list, whose draws caught every
-  mutant, and not in the top's, which is full. The top's list has no
-  better test for it yet.
+  ``u_solver.message_floor[9]`` stuck at 0. No run of the top's list
+  applies a floor with bit 9: run floor_hold, in the solver's list only,
+  applies floors of 1,024 and 256, and its writes of 0x7FFFFF are those
+  that must not apply. The solver's draws did not draw this mutant. The
+  top's list had no test for it in this run.
 - A PHY that sends the first sample of a symbol with the credit of a
   one-cycle drop's return cycle loses that symbol with no status bit
   (interface, section 9.6). A status bit on such a refusal would cost one

@@ -236,11 +236,44 @@
          scheduled_fall    = fall_offset > 0 ? launch + fall_offset : -1;
          scheduled_release = release_offset > 0 ? launch + release_offset : -1;
          scheduled_strobe  = strobe_offset > 0 ? launch + strobe_offset : -1;
-@@ -2454,6 +2485,766 @@ module tb_sumas_irc;
-         expect_status(0, "status after the settings sweep");
+@@ -1242,7 +1273,7 @@ module tb_sumas_irc;
+     task automatic run_partial_valid();
+         int strobe;
+ 
+-        watchdog_limit = 340000;
++        watchdog_limit = 380000;
+         program_slot(SHORT_SLOT, SHORT_LEAD);
+         queue_message("serv_0");
+         queue_message("serv_2");
+@@ -1348,6 +1379,24 @@ module tb_sumas_irc;
+         start_symbol_at(strobe + SYMBOL_LEAD, 0, "rank1_low");
+         drain();
+         expect_set_state("rank1_low", 1'b1, "state after a rank-one bundle at a floor of 256");
++
++        // A floor of 512, bit 9 alone, clamps the zero pivots of zero
++        // estimates as the reset floor does and leaves the weights at zero,
++        // while a floor of 0 would clamp none of them
++        strobe = cycle + 64;
++        strobe_slot(strobe);
++        register_write(ADDRESS_SCHUR_FLOOR, 32'd512);
++        register_write(ADDRESS_STATUS, 1 << STATUS_SCHUR_CLAMPED);
++        queue_message("serv_1_zero");
++        wait_messages();
++        wait_solver_idle();
++        register_write(ADDRESS_SCHUR_FLOOR, RESET_SCHUR_FLOOR);
++        expect_status(events_of("partial_zero"), "status after zero estimates at a floor of 512");
++        strobe = strobe + SHORT_SLOT;
++        strobe_slot(strobe);
++        start_symbol_at(strobe + SYMBOL_LEAD, 1, "partial_zero");
++        drain();
++        expect_set_state("partial_zero", 1'b1, "state after zero estimates at a floor of 512");
      endtask
  
-+    // ========================================================================
+     task automatic run_link_drop();
+@@ -2455,6 +2504,766 @@ module tb_sumas_irc;
+     endtask
+ 
+     // ========================================================================
 +    // Schur floor through an apply
 +    // ========================================================================
 +
@@ -1000,10 +1033,11 @@
 +        register_expect(ADDRESS_STATUS, 0, 1 << STATUS_MISPREDICT, "weight mispredict after the link returns");
 +    endtask
 +
-     // ========================================================================
++    // ========================================================================
      // Main
      // ========================================================================
-@@ -2476,11 +3267,22 @@ module tb_sumas_irc;
+ 
+@@ -2476,11 +3285,22 @@ module tb_sumas_irc;
              "partial_valid": run_partial_valid();
              "link_drop":     run_link_drop();
              "north_stall":   run_north_stall();

@@ -39,8 +39,11 @@ would settle Release 1.6 and the Release 1.5 solver and top runs that run L
 left open (`runs/2026-12-24_release_1_5.rst`), has not been made. Releases
 1.0 to 1.3 keep their slot timer faults (listed in `signoff/pending`), and
 Releases 1.0 to 1.5 keep the four faults above. The top's mutant draw
-leaves `u_solver.message_floor[9]` stuck at 0 alive, since run `floor_hold`
-is in the solver's list of runs and not the top's, which is full. A PHY that sends the first
+in run ECO8 left `u_solver.message_floor[9]` stuck at 0 alive, since no run
+of the top's list applied a floor with bit 9 (run `floor_hold` applies 1,024
+and 256); run `partial_valid` of the 1.6 copy now applies a floor of 512
+and fails with that bit held at 0 in a Verilator run, and sign-off's draw
+has not been run again since. A PHY that sends the first
 sample of a symbol with the credit of a one-cycle drop's return cycle loses
 that symbol with no status bit (interface, section 9.6). `scan_en` is held
 in both modes and not timed by the model check; the PHY rail's 2% holds only
@@ -70,7 +73,7 @@ byte.
 | Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | run ECO8, bench run join_lead |
 | Accuracy against floating-point MMSE-IRC | -60 dB output error | worst output error -71.4 dB, SINR loss 0.001 dB | `python3 model/compare_float.py tests/cases` |
 | Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9%, 99.9% | run ECO8 |
-| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 96.7%, 95% (a survivor in the solver's new register, which the solver's own draws catch) | run ECO8 |
+| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 96.7%, 95% (a survivor in the solver's new register, `message_floor[9]` stuck at 0, for which run `partial_valid` has a check since) | run ECO8 |
 | SLVT share | 25% of cells | 0% of 99,960 cells | run ECO8, `make eco-checks-pin_faults` |
 | Partition utilization | 54% | lane 56.7%, solver 56.5% routed (54.3%, 54.1% placed in run E) | run ECO8 |
 | Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run ECO8 |
