@@ -232,7 +232,7 @@ early: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/$*.early
 
-# Whole runs, first those of the partitions side by side; then the top and
+# Whole runs, first those of the partitions, a few at once; then the top and
 # each ECO's top, a few at once, since each top's levels check needs the
 # partitions' reports complete; then the project's own checks that the
 # included makefiles list, side by side: scan shift, four-state, flat timing
@@ -255,7 +255,10 @@ SIGNOFF_STATUS  = $(foreach name,$(PARTITION_SIGNOFFS) $(TOP_SIGNOFFS),$(SIGNOFF
                   $(foreach check,$(PROJECT_CHECKS),$(CHECK_LOG_DIR)/$(check).status)
 
 # A top's whole run with -j 4 peaks at about 14 GB of memory, so three fit
-# in 48 GiB. The project checks need at most 4 GB each.
+# in 48 GiB. A solver's run peaks at about 11 GB, and seven partition runs
+# at once, four of them the solver's, ran out of memory, so three at once.
+# The project checks need at most 4 GB each.
+SIGNOFF_PARTITIONS_AT_ONCE ?= 3
 SIGNOFF_TOPS_AT_ONCE   ?= 3
 SIGNOFF_CHECKS_AT_ONCE ?= 8
 
@@ -270,7 +273,7 @@ signoff: $(SIGNOFF_INPUTS) views signoff/sumas_irc.bumps.toml $(HANDOFF_COMMITTE
 	@mkdir -p $(CHECK_LOG_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 
-	@$(call signoff_runs,$(PARTITION_SIGNOFFS),$(words $(PARTITION_SIGNOFFS)))
+	@$(call signoff_runs,$(PARTITION_SIGNOFFS),$(SIGNOFF_PARTITIONS_AT_ONCE))
 	@for name in $(PARTITION_SIGNOFFS); do tail -1 $(SIGNOFF_DIR)/$$name.log; done
 
 	@$(call signoff_runs,$(TOP_SIGNOFFS),$(SIGNOFF_TOPS_AT_ONCE))

@@ -114,7 +114,7 @@ core grid.
 | `make place-LEVEL` | floorplan, power grid, scan and placement of one level |
 | `make bench` | every bench on the released RTL and on each release's patched copy, in both simulators: the top's runs (10, 11 and 12; the solver's run floor_hold of the 1.6 copy runs in its sign-off and with `BENCH_COPY_RUNS_sumas_irc_pin_faults=floor_hold`), the lane's five and the slot timer's seven, eight on the 1.3 copy and nine from the 1.4 copy; the slot timer's runs settings and random fail on the 1.0 and 1.1 RTL and its run spacing on the 1.3 copy, all listed in `signoff/pending`, so the target reports them and passes; every run passes on the 1.4, 1.5 and 1.6 copies |
 | `make model` | the two protocol models (Rumur, outside CI) |
-| `make signoff` | the whole sign-off runs, the partitions and each later release's partitions (`signoff/irc_lane_spares.toml`, `signoff/irc_solver_spares.toml`, `signoff/irc_lane_leakage.toml`, `signoff/irc_solver_leakage.toml`, `signoff/irc_solver_pin_faults.toml`) side by side, then the top and each ECO's top (`signoff/sumas_irc_link_losses.toml`, `signoff/sumas_irc_slot_settings.toml`, `signoff/sumas_irc_spares.toml`, `signoff/sumas_irc_strobe_spacing.toml`, `signoff/sumas_irc_leakage.toml`, `signoff/sumas_irc_pin_faults.toml`) three at once (`SIGNOFF_TOPS_AT_ONCE`, one top's run takes up to 14 GB), then the project's own checks below on the 1.0 levels and on each ECO's levels, eight at once; each run's and check's log and status are in `build/signoff/`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
+| `make signoff` | the whole sign-off runs, the partitions and each later release's partitions (`signoff/irc_lane_spares.toml`, `signoff/irc_solver_spares.toml`, `signoff/irc_lane_leakage.toml`, `signoff/irc_solver_leakage.toml`, `signoff/irc_solver_pin_faults.toml`) three at once (`SIGNOFF_PARTITIONS_AT_ONCE`, a solver's run takes up to about 11 GB), then the top and each ECO's top (`signoff/sumas_irc_link_losses.toml`, `signoff/sumas_irc_slot_settings.toml`, `signoff/sumas_irc_spares.toml`, `signoff/sumas_irc_strobe_spacing.toml`, `signoff/sumas_irc_leakage.toml`, `signoff/sumas_irc_pin_faults.toml`) three at once (`SIGNOFF_TOPS_AT_ONCE`, one top's run takes up to 14 GB), then the project's own checks below on the 1.0 levels and on each ECO's levels, eight at once; each run's and check's log and status are in `build/signoff/`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the main figures |
 | `make fourstate`, `make scan_shift`, `make flat_timing`, `make targets` | the project's own four-state, scan shift, flat timing and target checks, on the final netlists and layouts |
 | `make handoff` | the hand-off files of Release 1.0 in `build/handoff/` from the final layouts of every level, and of each later release in `build/handoff_1.1/` to `build/handoff_1.6/` from its ECO's top with the same PHY and the partitions of its release: GDS, LEF, Liberty, netlists (also flat), SPEF, SDC of each mode, flat timing reports, the check of the top's timing model against flat timing, and a manifest; from 1.3 they also hold the partitions' GDS and a list of every level's free spares; `make handoff-1.0` to `make handoff-1.6` write one of them, `make handoff-difference` compares each top model with the release before |
 | `make eco-NAME`, `make eco`, `make eco-checks-NAME`, `make eco-checks` | one ECO (`eco/NAME/`: `link_losses` for 1.1, `slot_settings` for 1.2, `spares` for 1.3, `strobe_spacing` for 1.4, made in metal through the top's spares, `leakage` for 1.5, `pin_faults` for 1.6, a functional change of the solver and the top) on each level's layout of the release before, in `build/eco/NAME/LEVEL/`, or all in turn (`make eco-spares-LEVEL` places one level's spares); the project's scan shift, four-state, flat timing and target checks on an ECO's levels with the PHY, and for 1.3 and 1.4 the spare check `make targets-spares` (`make targets-spares-bad` shows it failing on a layout without one cluster and one without one cell) |
