@@ -939,7 +939,9 @@ wrong_slot        a join to an active slot replaces it and a leave of an inactiv
                   with their status bits
 partial_valid     a set with only some bundles valid has zero weights for the rest, a join that borders only
                   some bundles (``partial_j0``) is compared on its first symbol, and a core reset with
-                  neighbors active clears the mask and the flags
+                  neighbors active clears the mask and the flags. From Release 1.6 it ends with zero
+                  estimates applied at a ``SCHUR_FLOOR`` of 512, bit 9 alone, whose zero pivots are
+                  clamped with ``STATUS`` bit 2 and zero weights as at the reset floor
 link_drop         a link loss in mid-symbol, a return in mid-symbol, discards until ``rx_first``, then
                   full-rate symbols with no credit lost, and a sample without a credit
 north_stall       ``layer_ready`` low for 8,000 cycles across ``slot_strobe``, the flip waits for the symbol
