@@ -999,7 +999,9 @@ sections 2 and 3, and every spare cell are those of Release 1.5.
 the top's LEF, Liberty and SDC are committed under ``views/sumas_irc_1.6/``.
 
 The figures of this section come from the working build of the change (run
-ECO8) and its hand-off.
+ECO8) and its hand-off. Run M, one ``make signoff`` with the release bars
+in a clean checkout, rebuilt the 1.6 levels to the same DEFs and signed off
+every level of Releases 1.0 to 1.6 with the same sign-off figures.
 
 17.1 Pins
 ---------

@@ -80,6 +80,11 @@ L      2026-12-24  lane       1.5 sign-off  +30.1     0         +11.5      0    
 ECO8   2026-12-25  lane       1.5 sign-off  +30.1     0         +11.5      0         0      4,700         2026-12-25_eco_pin_faults.rst
 ECO8   2026-12-25  solver     1.6 sign-off  +27.7     0         +10.2      0         0      19,198        2026-12-25_eco_pin_faults.rst
 ECO8   2026-12-25  top        1.6 sign-off  +55.9     0         +12.9      0         0      64,966        2026-12-25_eco_pin_faults.rst
+M      2026-12-25  lane       1.5 sign-off  +30.1     0         +11.5      0         0      4,700         2026-12-25_release_1_6.rst
+M      2026-12-25  solver     1.5 sign-off  +17.7     0         +10.0      0         0      19,198        2026-12-25_release_1_6.rst
+M      2026-12-25  top        1.5 sign-off  +48.0     0         +11.3      0         0      64,966        2026-12-25_release_1_6.rst
+M      2026-12-25  solver     1.6 sign-off  +27.7     0         +10.2      0         0      19,198        2026-12-25_release_1_6.rst
+M      2026-12-25  top        1.6 sign-off  +55.9     0         +12.9      0         0      64,966        2026-12-25_release_1_6.rst
 =====  ==========  =========  ============  ========  ========  =========  ========  =====  ============  ===========================================
 
 Note 1: the top's design area includes the partitions and the PHY macro.
@@ -157,5 +162,8 @@ V6     2026-12-25  top         run floor_hold and the new parts of runs    2026-
                                1.5 RTL and pass on the 1.6 copy, with
                                every top run, the lane's five and the
                                slot timer's nine
+V7     2026-12-25  top         run partial_valid of the 1.6 copy fails     2026-12-25_release_1_6.rst
+                               with the solver's held floor bit 9 at 0;
+                               the 1.6 top's mutant draw catches it
 =====  ==========  ==========  ==========================================  ============================
 

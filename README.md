@@ -28,67 +28,64 @@ Each fault has a check of the bench that fails on the 1.5 RTL and passes on
 1.6: run `floor_hold` in the solver's list of runs, and new parts of runs
 `core_reset` and `link_losses` (the bench takes twelve runs at most, which
 the top's list already held). Each fault is planted again in the 1.6 copy
-as a sign-off fault. In the working build of
-run ECO8 the 1.6 solver and top pass every sign-off check (solver setup
-WNS +27.7 ps at SS, top +55.9 ps), flat timing across the levels and the
-PHY gives +14.0 ps setup at SS and +12.4 ps hold at FF, and every project
-check passes (`runs/2026-12-25_eco_pin_faults.rst`).
+as a sign-off fault. Run M, one `make signoff` with the release bars in a
+clean checkout, on a build that make laid out from an empty folder two
+commits before (those commits change the bench patch and the sign-off
+target alone), signs off every level of every release, Release 1.6 and the
+Release 1.5 solver and top among them: the 1.6 solver and top pass every
+sign-off check (solver setup WNS +27.7 ps at SS, top +55.9 ps), flat timing
+across the levels and the PHY gives +14.0 ps setup at SS and +12.4 ps hold
+at FF, and every project check passes (`runs/2026-12-25_release_1_6.rst`;
+the change itself in `runs/2026-12-25_eco_pin_faults.rst`).
 
-Open: one `make signoff` from a clean checkout with the release bars, which
-would settle Release 1.6 and the Release 1.5 solver and top runs that run L
-left open (`runs/2026-12-24_release_1_5.rst`), has not been made. Releases
-1.0 to 1.3 keep their slot timer faults (listed in `signoff/pending`), and
-Releases 1.0 to 1.5 keep the four faults above. The top's mutant draw
-in run ECO8 left `u_solver.message_floor[9]` stuck at 0 alive, since no run
-of the top's list applied a floor with bit 9 (run `floor_hold` applies 1,024
-and 256); run `partial_valid` of the 1.6 copy now applies a floor of 512
-and fails with that bit held at 0 in a Verilator run, and sign-off's draw
-has not been run again since. A PHY that sends the first
-sample of a symbol with the credit of a one-cycle drop's return cycle loses
-that symbol with no status bit (interface, section 9.6). `scan_en` is held
-in both modes and not timed by the model check; the PHY rail's 2% holds only
-for a PHY whose own grid joins the pads of each rail (specification, section
-12); sign-off's mutant draws leave the known survivors (integration
-datasheet, section 11).
+Open: Releases 1.0 to 1.3 keep their slot timer faults (listed in
+`signoff/pending`), and Releases 1.0 to 1.5 keep the four faults above. A
+PHY that sends the first sample of a symbol with the credit of a one-cycle
+drop's return cycle loses that symbol with no status bit (interface,
+section 9.6). `scan_en` is held in both modes and not timed by the model
+check; the PHY rail's 2% holds only for a PHY whose own grid joins the pads
+of each rail (specification, section 12); sign-off's mutant draws leave the
+known survivors (integration datasheet, section 11).
 
 ![Top level of Release 1.6, the change's cells marked](doc/images/sumas_irc_eco_pin_faults.png)
 
 ## Targets and results
 
 The targets are the specification's. The results are those of Release 1.6
-in the working build of run ECO8: the whole sign-off runs of the 1.6 solver
-and top and of the lane, which is that of Release 1.5, and the project's
-checks of the 1.6 levels (`make eco-checks-pin_faults`). Its earlier
-releases were rebuilt there to the DEFs of run K and run ECO7 byte for
+in run M, one `make signoff` with the release bars in a clean checkout: the
+whole sign-off runs of the 1.6 solver and top and of the lane, which is
+that of Release 1.5, and the project's checks of the 1.6 levels that the
+same call ran (those of `make eco-checks-pin_faults`). Every level of every
+release was rebuilt there to the DEFs of runs K, ECO7 and ECO8 byte for
 byte.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +30.1 ps lane, +27.7 ps solver, +55.9 ps top | run ECO8 |
-| Hold at FF and SS | 0 ps | sign-off WNS +11.5 ps lane, +10.2 ps solver, +12.9 ps top | run ECO8 |
-| Flat timing across the levels and the PHY | 0 ps | setup +14.0 ps at SS, hold +12.4 ps at FF, both modes | run ECO8, `make eco-checks-pin_faults` |
-| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.2 to +23.5 ps after the top's at SS, +3.0 to +32.9 ps at FF | run ECO8, `make eco-checks-pin_faults` |
-| Throughput | 27,648 cycles a symbol | 27,648 | run ECO8, bench run workload |
-| PHY pins to north port latency | 16 cycles | 13 | run ECO8, bench run workload |
-| Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | run ECO8, bench run join_lead |
+| Core clock, setup at SS 0.63 V 100 C | 1017.2 ps | sign-off WNS +30.1 ps lane, +27.7 ps solver, +55.9 ps top | run M |
+| Hold at FF and SS | 0 ps | sign-off WNS +11.5 ps lane, +10.2 ps solver, +12.9 ps top | run M |
+| Flat timing across the levels and the PHY | 0 ps | setup +14.0 ps at SS, hold +12.4 ps at FF, both modes | run M, `make eco-checks-pin_faults` |
+| Skew between the levels' port registers | 5% of the period (50.9 ps) | partitions +6.2 to +23.5 ps after the top's at SS, +3.0 to +32.9 ps at FF | run M, `make eco-checks-pin_faults` |
+| Throughput | 27,648 cycles a symbol | 27,648 | run M, bench run workload |
+| PHY pins to north port latency | 16 cycles | 13 | run M, bench run workload |
+| Join or leave lead before a boundary | 39,321 cycles (40 us) | applies when offered 39,321 cycles before, behind a busy message | run M, bench run join_lead |
 | Accuracy against floating-point MMSE-IRC | -60 dB output error | worst output error -71.4 dB, SINR loss 0.001 dB | `python3 model/compare_float.py tests/cases` |
-| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9%, 99.9% | run ECO8 |
-| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 96.7%, 95% (a survivor in the solver's new register, `message_floor[9]` stuck at 0, for which run `partial_valid` has a check since) | run ECO8 |
-| SLVT share | 25% of cells | 0% of 99,960 cells | run ECO8, `make eco-checks-pin_faults` |
-| Partition utilization | 54% | lane 56.7%, solver 56.5% routed (54.3%, 54.1% placed in run E) | run ECO8 |
-| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run ECO8 |
-| Plain channels | 12 um | 10.61 um | run ECO8 |
-| PHY halo and keep-out | 4 um, no routing below M7 | clean | run ECO8, `make eco-checks-pin_faults` |
-| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.85% at most, a lane and the top added | run ECO8 |
-| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run ECO8 |
-| Power at the workload, TT | none | top 171.33 mW with the partitions and the PHY; lane 18.05 mW, solver 37.38 mW | run ECO8 |
-| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,961, top 5,510 (synthesis of 1.6); 9,104 placed in the top, with scan, tree and repair buffers; spares apart from these | run ECO8 |
-| Spare cells (specification, section 16) | 1% to 2% of each level's cell area; every register within 20, 16 and 40 um of a cluster, control registers within half | lane 238 (1.64%, 18.3 um), solver 868 (1.39%, 15.8 um), top 210 (1.62%, 37.8 um), of which 14 used by Release 1.4 and 196 free; 2,030 on the die | run ECO8, `make eco-checks-pin_faults` |
+| Coverage, lines and branches | 90% | lane 100%, solver 100%, top 99.9%, 99.9% | run M |
+| Mutants caught, all and control draws | 85%, 70% | lane 100%, 100%; solver 100%, 90%; top 100%, 95% | run M |
+| SLVT share | 25% of cells | 0% of 99,960 cells | run M, `make eco-checks-pin_faults` |
+| Partition utilization | 54% | lane 56.7%, solver 56.5% routed (54.3%, 54.1% placed in run E) | run M |
+| Aspect ratio | 1.5:1 | lane 1.00, solver 1.39, top 1.44 | run M |
+| Plain channels | 12 um | 10.61 um | run M |
+| PHY halo and keep-out | 4 um, no routing below M7 | clean | run M, `make eco-checks-pin_faults` |
+| Static IR drop, core | 3% (top 2%, partitions 1%) | top 1.33% `VDD`, 1.26% `VSS`; lane 0.57%, solver 0.37%; 1.85% at most, a lane and the top added | run M |
+| Static IR drop, PHY rail | 2% | 0.22% (0.12% `VDDPHY`, 0.10% `VSS` at its pins) | run M |
+| Power at the workload, TT | none | top 171.33 mW with the partitions and the PHY; lane 18.05 mW, solver 37.38 mW | run M |
+| Cells | 81,500 planned after the first synthesis (first estimate 114,000; specification, section 2) | lane 9,327, solver 40,961, top 5,510 (synthesis of 1.6); 9,104 placed in the top, with scan, tree and repair buffers; spares apart from these | run M |
+| Spare cells (specification, section 16) | 1% to 2% of each level's cell area; every register within 20, 16 and 40 um of a cluster, control registers within half | lane 238 (1.64%, 18.3 um), solver 868 (1.39%, 15.8 um), top 210 (1.62%, 37.8 um), of which 14 used by Release 1.4 and 196 free; 2,030 on the die | run M, `make eco-checks-pin_faults` |
 
 ## Releases
 
-- **1.6** (working build of run ECO8): four faults of 1.5 at the top's pins mended by a functional change of the solver and top layouts; record `runs/2026-12-25_eco_pin_faults.rst`; hand-off changes in the integration datasheet, section 17.
-- **1.5** (working build of run ECO7): leakage recovery by threshold-voltage swap at every level, a change of the implant masks alone; record `runs/2026-12-24_eco_leakage.rst`; hand-off changes in the integration datasheet, section 16.
+- **1.6** (commit abeea08, run M): four faults of 1.5 at the top's pins mended by a functional change of the solver and top layouts; records `runs/2026-12-25_eco_pin_faults.rst`, `runs/2026-12-25_release_1_6.rst`; hand-off changes in the integration datasheet, section 17.
+- **1.5** (commit abeea08, run M; run L left its solver and top open): leakage recovery by threshold-voltage swap at every level, a change of the implant masks alone; records `runs/2026-12-24_eco_leakage.rst`, `runs/2026-12-24_release_1_5.rst`, `runs/2026-12-25_release_1_6.rst`; hand-off changes in the integration datasheet, section 16.
 - **1.4** (commit 2c5df2f, run K): the strobe spacing fix in metal alone through 14 of the top's spares; records `runs/2026-12-24_eco_strobe_spacing.rst`, `runs/2026-12-24_release_1_4.rst`; hand-off changes in the integration datasheet, section 15.
 - **1.3** (commit aa4bf02, run J): spare cells in every level's released layout; records `runs/2026-12-23_eco_spares.rst`, `runs/2026-12-24_release_1_3.rst`; hand-off changes in the integration datasheet, section 14.
 - **1.2** (commit f9d215c, run I): the slot timer settings ECO on the 1.1 layout; records `runs/2026-12-23_eco_slot_settings.rst`, `runs/2026-12-23_release_1_2.rst`; hand-off changes in the integration datasheet, section 13.
